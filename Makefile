@@ -1,0 +1,43 @@
+# M2S path of a CXL.mem upstream switch port
+
+SHELL := /bin/bash
+REPOSITORY := $(abspath .)
+THREADS ?= 4
+
+.PHONY: help lint bench function early ci
+
+help:
+	@echo "make lint        Verilator lint of the RTL"
+	@echo "make bench       signoff's lock, design and bench checks on the top"
+	@echo "make function    the same with mutants and coverage"
+	@echo "make model       Murphi protocol models (outside CI)"
+	@echo "make partitions  both partitions through placement"
+	@echo "make place-m2s_port  the top through placement, on the partitions' views"
+	@echo "make early       signoff --early on every level"
+	@echo "make ci          what CI runs"
+
+include flow/Makefile.inc
+include flow/m2s_port/m2s_port.mk
+-include model/murphi/Makefile.inc
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module m2s_port \
+	  $(RTL_FILES) $(SIM_MODELS)
+
+# The bench as signoff runs it
+bench:
+	signoff run signoff/m2s_port.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/m2s_port.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints of every level against its limits, before routing
+early: place-m2s_ingress synth-m2s_egress synth-m2s_port
+	signoff run signoff/m2s_ingress.toml --early build/flow-part/m2s_ingress/4_place.odb --out build/signoff/early-m2s_ingress
+	signoff run signoff/m2s_egress.toml --early build/flow-part/m2s_egress/1_synth.v --out build/signoff/early-m2s_egress
+	signoff run signoff/m2s_port.toml --early build/flow-top/1_synth.v --out build/signoff/early-m2s_port
+
+ci: function early check-floorplan-m2s_ingress

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements alone, by working concrete cases through it. Each
+row below is a case that broke the plan as it then stood, with the fix now in the specification and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Counting every hop, the lane register is at edge 10, an optional second station makes the read 19 cycles, and the
+       plan had claimed 17.
+     - serious
+     - Hops into stations and input registers count; ingress 9, crossbar 2, egress 5, total 16 (17 with X2).
+     - ``latency`` (``read_latency_cycles``, at most 18)
+   * - DR-2
+     - A 4-beat link FIFO against a link layer that registers its credit gives a 5-cycle loop and 0.8 beats a cycle.
+     - serious
+     - The link layer's credit-to-beat time is stated (two cycles at most) and the FIFO holds six beats.
+     - ``workload`` with the link model at its slowest answer
+   * - DR-3
+     - Rates did not follow from the plan, and a beat with two headers of one class stalled the link for good.
+     - serious
+     - Rates derived per mode and mix; each class's skid holds a whole beat.
+     - ``workload`` (``ingress_slot_rate``, ``egress_slot_rate``); ``flit256``
+   * - DR-4
+     - A core reset with credits held outside let the link, host and egress hold more credits than there is room.
+     - serious
+     - ``rst_n`` also resets the link layer, the packer and this host's state at each downstream port; the port stays
+       disabled until software enables it.
+     - ``core_reset``, with credit assertions at every interface
+   * - DR-5
+     - A write in flight at core reset never completed, a stale response could answer a new read, and ``aclk`` could miss
+       a one-cycle acknowledge.
+     - serious
+     - SLVERR at core reset, a tag on every transaction, responses held until replaced.
+     - ``core_reset`` and ``axi_reset``, each with an access in the first cycle after it
+   * - DR-6
+     - Reloading or subtracting a credit limit during traffic overshot or wrapped the counter.
+     - serious
+     - The arbiter counts outstanding credits and grants below the limit; a write changes only the bound.
+     - ``credits``, asserting outstanding credits at ``dnK_``
+   * - DR-7
+     - A window moved by separate writes briefly covered another window's range and misrouted writes.
+     - serious
+     - Shadow registers committed by the control-word write.
+     - ``windows`` (window moved during traffic, every decode checked)
+   * - DR-8
+     - A synchronous reset behind a clock gate enabled only by the write strobe never reached the registers.
+     - serious
+     - Reset is part of every gate's enable; valid bits on free clocks.
+     - ``core_reset`` (register values after reset); the four-state simulation
+   * - DR-9
+     - A vertical broadcast of all lanes needed 133% of the spine's tracks.
+     - serious
+     - Four lane copies leave the ingress opposite the doors; lanes cross the spine sideways only.
+     - top global route (overflow map and spine track use)
+   * - DR-10
+     - The first floorplan did not add up in either direction.
+     - serious
+     - Dimension table derived at 0.11 um2 a cell and resized from the first synthesis.
+     - first synthesis and placement of each partition (run table)
+   * - DR-11
+     - One solid M7 band over the eastern third cut the feed to half of each egress.
+     - serious
+     - The reserved third is interleaved, 3.2 um of every 9.6 um.
+     - ir check of each level; the project's M7 reservation check
+   * - DR-12
+     - Rotated SRAMs turn their M4 supply stripes parallel to the M5 straps.
+     - serious
+     - Macro grids cross the stripes at right angles for every orientation.
+     - grid and ir checks of each partition
+   * - DR-13
+     - A flit mode written in the middle of a 256-byte flit changed the rest of it.
+     - minor
+     - Flit-mode writes are ignored while the port is enabled.
+     - ``modes``
+   * - DR-14
+     - Two data slots of different lines in one cycle needed two writes to a one-port buffer.
+     - minor
+     - Data buffers are banked by slot position, each bank with its own address.
+     - ``workload`` and ``random`` (data checked slot by slot at every port)
+   * - DR-15
+     - A request that hit no window was dropped and its tag hung at the host.
+     - minor
+     - Its record goes to the packer on ``crd_drop_*``.
+     - ``windows`` (a miss, an overlap)
+   * - DR-16
+     - Data slots arrive at any slot position, so the data needed rotating into line positions.
+     - minor
+     - The rotation is a bank choice beside the unpacker.
+     - ingress placement record (congestion at the unpacker)
+   * - DR-17
+     - The SRAM read time was taken as 218 ps; derated it is 240 ps.
+     - minor
+     - The plan uses 240 ps.
+     - timing sign-off
+   * - DR-18
+     - One feed point per bump read 2.7% of drop, over the top's 2%.
+     - minor
+     - Each bump is modelled as points spread over its pad.
+     - ir check of the top
+   * - R2-1
+     - Window 1 (2-way) mapped host 0x2000_0000 to device 0x1000_0000, the same line as window 0's first address.
+     - serious
+     - Each window has a device base; the window's base is subtracted before the interleave bits are removed.
+     - ``windows`` (device base, two windows to one port)
+   * - R2-2
+     - Resetting one host's port reset the downstream link layers that all hosts share and stranded another host's credits.
+     - serious
+     - ``rst_n`` resets only this host's receive queue and credit state at each downstream port.
+     - specification only; a single-block bench can't show it
+   * - R2-3
+     - Requests to a disabled window returned their credits at once, so the packer had to hold any number of error tags.
+     - serious
+     - A dropped request keeps its queue place and its record carries class and opcode; the packer returns its credits
+       with the error completion, which bounds it at 32 Req and 32 RwD.
+     - ``windows`` (many misses with the packer model checking the bound)
+   * - R2-4
+     - Re-enabling the port returned the full credit pool a second time.
+     - serious
+     - Only a core reset clears the enable; limits apply at once; flit-mode writes are ignored while enabled.
+     - ``modes`` (enable written twice)
+   * - R2-5
+     - An asynchronous reset assertion could catch the register path in mid-transfer.
+     - serious
+     - Both resets pass through two-flop synchronisers as data, so assertion is synchronous too.
+     - ``core_reset`` and ``axi_reset``; the crossings check
+   * - R2-6
+     - A tag restarted by ``aresetn`` let a held response answer the next read.
+     - serious
+     - The tag is reset by the core reset only and advances for every request.
+     - ``axi_reset``
+
+No finding eased a requirement.

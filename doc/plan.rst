@@ -1,0 +1,362 @@
+M2S path of a CXL.mem upstream switch port
+===========================================
+
+This block carries host-to-device (M2S) traffic for one upstream port of an eight-port memory-pooling switch. Flits come
+from the link layer after CRC and FEC checks. The ingress partition unpacks them into Req and RwD messages, decodes each
+address against eight windows, translates it to a device address and queues it by class. A slot crossbar in the top level
+moves up to four slots a cycle to four egress partitions, one per downstream port. Each egress repacks the messages into its
+port's flit format and sends two slots a cycle as downstream credits allow. Freed ingress entries go back to the host as
+credits through the sibling block's packer, and software programs the windows and credit limits over AXI4-Lite.
+
+The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). What the block does at its ports and registers is
+in the interface specification (``interface.rst``); this document explains how it is built and why.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - estimate
+     - SRAMs
+   * - top
+     - ``m2s_port``
+     - 1
+     - 13,000 cells
+     - none
+   * - ingress partition
+     - ``m2s_ingress``
+     - ``u_ingress``
+     - 21,000 cells
+     - 8 x ``fakeregfile_64x64``, 4 x ``fakeregfile_32x46``
+   * - egress partition
+     - ``m2s_egress``
+     - ``u_egress0`` to ``u_egress3``
+     - 19,000 cells each
+     - 4 x ``fakeregfile_64x64``
+
+The egress is hardened once and its views serve all four placements.
+
+Data flow
+---------
+
+A Req takes this path, one register a step, counted from the edge that samples it on ``lnk_`` (E0).
+
+.. list-table:: Read request path with empty queues
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - E0
+     - link input register
+     - ingress, west edge
+   * - E1
+     - link FIFO entry
+     - ingress
+   * - E2
+     - unpacked slot, header skid
+     - ingress
+   * - E3
+     - window compare (hit vector, interleave select)
+     - ingress
+   * - E4
+     - translated queue entry
+     - ingress
+   * - E5
+     - header queue SRAM write
+     - ingress
+   * - E6
+     - header queue SRAM read
+     - ingress
+   * - E7
+     - queue head register
+     - ingress
+   * - E8
+     - scheduler choice
+     - ingress
+   * - E9
+     - lane register (the dequeue)
+     - ingress, east edge
+   * - E10
+     - crossbar station X1
+     - top, spine
+   * - E11
+     - egress input register
+     - egress, west edge
+   * - E12 to E16
+     - header queue, arbiter and slot mux, output register
+     - egress
+
+So a read reaches ``dnK_`` in at most 16 cycles against the requirement of 18. A hop into a station or into the next
+level's input register counts, which is why the crossbar costs two cycles. A second station X2 at a door would make it 17,
+and it is added only if placed timing needs it. The dequeue at E9 sets ``deq_req``, which the credit merge in the top
+registers and puts on ``crd_req_count`` two edges later, within the bound of 4.
+
+Ingress
+-------
+
+**Link FIFO and credits.** The link layer turns a credit into a beat within two cycles. A beat sampled at E0 is written at
+E1 and leaves at E2, and its credit is registered on ``lnk_credit`` at E2. The link layer samples it at E3 and its next beat
+is sampled at E4 or E5. Counting the input register, a credit therefore comes back as a beat at most five edges after it was
+granted, so five beats are in flight and a FIFO of six keeps one spare. This is what lets the ingress take a beat every
+cycle with the slowest link layer that the interface allows.
+
+**Slot unpacker.** Each beat's four slot types are decoded at once. Headers go to a skid per class that holds a whole beat
+of one class (four headers). A beat is taken only when both skids can hold its headers, and one header of each class leaves
+its skid a cycle. Data slots are numbered in arrival order. Data slot ``j`` goes to bank ``j mod 4`` of the data buffer at
+line ``(j div 4) mod 64``, so the rotation that places a data slot in its line position is a choice of bank, and a line can be
+written a quarter at a time with no staging register. Line ``k`` belongs to the ``k``-th RwD header, because the link sends
+data in header order.
+
+The skid depth decides whether the link is ever held off. With a workload drawn in blocks of four (two Req and two RwD in
+random order), a beat holds at most four headers of one class and the header paths keep up. A depth of two, which takes one
+beat with two headers of a class, would hold off the link whenever three Req arrive in one beat.
+
+**Decoder and translator.** The Req and RwD header lanes each compare their address with all eight windows in parallel. The
+first stage registers the hit vector and each window's interleave select. The second picks the lowest hit, reads the target
+port and forms the device address (offset from the base, interleave bits removed, device base added). Every address fans to
+sixteen comparators, so the comparator inputs are registered copies placed near the window registers.
+
+A window is programmed through shadow registers and becomes active in one cycle when its control word is written, so the
+decoder never sees half a window. A request that hits no window is still queued, with a drop flag, so that it leaves in its
+class's order and its record goes to the packer when it reaches the head.
+
+**Queues and data buffer.** Each class has a 32-entry header queue made of two ``fakeregfile_32x46`` side by side (92 bits).
+An entry holds the 80-bit header with its device address, the target port and the drop flag. The data buffer is eight
+``fakeregfile_64x64`` arranged as four banks of 128 bits, one per slot position, each with its own read and write address.
+It holds 64 lines. Since the host holds at most 32 RwD credits, no more than 32 lines are ever in use, and the data-line
+credits never bind first.
+
+**Scheduler.** Four lanes leave the ingress each cycle. At most two carry slots for one port, because each egress takes two
+slots a cycle, and at most one header of each class leaves, because each queue is read once a cycle. Single data slots may
+share a port's two lanes with a header, so a port can be given two slots every cycle. This matters at full rate: with traffic
+to two ports, every lane must be used every cycle. An RwD's data are sent to a port only after its header's credit at that
+port was debited, so the egress always has room for them.
+
+**Lanes.** The lane register drives four copies of its lanes, one out of the ingress's east edge opposite each egress door,
+on repeated wiring inside the ingress. The spine has no room for a vertical broadcast of 528 bits, so lanes cross it sideways
+only.
+
+Top
+---
+
+**Crossbar.** At each egress door the top selects the lanes whose hit bit names that port (at most two) into the station
+X1, in lane order, and drives the egress's input. Egress credit returns come back through one register station at the same
+door.
+
+**Credit merge.** Dequeue events from the ingress become per-class credit returns on ``crd_``, up to four of each class a
+cycle. When software enables the port, the full pool (32 Req, 32 RwD, 64 data lines) is returned through the same counters.
+Drop records pass through one a cycle.
+
+**Register path.** The AXI4-Lite slave runs on ``aclk`` and hands each transaction to a register hub on ``clk``, which
+decodes the whole map and reaches the ingress, each egress and the top's own registers over the ``csr_`` bus. Because
+``aclk`` is ``clk`` divided by two with aligned edges, the two are timed together and the handshake needs no synchroniser. The
+slave holds a request stable until a response with its tag appears, and the hub holds each response until the next request
+replaces it. The tag is reset only by the core reset and advances for every request, so a response from before an ``aclk``
+reset can't be taken for a later request.
+
+Egress
+------
+
+Two lanes a cycle enter the input register. Headers go to a queue per class in flops, ``EGRESS_HDR_DEPTH`` entries each
+(8). Data slots go to a 128-slot buffer of four ``fakeregfile_64x64`` in two banks (even and odd slots), each with its own
+address, so two consecutive data slots in any alignment are written in one cycle. The egress pairs its ``k``-th RwD header
+with the ``k``-th group of four data slots that it receives.
+
+The slot-packing arbiter fills two slot positions a cycle. It makes the grant, the per-class credit debit and the
+slot-format choice in one cycle, and its grant drives the 256-bit slot mux into the output register. An RwD is granted only
+when its four data slots are in the buffer, and the first data slots are prefetched into registers so that the mux never
+waits on an SRAM read. When both classes can be granted, Req wins. This is the frozen design's rule, and it lets an RwD wait
+for as long as Req keep coming.
+
+``EGRESS_HDR_DEPTH`` is the parameter that moves the egress's size most. It is a package constant, since a hardened block
+takes no parameter override, and it is chosen after the first synthesis (see `Sizing`_).
+
+Rates
+-----
+
+.. list-table:: Sustained rates
+   :header-rows: 1
+
+   * - traffic
+     - ingress, slots a cycle
+     - each egress, slots a cycle
+   * - 68-byte, Req and RwD in equal numbers
+     - 4.0
+     - 2.0 with two ports loaded
+   * - 68-byte, only RwD
+     - 4.0 with four ports loaded
+     - 1.875
+   * - 68-byte, only Req
+     - 1.0
+     - 1.0 at most
+   * - 256-byte
+     - 3.75
+     - 1.875
+
+In 68-byte mode an egress flit has one header slot and three generic slots. With equal numbers of Req and RwD there are 4/3
+headers for every four slots, so every header slot can be filled and the rest fill the generic slots. With only RwD, each
+message takes five slots, and the generic slots of 16 flits (48) carry the data of 12 RwDs, so 4 of the 16 header slots are
+empty and 60 of 64 slots are used (1.875 a cycle). With only Req, the ingress takes one header a cycle, which already asks
+the sibling for a full line of read data every cycle. In 256-byte mode the link brings 15 slots every four cycles, and an
+egress sends 15 slots and one empty position every eight.
+
+The sustained rates are measured on the equal mix in 68-byte mode, drawn in blocks of four messages (one Req and one RwD to
+each of two ports, in random order) through a 2-way window, one pair of ports at a time. Each port then takes two slots a
+cycle and the link offers four.
+
+Memories
+--------
+
+All SRAMs are 1R1W on ``clk``, with ``rclk`` and ``wclk`` on one net, behind the wrappers ``ram_64x64`` and ``ram_32x46``.
+The kit's simulation models have the wrong ports, so the project has its own (``rtl/sim``). Read data appear 240 ps after
+the read edge (218 ps in the typical Liberty, derated by 10%), and every input needs 50 ps of setup and hold, which takes a
+few hold buffers on each input. The macro pins are all on the left edge on M4, so the macros are placed with that edge
+towards the logic that they serve.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organisation
+   * - ingress header queues
+     - 4 x 32x46
+     - two per class, 32 entries of 92 bits
+   * - ingress data buffer
+     - 8 x 64x64
+     - four banks of 128 bits, 64 lines
+   * - egress data buffer (each)
+     - 4 x 64x64
+     - two banks of 128 bits, 128 slots
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the AXI4-Lite slave
+   * - ``aclk``
+     - ``aclk``
+     - 2.0 ns
+     - 10 ns
+     - the AXI4-Lite slave
+
+The switch's clock unit makes ``aclk`` by dividing ``clk`` by two, with rising edges aligned at the block's boundary. In
+``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clock ports carry the 100 MHz scan clock, and capture uses it too.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV on cells and nets and 10% on the SRAMs, whose
+only timing view is typical.
+
+Each reset passes as data through a two-flop synchroniser on its own clock (``rst_n`` on ``clk``, ``aresetn`` on ``aclk``),
+so assertion reaches the logic synchronously too and no register sees a reset edge between clock edges. ``test_mode`` then
+holds both released, so scan controls every register. The top re-times the synchronised core reset into each partition,
+where it is an ordinary synchronous input. No register has an asynchronous reset, because no ASAP7 scan flop has one.
+
+``rst_n`` is the port's core reset. The link layer, the sibling's packer and this host's receive queue and credit state at
+each downstream port are reset by the same signal, so every credit counter on both sides of every interface starts at zero.
+The shared downstream link layers are not reset, so a core reset of one host's port leaves the other hosts' traffic alone.
+What each reset does at the ports is in the interface specification.
+
+Test and clock gating
+---------------------
+
+Every register except the synchroniser stages is scanned. Flops are swapped to ``SDFH`` cells and stitched by location
+after placement by the project's own scripts, because OpenROAD's ``scan_replace`` fails on ASAP7. Chains stay within one
+clock domain, hold at most 800 flops and are balanced within 10% inside a level. Each level's chains come out on its own
+ports and reach the top's ``scan_in`` and ``scan_out`` (4 chains for the top, 12 for the ingress, 6 for each egress).
+
+Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable on ``scan_en``. Each level
+gates the clocks of its wide register groups: header queue entries, crossbar stations, the link FIFO and the window
+registers. A gated group with a reset has the reset in its gate's enable, because a synchronous reset needs a clock edge.
+Valid bits stay on free-running clocks.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as wide. Ingress and credit return are on the west edge, AXI4-Lite on the
+south, and the egresses stack along the east edge, each with its port on that edge.
+
+.. list-table:: First cut of the floorplan
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - size (um)
+   * - die
+     - 0 to 168
+     - 0 to 252
+     - 168 x 252
+   * - south strip
+     - 0 to 168
+     - 0 to 20
+     - 168 x 20
+   * - west port strip
+     - 0 to 4
+     - 20 to 252
+     - 4 wide
+   * - ``u_ingress``
+     - 4 to 46
+     - 20 to 252
+     - 42 x 232
+   * - spine
+     - 46 to 56
+     - 20 to 252
+     - 10 wide
+   * - ``u_egressK``
+     - 56 to 164
+     - 20 + 60K to 72 + 60K
+     - 108 x 52
+   * - channels between egresses
+     - 56 to 164
+     - 8 each
+     -
+   * - east port strip
+     - 164 to 168
+     - 20 to 252
+     - 4 wide
+
+The first cut assumes 0.11 um2 a cell after scan and repair. The ingress then needs 21,000 x 0.11 = 2,310 um2 of cells and
+2,281 um2 of macros (8 x 234 plus 4 x 102), 4,591 um2 in all, which at 52% is 8,830 um2; 42 x 232 um gives 9,744. An egress
+needs 2,090 um2 of cells and 936 um2 of macros, which at 54% is 5,604 um2, and 108 x 52 um gives 5,616. After the first
+synthesis the partitions are sized from their measured area at these utilizations, and the outline follows.
+
+The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoder and header SRAMs sit at
+mid-height, where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the
+datapath, and the scheduler and lane register lie along the east edge, with the four lane copies leaving opposite the four
+doors. In each egress the SRAMs face the arbiter and slot mux with their pins. The spine holds the crossbar stations at each
+door and carries the register bus, resets and scan lengthwise. The south strip holds the AXI4-Lite slave, the register hub,
+the reset synchronisers and, at its west end, the credit merge. Channels between partitions are at most 12 um wide.
+
+Routing and power
+-----------------
+
+Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power only. The chip's own buses pass over the block, so one
+third of the M7 tracks across the whole outline are reserved for them: a band 3.2 um wide in every 9.6 um, counted from the
+die's west edge and running the full height, in which the top puts no wire or via of any net. Interleaving the bands keeps
+M7 straps over every part of the die, so that M8 can feed the partitions' M6 supply pins everywhere. A single band over the
+eastern third would leave half of each egress without a feed.
+
+Each partition has its own grid (M1 rails, M2 follow-pins, M5 and M6 straps) with supply pins on M6. Each SRAM's macro grid
+crosses its M4 supply stripes at right angles whatever its orientation. The top has an M8 and M9 mesh, and M7 straps outside
+the reserved bands join the partitions' M6 pins and the top's own cell grid. Bumps on a 50 um grid, VDD and VSS alternating,
+feed M9, each modelled as points spread over its 16 um pad. The 3% static drop allowed per rail is shared out as 2% for the
+top's grid and 1% for each partition's, because the drops add. The SRAMs are counted at 1.2 mW (64x64) and 0.8 mW (32x46),
+which are estimates.
+
+Sizing
+------
+
+``EGRESS_HDR_DEPTH`` can be 4 to 10. At 8 the egress sustains two slots a cycle on the measured workload. After the first
+synthesis it is set to the value, among those that still meet the rates, whose cell count comes nearest the estimate.

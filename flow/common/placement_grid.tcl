@@ -1,0 +1,121 @@
+# Macro placement helpers: lookup by master and hierarchy, placement on the site grid, hold buffer room
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc level_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The one macro of a master under a hierarchy path (glob, on the unescaped instance name)
+proc find_macro {master path} {
+    set found {}
+    foreach inst [level_macros] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $master && [string match $path $name]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master match $path"
+    }
+    return [lindex $found 0]
+}
+
+# Lower-left corner on the core's site grid, rounded up, in microns from the core's origin
+proc place_on_grid {inst x y orientation} {
+    set core [[ord::get_db_block] getCoreArea]
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    set site [$row getSite]
+    set site_width [microns [$site getWidth]]
+    set row_height [microns [$site getHeight]]
+    set snapped_x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    set snapped_y [expr {ceil($y / $row_height - 1e-6) * $row_height}]
+    $inst setOrient $orientation
+    $inst setLocation [expr {[$core xMin] + [dbu $snapped_x]}] [expr {[$core yMin] + [dbu $snapped_y]}]
+    $inst setPlacementStatus FIRM
+}
+
+proc bbox_microns {inst} {
+    set box [$inst getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# The edge of a placed macro that holds its signal pins
+proc pin_edge {inst} {
+    lassign [bbox_microns $inst] x0 y0 x1 y1
+    set sums {west 0 east 0 south 0 north 0}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set distances [list west [expr {$x - $x0}] east [expr {$x1 - $x}] south [expr {$y - $y0}] north [expr {$y1 - $y}]]
+        set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+        dict incr sums $nearest
+    }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
+}
+
+# A strip along each macro's pin edge, beyond the rows' halo, where the placer fills at most half the sites, so
+# that the hold buffers that the SRAM inputs need (about five an input) find room beside the pins after the tree
+set hold_buffers_per_input 5
+set hold_strip_density 50
+proc reserve_hold_buffer_room {row_halo} {
+    global hold_buffers_per_input hold_strip_density
+    set buffer_area [expr {[microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * 0.27}]
+    set block [ord::get_db_block]
+    foreach inst [level_macros] {
+        set inputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                set driver_is_tie 0
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                        set driver_is_tie 1
+                    }
+                }
+                if {!$driver_is_tie} {
+                    incr inputs
+                }
+            }
+        }
+        lassign [bbox_microns $inst] x0 y0 x1 y1
+        set edge [pin_edge $inst]
+        if {$edge in {west east}} {
+            set length [expr {$y1 - $y0}]
+        } else {
+            set length [expr {$x1 - $x0}]
+        }
+        set depth [expr {$inputs * $hold_buffers_per_input * $buffer_area / ($length * (100 - $hold_strip_density) / 100.0)}]
+        lassign $row_halo halo_x halo_y
+        switch $edge {
+            west { set strip [list [expr {$x0 - $halo_x - $depth}] $y0 [expr {$x0 - $halo_x}] $y1] }
+            east { set strip [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + $depth}] $y1] }
+            south { set strip [list $x0 [expr {$y0 - $halo_y - $depth}] $x1 [expr {$y0 - $halo_y}]] }
+            north { set strip [list $x0 [expr {$y1 + $halo_y}] $x1 [expr {$y1 + $halo_y + $depth}]] }
+        }
+        lassign $strip sx0 sy0 sx1 sy1
+        set blockage [odb::dbBlockage_create $block [dbu $sx0] [dbu $sy0] [dbu $sx1] [dbu $sy1]]
+        $blockage setMaxDensity $hold_strip_density
+        puts [format "floorplan: %s pins %s, %d inputs, hold buffer strip %.2f um deep" [$inst getName] $edge $inputs $depth]
+    }
+}
+
+proc expect_pin_edge {inst edge} {
+    set found [pin_edge $inst]
+    if {$found ne $edge} {
+        error "floorplan: [$inst getName] has its pins on the $found edge, not the $edge edge"
+    }
+}

@@ -1,0 +1,2 @@
+# Egress placement settings
+set place_density 0.62

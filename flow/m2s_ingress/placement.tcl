@@ -1,0 +1,2 @@
+# Ingress placement settings
+set place_density 0.60
