@@ -40,4 +40,7 @@ early: place-m2s_ingress synth-m2s_egress synth-m2s_port
 	signoff run signoff/m2s_egress.toml --early build/flow-part/m2s_egress/1_synth.v --out build/signoff/early-m2s_egress
 	signoff run signoff/m2s_port.toml --early build/flow-top/1_synth.v --out build/signoff/early-m2s_port
 
-ci: function early check-floorplan-m2s_ingress
+ci:
+	$(MAKE) function
+	$(MAKE) early
+	$(MAKE) check-floorplan-m2s_ingress test-check-floorplan

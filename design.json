@@ -59,11 +59,26 @@
   "bench": {
     "top": "m2s_tb",
     "files": [
-      "PLACEHOLDER"
+      "model/m2s_model_pkg.sv",
+      "tb/m2s_tb_pkg.sv",
+      "tb/m2s_tb.sv"
     ],
     "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 2,
     "plusargs": [
-      "+test=PLACEHOLDER"
+      "+test=workload",
+      "+test=latency",
+      "+test=flit256",
+      "+test=windows",
+      "+test=credits",
+      "+test=resets",
+      "+test=registers",
+      "+test=arbitration",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,13 +47,27 @@
       "rtl/axi_lite_slave.sv",
       "rtl/csr_hub.sv",
       "rtl/m2s_port.sv",
-      "PLACEHOLDER"
+      "model/m2s_model_pkg.sv",
+      "tb/m2s_tb_pkg.sv",
+      "tb/m2s_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_ingress",
     "plusargs": [
-      "+test=PLACEHOLDER"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=flit256",
+      "+test=windows",
+      "+test=credits",
+      "+test=resets",
+      "+test=registers",
+      "+test=arbitration",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=5"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 2
   },
   "spec": "doc/plan.rst",
   "model": "model/m2s_model_pkg.sv",

@@ -300,16 +300,18 @@ between flits when there is nothing to send.
      - 8
      - positions 0 to 14 are generic; position 15 is always empty
 
-A header slot holds a header or is empty. A generic slot holds the next data slot of the RwD whose data are still being
-sent, if there is one, and otherwise a header or nothing. So an RwD's four data slots take the next four generic positions
-after its header, across flits if needed, and header slots in between carry new headers. A flit is started only when a
+A header slot holds a header or is empty. A generic slot holds the next data slot owed by a granted RwD, if there is one,
+and otherwise a header or nothing. So an RwD's four data slots take the next four generic positions after its header and
+after the data of any earlier RwD, across flits if needed, and header slots in between carry new headers (an RwD among
+them). A flit is started only when a
 header can be granted or a granted RwD still has data slots to send. Once started it is sent to its end, with empty slots
 where nothing can be granted.
 
 **Arbitration.** A Req can be granted when the port is enabled, a Req header is waiting and the Req credits outstanding at
 the port are fewer than ``REQ_LIMIT``. An RwD can be granted under the same conditions for RwD, and only once its four data
 slots are in the egress. When both classes can be granted for one position, Req wins. At most one header of each class is
-granted a cycle. A grant debits one credit of its class in the same cycle.
+granted a cycle, so an RwD that loses a position to a Req takes the next position of that cycle that may carry a header.
+A grant debits one credit of its class in the same cycle.
 
 **Downstream credits.** ``dnK_crd_req`` and ``dnK_crd_rwd`` each return one credit. The egress counts the credits outstanding
 per class. A grant and a return in one cycle leave the count unchanged, except that a return is ignored when the count
@@ -424,14 +426,18 @@ Where requests meet
 - **Enable written twice.** The second write has no effect, and no pool is returned again.
 - **Request that hits no window.** Dropped in queue order, as described under `Decode and translation`_.
 - **Read and write waiting together on AXI4-Lite.** The write is taken first.
-- **RwD and Req both grantable at an egress.** Req wins. An RwD can wait for as long as Req headers keep coming.
+- **RwD and Req both grantable at an egress.** Req wins the position. Since only one Req is granted a cycle, the RwD takes
+  the next position in that cycle that may carry a header, if there is one (in 68-byte mode, position 1 of a flit's first
+  beat when no data are owed).
 
 Resets
 ------
 
 ``rst_n`` and ``aresetn`` each pass through a two-flop synchroniser on their own clock and are then re-timed towards the
 partitions, so both assertion and release take effect at most four edges of their clock later. A reset must therefore last
-at least four cycles of its clock, and the ports are quiet from the fourth edge after it is asserted. The link layer, the sibling's packer and this host's receive state at each downstream port are reset
+at least four cycles of its clock, and the ports are quiet from the fourth edge after it is asserted. The link layer, the
+packer and the downstream ports ignore ``lnk_credit``, ``crd_*`` and ``dnK_`` while ``rst_n`` is low, so what the block
+sends in those edges is never counted. The link layer, the sibling's packer and this host's receive state at each downstream port are reset
 by the same ``rst_n``.
 
 **Core reset alone** (``rst_n`` low, ``aresetn`` high). All messages in flight are dropped. Windows, limits, flit modes,

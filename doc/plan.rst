@@ -167,8 +167,10 @@ with the ``k``-th group of four data slots that it receives.
 The slot-packing arbiter fills two slot positions a cycle. It makes the grant, the per-class credit debit and the
 slot-format choice in one cycle, and its grant drives the 256-bit slot mux into the output register. An RwD is granted only
 when its four data slots are in the buffer, and the first data slots are prefetched into registers so that the mux never
-waits on an SRAM read. When both classes can be granted, Req wins. This is the frozen design's rule, and it lets an RwD wait
-for as long as Req keep coming.
+waits on an SRAM read. When both classes can be granted for a position, Req wins. This is the frozen design's rule. Since
+the arbiter grants at most one header of each class a cycle, an RwD that loses a position takes the next one in the same
+cycle, so the protocol model finds no starvation of RwD behind Req in this arbiter. It does find it in an arbiter that grants
+one header a cycle (see `Protocol models`_).
 
 ``EGRESS_HDR_DEPTH`` is the parameter that moves the egress's size most. It is a package constant, since a hardened block
 takes no parameter override, and it is chosen after the first synthesis (see `Sizing`_).
@@ -287,7 +289,7 @@ Floorplan
 The outline is a rectangle 1.5 times as tall as wide. Ingress and credit return are on the west edge, AXI4-Lite on the
 south, and the egresses stack along the east edge, each with its port on that edge.
 
-.. list-table:: First cut of the floorplan
+.. list-table:: Floorplan
    :header-rows: 1
 
    * - region
@@ -295,42 +297,69 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 168
-     - 0 to 252
-     - 168 x 252
+     - 0 to 184.27
+     - 0 to 276.48
+     - 184.27 x 276.48
    * - south strip
-     - 0 to 168
+     - 0 to 184.27
      - 0 to 20
-     - 168 x 20
+     - 184.27 x 20
    * - west port strip
      - 0 to 4
-     - 20 to 252
+     - 20 to 276.48
      - 4 wide
    * - ``u_ingress``
-     - 4 to 46
-     - 20 to 252
-     - 42 x 232
+     - 4 to 75.44
+     - 20 to 276.23
+     - 71.44 x 256.23
    * - spine
-     - 46 to 56
-     - 20 to 252
+     - 75.44 to 85.44
+     - 20 to 276.48
      - 10 wide
    * - ``u_egressK``
-     - 56 to 164
-     - 20 + 60K to 72 + 60K
-     - 108 x 52
+     - 85.44 to 180.27
+     - 20 + 66.05K to 78.05 + 66.05K
+     - 94.82 x 58.05
    * - channels between egresses
-     - 56 to 164
+     - 85.44 to 180.27
      - 8 each
      -
    * - east port strip
-     - 164 to 168
-     - 20 to 252
+     - 180.27 to 184.27
+     - 20 to 276.48
      - 4 wide
 
-The first cut assumes 0.11 um2 a cell after scan and repair. The ingress then needs 21,000 x 0.11 = 2,310 um2 of cells and
-2,281 um2 of macros (8 x 234 plus 4 x 102), 4,591 um2 in all, which at 52% is 8,830 um2; 42 x 232 um gives 9,744. An egress
-needs 2,090 um2 of cells and 936 um2 of macros, which at 54% is 5,604 um2, and 108 x 52 um gives 5,616. After the first
-synthesis the partitions are sized from their measured area at these utilizations, and the outline follows.
+The partitions are sized from their first placement (scan flops, repair and spares included), at 52% for the ingress and
+54% for each egress, counting standard cells, taps and macros over the core:
+
+.. list-table:: Partition sizes
+   :header-rows: 1
+
+   * - level
+     - cells and taps (um2)
+     - SRAMs (um2)
+     - core needed (um2)
+     - core (um)
+     - die (um)
+   * - ingress
+     - 6,869
+     - 2,281
+     - 17,596
+     - 69.28 x 254.07
+     - 71.44 x 256.23
+   * - egress
+     - 1,860
+     - 936
+     - 5,179
+     - 92.66 x 55.89
+     - 94.82 x 58.05
+
+The heights follow from the outline's shape. With a south strip of 20 um, a 10 um spine, 4 um port strips and 8 um channels,
+an egress height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from
+the areas above. The outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um), and the die comes out
+at 184.27 x 276.48 um. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
+and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
+the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
 
 The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoder and header SRAMs sit at
 mid-height, where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the
@@ -344,7 +373,9 @@ Routing and power
 
 Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power only. The chip's own buses pass over the block, so one
 third of the M7 tracks across the whole outline are reserved for them: a band 3.2 um wide in every 9.6 um, counted from the
-die's west edge and running the full height, in which the top puts no wire or via of any net. Interleaving the bands keeps
+die's west edge and running the full height, in which the top puts no wire or via of any net. Each band is the last 3.2 um
+of its 9.6 um period (6.4 to 9.6 um, 16.0 to 19.2 um and so on), so that the first period starts with an M7 strap over
+the west port strip. Interleaving the bands keeps
 M7 straps over every part of the die, so that M8 can feed the partitions' M6 supply pins everywhere. A single band over the
 eastern third would leave half of each egress without a feed.
 
@@ -354,6 +385,35 @@ the reserved bands join the partitions' M6 pins and the top's own cell grid. Bum
 feed M9, each modelled as points spread over its 16 um pad. The 3% static drop allowed per rail is shared out as 2% for the
 top's grid and 1% for each partition's, because the drops add. The SRAMs are counted at 1.2 mW (64x64) and 0.8 mW (32x46),
 which are estimates.
+
+Protocol models
+---------------
+
+The credit and ordering rules are the block's main job, so two small Murphi models were checked before the RTL
+(``make model``, outside CI, about four minutes).
+
+The first covers messages and credits: link beats against beat credits, the per-class ingress queues with their data lines,
+egress credits, downstream credits with a limit that software can change, credit return to the host including the pool at
+enable, a request that hits no window, and a core reset at any time. It is cut to one Req credit, two RwD and two data-line
+credits, a one-beat link FIFO and one egress entry per class. It checks credit conservation at every interface, queue
+overflow, order, data staying with its header, and that every state can drain.
+
+The second runs the ingress scheduler and the egress arbiter cycle by cycle in 68-byte mode, with one register stage
+standing for the lane register, the station and the egress input register. Drops, resets and limit writes are left to the
+first model. It checks the lane rules, credits at both ports, data order against headers and the flit format.
+
+What they settled:
+
+- A dropped RwD waits at its queue head until its data line is full before it is removed. Removed earlier, its line is freed
+  while the host still owes the data, which then land in a later RwD's line.
+- An RwD's data slots follow the data of earlier RwDs, and an RwD header may be granted while earlier data are still owed.
+  Otherwise a port carrying only RwD reaches 10 of 12 slots instead of 15 of 16.
+- A flit also starts when a granted RwD still owes data slots, or its last slots would wait for the next header.
+- With one header of each class granted a cycle, a ready RwD is never passed over for a whole flit. With one header a cycle,
+  Req arriving every cycle with credits returned every cycle hold an RwD back for good (the model's counterexample: port 0,
+  ``REQ_LIMIT`` 2, one RwD with its data in the egress, then a Req and a Req credit every cycle; after 16 flits the RwD is
+  still waiting). The bench replays this case and checks that this arbiter grants the RwD within its first ready flit.
+- The egress data buffer needs no credit of its own, since each RwD header credit brings room for four slots.
 
 Sizing
 ------

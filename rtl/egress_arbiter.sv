@@ -1,8 +1,8 @@
 // Slot-packing arbiter of one downstream port. Each cycle it fills the two slot positions of a beat with the next owed data
 // slots, the Req head or the RwD head, debits the class credit and loads the output register, all from registered
-// readiness flags, so the grant reaches the slot mux after a few gates. An RwD is ready only once its four data slots are
-// in the data window or on their way into it, and its data then take the next four generic positions, across flits if
-// needed.
+// readiness flags, so the grant reaches the slot mux after a few gates. An RwD is ready once its four data slots are in
+// the data buffer, at least four slots stand in the data window or on their way into it, and at most eight are still
+// owed to earlier RwDs. Its data then take the next four generic positions, across flits if needed.
 module egress_arbiter
   import m2s_pkg::*;
 (
@@ -18,7 +18,9 @@ module egress_arbiter
   input  logic [HDR_BITS-1:0]    rwd_header,
   input  logic [SLOT_BITS-1:0]   data_head,
   input  logic [SLOT_BITS-1:0]   data_next,
+  input  logic [1:0]             data_writing,
   input  logic [1:0]             data_reading,
+  input  logic [4:0]             data_present,
   output logic                   grant_req,
   output logic                   grant_rwd,
   output logic [1:0]             data_taken,
@@ -32,9 +34,14 @@ module egress_arbiter
 
   localparam int PAD_BITS = SLOT_BITS - HDR_BITS;
 
+  // Most data slots still owed to earlier RwDs when an RwD is granted. A granted RwD returns its credit at once, so
+  // without this bound the data owed could grow, with only RwD traffic, until the data buffer overflowed. Eight lets the
+  // next RwD go while the two before it are still sending.
+  localparam logic [4:0] OWED_LIMIT = 5'd8;
+
   logic [2:0] beat;
   logic [4:0] pending_data;
-  logic [4:0] unclaimed_data;
+  logic [7:0] unclaimed_data;
   logic data_ready;
 
   logic req_ready;
@@ -58,7 +65,15 @@ module egress_arbiter
   logic [1:0] late_type;
   logic [2:0] last_beat;
   logic [4:0] claimed_data;
-  logic [4:0] unclaimed_after_read;
+  logic [7:0] unclaimed_after_write;
+  logic unclaimed_over_3;
+  logic unclaimed_over_7;
+  logic present_over_3;
+  logic present_over_4;
+  logic present_over_5;
+  logic present_if_idle;
+  logic ready_if_granted;
+  logic ready_if_idle;
   logic output_clock;
 
   // Readiness
@@ -119,26 +134,87 @@ module egress_arbiter
     end
   end
 
-  // Flit, data and readiness state. Unclaimed slots include those in flight from the SRAM. At most two are in flight, so
-  // with four unclaimed the first two are already in the window, and an RwD granted now can need no more before the
-  // others land.
+  // Flit and data state
   assign last_beat = flit_mode_256 ? 3'd7 : 3'd1;
   assign claimed_data = grant_rwd ? 5'd4 : 5'd0;
-  assign unclaimed_after_read = unclaimed_data + 5'(data_reading);
+  assign unclaimed_after_write = unclaimed_data + 8'(data_writing);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat <= '0;
       pending_data <= '0;
       unclaimed_data <= '0;
-      data_ready <= 1'b0;
     end else begin
       if (beat_valid) begin
         beat <= (beat == last_beat) ? 3'd0 : beat + 3'd1;
       end
       pending_data <= pending_data - 5'(data_taken) + claimed_data;
-      unclaimed_data <= unclaimed_after_read - claimed_data;
-      data_ready <= grant_rwd ? unclaimed_after_read > 5'd7 : unclaimed_after_read > 5'd3;
+      unclaimed_data <= unclaimed_after_write - 8'(claimed_data);
+    end
+  end
+
+  // RwD readiness for the next cycle, for each outcome of this cycle's grant
+  // An RwD may be granted while some of its data slots are still in the SRAM, as long as four slots stand in the window
+  // or in flight. We take at most two slots a cycle and a read lands two cycles after it is issued, so the later slots
+  // arrive in time, and a window too full to read holds more slots than we can take before the next read lands.
+  // The counts after this cycle's writes and reads are compared before the write and read counts are known.
+  always_comb begin
+    case (data_writing)
+      2'd2: begin
+        unclaimed_over_3 = unclaimed_data > 8'd1;
+        unclaimed_over_7 = unclaimed_data > 8'd5;
+      end
+      2'd1: begin
+        unclaimed_over_3 = unclaimed_data > 8'd2;
+        unclaimed_over_7 = unclaimed_data > 8'd6;
+      end
+      default: begin
+        unclaimed_over_3 = unclaimed_data > 8'd3;
+        unclaimed_over_7 = unclaimed_data > 8'd7;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (data_reading)
+      2'd2: begin
+        present_over_3 = data_present > 5'd1;
+        present_over_4 = data_present > 5'd2;
+        present_over_5 = data_present > 5'd3;
+      end
+      2'd1: begin
+        present_over_3 = data_present > 5'd2;
+        present_over_4 = data_present > 5'd3;
+        present_over_5 = data_present > 5'd4;
+      end
+      default: begin
+        present_over_3 = data_present > 5'd3;
+        present_over_4 = data_present > 5'd4;
+        present_over_5 = data_present > 5'd5;
+      end
+    endcase
+  end
+
+  // A granted RwD takes at most one slot this cycle
+  assign ready_if_granted = present_over_4 && unclaimed_over_7 && pending_data <= OWED_LIMIT - 5'd4;
+
+  always_comb begin
+    if (early_data && !last_empty && data_left) begin
+      present_if_idle = present_over_5;
+    end else if (early_data || (!last_empty && data_left)) begin
+      present_if_idle = present_over_4;
+    end else begin
+      present_if_idle = present_over_3;
+    end
+  end
+
+  assign ready_if_idle = present_if_idle && unclaimed_over_3 && pending_data <= OWED_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_ready <= 1'b0;
+    end else begin
+      data_ready <= grant_rwd ? ready_if_granted : ready_if_idle;
     end
   end
 

@@ -11,13 +11,16 @@ module egress_data_buffer
   input  logic [3:0]             lane_type,
   input  logic [2*SLOT_BITS-1:0] lane_data,
   input  logic [1:0]             data_taken,
+  output logic [1:0]             data_writing,
   output logic [1:0]             data_reading,
+  output logic [4:0]             data_present,
   output logic [SLOT_BITS-1:0]   data_head,
   output logic [SLOT_BITS-1:0]   data_next
 );
 
-  // Window slots per bank
-  localparam int WINDOW_DEPTH = 4;
+  // Window slots per bank. With three, a window too full to read holds more slots than the arbiter can take in the two
+  // cycles that a read needs, so a slot that the arbiter will want is never held back in the SRAM.
+  localparam int WINDOW_DEPTH = 3;
   localparam int WINDOW_SLOTS = 2 * WINDOW_DEPTH;
   localparam int WINDOW_POINTER_BITS = (WINDOW_DEPTH > 4) ? 3 : 2;
   localparam logic [WINDOW_POINTER_BITS-1:0] WINDOW_LAST = WINDOW_POINTER_BITS'(WINDOW_DEPTH - 1);
@@ -123,7 +126,9 @@ module egress_data_buffer
     end
   end
 
+  assign data_writing = write_count;
   assign data_reading = read_count;
+  assign data_present = window_used;
 
   // Even bank
   ram_64x64 u_even_low (

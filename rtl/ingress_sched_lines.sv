@@ -21,13 +21,11 @@ module ingress_sched_lines
   output logic       second_ready,
   output logic [5:0] second_line,
   output logic       third_ready,
-  output logic [5:0] third_line,
-  output logic       crowded
+  output logic [5:0] third_line
 );
 
   // A port holds at most one line per RwD credit.
   localparam int DEPTH = EGRESS_HDR_DEPTH;
-  localparam int LINES_AHEAD = 1;
 
   logic [3:0]            fill;
   logic [DEPTH-1:0][5:0] entry_line;
@@ -47,7 +45,6 @@ module ingress_sched_lines
   assign second_ready = (fill > 4'd1) & entry_ready[1];
   assign third_line = entry_line[2];
   assign third_ready = (fill > 4'd2) & entry_ready[2];
-  assign crowded = fill >= 4'(LINES_AHEAD);
 
   // Ready marks, including this cycle's write
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_complete

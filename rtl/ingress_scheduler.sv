@@ -59,7 +59,6 @@ module ingress_scheduler
   logic [63:0]                 line_complete;
 
   logic [PORTS-1:0]            line_done;
-  logic [PORTS-1:0]            lines_crowded;
   logic [PORTS-1:0]            current_ready;
   logic [PORTS-1:0][5:0]       current_line;
   logic [PORTS-1:0]            coming_ready;
@@ -134,7 +133,7 @@ module ingress_scheduler
   // A dropped RwD waits until its line is complete. Otherwise a late data slot would mark the line for its next user.
   assign req_grant = req_head_valid & ~req_head_drop & req_credit_ok[req_head_port];
   assign req_discard = req_head_valid & req_head_drop;
-  assign rwd_grant = rwd_head_valid & ~rwd_head_drop & rwd_credit_ok[rwd_head_port] & (rwd_line_done | ~lines_crowded[rwd_head_port]);
+  assign rwd_grant = rwd_head_valid & ~rwd_head_drop & rwd_credit_ok[rwd_head_port];
   assign rwd_discard = rwd_head_valid & rwd_head_drop & ~req_discard & rwd_line_done;
   assign req_pop = req_grant | req_discard;
   assign rwd_pop = rwd_grant | rwd_discard;
@@ -247,8 +246,7 @@ module ingress_scheduler
       .second_ready (second_ready),
       .second_line  (second_line),
       .third_ready  (third_ready),
-      .third_line   (third_line),
-      .crowded      (lines_crowded[port])
+      .third_line   (third_line)
     );
 
     // A line whose last slot was read leaves the list one edge later. Until then the port reads from the entry behind it.
@@ -504,7 +502,10 @@ module ingress_scheduler
                                | (rwd_here & port_rwd_2 == 2'(port));
     end
 
-    for (genvar source = 0; source < 10; source++) begin : g_source
+    assign plan_select[lane][0] = req_here;
+    assign plan_select[lane][1] = rwd_here;
+
+    for (genvar source = 2; source < 10; source++) begin : g_source
       logic [PORTS-1:0][1:0] source_term;
 
       for (genvar port = 0; port < PORTS; port++) begin : g_term
@@ -512,13 +513,7 @@ module ingress_scheduler
         assign source_term[port][1] = slot_here[port][1] & (slot_source[port][1] == 4'(source));
       end
 
-      if (source == 0) begin : g_req
-        assign plan_select[lane][source] = req_here;
-      end else if (source == 1) begin : g_rwd
-        assign plan_select[lane][source] = rwd_here;
-      end else begin : g_data
-        assign plan_select[lane][source] = |source_term;
-      end
+      assign plan_select[lane][source] = |source_term;
     end
 
     assign plan_hit[lane] = port_here;

@@ -60,7 +60,9 @@ module m2s_egress
   logic grant_req;
   logic grant_rwd;
   logic [1:0] data_taken;
+  logic [1:0] data_writing;
   logic [1:0] data_reading;
+  logic [4:0] data_present;
   logic [SLOT_BITS-1:0] data_head;
   logic [SLOT_BITS-1:0] data_next;
 
@@ -137,7 +139,9 @@ module m2s_egress
     .lane_type    (lane_type),
     .lane_data    (lane_data),
     .data_taken   (data_taken),
+    .data_writing (data_writing),
     .data_reading (data_reading),
+    .data_present (data_present),
     .data_head    (data_head),
     .data_next    (data_next)
   );
@@ -179,7 +183,9 @@ module m2s_egress
     .rwd_header     (rwd_header),
     .data_head      (data_head),
     .data_next      (data_next),
+    .data_writing   (data_writing),
     .data_reading   (data_reading),
+    .data_present   (data_present),
     .grant_req      (grant_req),
     .grant_rwd      (grant_rwd),
     .data_taken     (data_taken),

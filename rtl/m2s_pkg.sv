@@ -1,7 +1,7 @@
 package m2s_pkg;
 
   // Sizing
-  localparam int EGRESS_HDR_DEPTH = 8;
+  localparam int EGRESS_HDR_DEPTH = 10;
   localparam int NUM_EGRESS = 4;
   localparam int NUM_WINDOWS = 8;
 

@@ -131,33 +131,38 @@ proc check_orientation {macros allowed} {
     pass "orientation and placement status of [llength $macros] macros checked"
 }
 
-# Chains traced from each scan input through the scan flops' SI pins, across buffers and inverters
+# Chains traced back from each scan output to its scan input, through the scan flops' SI pins and across buffers and
+# inverters. A flop's output also feeds its function, so only the backward trace, one driver a net, is unique.
 proc check_chains {block} {
     set lengths {}
     foreach term [$block getBTerms] {
-        if {![string match scan_in* [$term getName]]} continue
+        if {![string match scan_out* [$term getName]]} continue
         set net [$term getNet]
         set length 0
+        set reached 0
         set seen [dict create]
         while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
             dict set seen [$net getName] 1
-            set next "NULL"
+            if {[llength [lmap bterm [$net getBTerms] {expr {[string match scan_in* [$bterm getName]] ? 1 : [continue]}}]]} {
+                set reached 1
+                break
+            }
+            set previous "NULL"
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
+                if {![$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                if {[string match SDF* $master]} {
                     incr length
-                } elseif {![regexp {^(BUF|INV|HB)} $master]} {
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        set next [$output getNet]
-                    }
+                    set previous [[$inst findITerm SI] getNet]
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    set previous [[lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
                 }
             }
-            set net $next
+            set net $previous
+        }
+        if {$length && !$reached} {
+            miss "the chain to [$term getName] does not start at a scan input"
         }
         if {$length} {
             lappend lengths [$term getName] $length

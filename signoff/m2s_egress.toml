@@ -4,8 +4,8 @@ design = "designs/m2s_egress.json"
 
 [files]
 synth = "build/flow-part/m2s_egress/1_synth.v"
-odb = "build/flow-part/m2s_egress/6_final.odb"
-gds = "build/flow-part/m2s_egress/6_final.gds"
+odb = "build/flow-part/m2s_egress/8_final.odb"
+gds = "build/flow-part/m2s_egress/8_final.gds"
 
 # Modes: the SDC reads the mode's name and holds scan_en and test_mode by it
 [[mode]]

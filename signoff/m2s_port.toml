@@ -36,13 +36,13 @@ model = ["rtl/sim/fakeregfile_32x46.sv"]
 [[macro]]
 name = "m2s_ingress"
 lef = "$views/m2s_ingress.lef"
-gds = "build/flow-part/m2s_ingress/6_final.gds"
+gds = "build/flow-part/m2s_ingress/8_final.gds"
 lib = { slow = "$views/m2s_ingress_slow.lib", typical = "$views/m2s_ingress_typical.lib", fast = "$views/m2s_ingress_fast.lib" }
 
 [[macro]]
 name = "m2s_egress"
 lef = "$views/m2s_egress.lef"
-gds = "build/flow-part/m2s_egress/6_final.gds"
+gds = "build/flow-part/m2s_egress/8_final.gds"
 lib = { slow = "$views/m2s_egress_slow.lib", typical = "$views/m2s_egress_typical.lib", fast = "$views/m2s_egress_fast.lib" }
 
 # Resets

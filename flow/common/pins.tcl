@@ -9,7 +9,7 @@ set pin_tracks {
 }
 set pin_widths {M4 0.024 M5 0.024 M6 0.032}
 set pin_length 0.192
-set placed_pins {}
+set placed_pins [dict create]
 
 # Ports that match the patterns, each pattern's bits in index order
 proc ports_matching {patterns} {
@@ -98,7 +98,7 @@ proc place_group {edge from to patterns} {
             north { set location [list $position [expr {[microns [$die yMax]] - $pin_length / 2}]]; set size [list $width $pin_length] }
         }
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size
-        lappend placed_pins $port
+        dict set placed_pins $port 1
         incr count
     }
     puts [format "pins: %d ports on the %s edge, %.1f to %.1f um (%s to %s)" [llength $ports] $edge $from $to [lindex $ports 0] [lindex $ports end]]
@@ -109,7 +109,7 @@ proc check_all_pins_placed {} {
     set missing {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
-        if {[$bterm getName] ni $placed_pins} {
+        if {![dict exists $placed_pins [$bterm getName]]} {
             lappend missing [$bterm getName]
         }
     }

@@ -1,17 +1,17 @@
 # Placement: timing-driven global placement, spare cells, design repair, detailed placement, setup repair
 source $::env(REPOSITORY)/flow/common/setup.tcl
-
 source $repository/flow/common/placement_grid.tcl
+
 load_stage 3_floorplan
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M2-M6
 
-# Global placement
+# Global placement, at the level's target density
 source $level_flow/placement.tcl
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # The hold buffer strips only thin out global placement. Legalisation reads any blockage as full, so they go now
-# and the strips stay open for the hold buffers.
+# and the strips stay open for the hold buffers. The full blockages over the macros' halos stay.
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] < 100} {
         odb::dbBlockage_destroy $blockage

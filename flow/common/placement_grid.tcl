@@ -68,47 +68,51 @@ proc pin_edge {inst} {
     return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
 }
 
-# A strip along each macro's pin edge, beyond the rows' halo, where the placer fills at most half the sites, so
-# that the hold buffers that the SRAM inputs need (about five an input) find room beside the pins after the tree
+# Along each macro's pin edge, a full blockage over the rows' halo keeps cells off the pins. Beyond it lies a
+# strip where global placement fills at most half the sites, so that the hold buffers that the SRAM inputs need
+# (about five an input) find room beside the pins after the clock tree.
 set hold_buffers_per_input 5
 set hold_strip_density 50
 proc reserve_hold_buffer_room {row_halo} {
     global hold_buffers_per_input hold_strip_density
     set buffer_area [expr {[microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * 0.27}]
     set block [ord::get_db_block]
+    lassign $row_halo halo_x halo_y
     foreach inst [level_macros] {
         set inputs 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                set driver_is_tie 0
-                foreach other [[$iterm getNet] getITerms] {
-                    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
-                        set driver_is_tie 1
-                    }
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set tied 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
                 }
-                if {!$driver_is_tie} {
-                    incr inputs
-                }
+            }
+            if {!$tied} {
+                incr inputs
             }
         }
         lassign [bbox_microns $inst] x0 y0 x1 y1
         set edge [pin_edge $inst]
         if {$edge in {west east}} {
             set length [expr {$y1 - $y0}]
+            set halo $halo_x
         } else {
             set length [expr {$x1 - $x0}]
+            set halo $halo_y
         }
         set depth [expr {$inputs * $hold_buffers_per_input * $buffer_area / ($length * (100 - $hold_strip_density) / 100.0)}]
-        lassign $row_halo halo_x halo_y
-        switch $edge {
-            west { set strip [list [expr {$x0 - $halo_x - $depth}] $y0 [expr {$x0 - $halo_x}] $y1] }
-            east { set strip [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + $depth}] $y1] }
-            south { set strip [list $x0 [expr {$y0 - $halo_y - $depth}] $x1 [expr {$y0 - $halo_y}]] }
-            north { set strip [list $x0 [expr {$y1 + $halo_y}] $x1 [expr {$y1 + $halo_y + $depth}]] }
+        foreach {near far density} [list 0 $halo 100 $halo [expr {$halo + $depth}] $hold_strip_density] {
+            switch $edge {
+                west { set box [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1] }
+                east { set box [list [expr {$x1 + $near}] $y0 [expr {$x1 + $far}] $y1] }
+                south { set box [list $x0 [expr {$y0 - $far}] $x1 [expr {$y0 - $near}]] }
+                north { set box [list $x0 [expr {$y1 + $near}] $x1 [expr {$y1 + $far}]] }
+            }
+            lassign $box bx0 by0 bx1 by1
+            set blockage [odb::dbBlockage_create $block [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]]
+            $blockage setMaxDensity $density
         }
-        lassign $strip sx0 sy0 sx1 sy1
-        set blockage [odb::dbBlockage_create $block [dbu $sx0] [dbu $sy0] [dbu $sx1] [dbu $sy1]]
-        $blockage setMaxDensity $hold_strip_density
         puts [format "floorplan: %s pins %s, %d inputs, hold buffer strip %.2f um deep" [$inst getName] $edge $inputs $depth]
     }
 }

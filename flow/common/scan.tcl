@@ -1,6 +1,4 @@
-# Scan flop swap: every flop becomes its SDFH twin, except the stages of a sync_2ff wrapper.
-# The chains are stitched by location after placement, so each SI takes its own flop's D until then:
-# the flop then behaves alike with scan_en high or low, and the stitching only moves SI pins.
+# Scan flop swap: every flop but a sync_2ff wrapper's stages becomes its SDFH twin
 source $::env(REPOSITORY)/flow/common/setup.tcl
 
 read_views
@@ -97,6 +95,8 @@ foreach inst [$block getInsts] {
             [$scan_flop findITerm $pin] connect $net
         }
     }
+    # The chains are stitched by location after placement. Until then SI takes the flop's own D, so the flop
+    # behaves alike with scan_en high or low, and the stitching only moves SI pins.
     [$scan_flop findITerm SI] connect [dict get $nets D]
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped

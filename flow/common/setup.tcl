@@ -10,7 +10,11 @@ set level_flow $repository/flow/$level
 set flavours {L SL}
 set macro_masters {fakeregfile_64x64 fakeregfile_32x46}
 
-proc read_views {} {
+# Liberty corners by role. Stages up to placement time the slow corner alone; from the clock tree on, the slow
+# and fast corners are loaded together so that the repairs see both.
+set corner_names {slow SS typical TT fast FF}
+
+proc read_views {{roles slow}} {
     global platform flavours macro_masters
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour $flavours {
@@ -19,27 +23,43 @@ proc read_views {} {
     foreach macro $macro_masters {
         read_lef $platform/lef/$macro.lef
     }
-    read_slow_liberty
+    if {[llength $roles] > 1} {
+        define_corners {*}$roles
+        foreach role $roles {
+            read_corner_liberty $role -corner $role
+        }
+    } else {
+        read_corner_liberty $roles
+    }
 }
 
-proc read_slow_liberty {} {
-    global platform flavours macro_masters
+# The SRAMs ship one typical view, which serves every corner
+proc read_corner_liberty {role args} {
+    global platform flavours macro_masters corner_names
+    set corner [dict get $corner_names $role]
     foreach flavour $flavours {
-        set vt [string map {L LVT SL SLVT} $flavour]
+        set vt [string map {SL SLVT L LVT} $flavour]
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+            read_liberty {*}$args [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty {*}$args [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
     }
     foreach macro $macro_masters {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        read_liberty {*}$args $platform/lib/NLDM/$macro.lib
     }
 }
 
+# After the tree, parasitics are estimated ahead of the SDC, because its port budgets pick the register nearest the
+# mean clock arrival as they are read.
 proc read_constraints {} {
     global level_flow level platform
-    read_sdc $level_flow/$level.sdc
     source $platform/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, where the tree's trunks on M5 have 19
+    set_wire_rc -clock -layer M5
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_sdc $level_flow/$level.sdc
 }
 
 # Cells the repairs may not use; the scan flops stay free so that repair can size them
@@ -47,15 +67,35 @@ proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* fakeregfile_*}
 }
 
-proc load_stage {name} {
+# Once the tree is built, the port budgets count from the registers' mean clock arrival
+proc load_stage {name {roles slow} {clock_tree_built 0}} {
     global level_dir
-    read_views
+    read_views $roles
     read_db $level_dir/$name.odb
+    set ::clock_tree_built $clock_tree_built
     read_constraints
+    if {$clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_flow_dont_use
 }
 
 proc save_stage {name} {
     global level_dir
     write_db $level_dir/$name.odb
+}
+
+# Supplies of new cells. Spare cells are dont_touch, which global_connect skips, so they are freed for it.
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
 }

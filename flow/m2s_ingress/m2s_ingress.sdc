@@ -77,8 +77,12 @@ if {$mode eq "shift"} {
 
     # Scan, also timed at the functional clock: the flow's repairs see scan_en, and the chains once stitched
     if {$mode eq "flow"} {
-        set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
+        set_input_delay {*}$outside -max 4000 [get_ports {scan_en test_mode}]
         set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+        # The test controls change only in scan shift, at its 10 ns period, so the flow gives their trees the
+        # shift budget of 6 ns rather than one functional cycle.
+        set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+        set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
     }
     set_input_delay {*}$outside -max 500 [get_ports scan_in*]
     set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -1,6 +1,8 @@
 # Ingress outline (um)
-# First synthesis: 5,977 um2 of cells and 2,281 um2 of SRAMs (LEF). With 10% for scan and repair, 8,856 um2 at 52%
-# needs 17,031 um2 of core. At the planned 232 um height (229.84 um of core) that is 74.1 um of core width.
-set die_width 76.32
-set die_height 232.0
+# First placement: 6,869 um2 of cells and taps (scan flops and repair included) and 2,281 um2 of SRAMs (LEF).
+# At 52% that needs 17,596 um2 of core. The height matches the egress stack, four egresses of 58.05 um with
+# three 8 um channels, 256.2 um, rounded up to 949 rows (256.23 um). That leaves 254.07 um of core, so the core is
+# 69.26 um wide and the die 71.442 um (1,323 sites).
+set die_width 71.442
+set die_height 256.23
 set core_margin 1.08

@@ -1,16 +1,16 @@
 # Ingress pins
 # Link on the west edge. Each lane copy leaves the east edge opposite its egress door, beside the credit returns
-# from that egress. Egress K stands at 60K um from the partition's foot and is 48.6 um tall. Dequeue and drop
+# from that egress. Egress K stands at 66.05K um from the partition's foot and is 58.05 um tall. Dequeue and drop
 # events leave the south edge at its west end, towards the credit merge, and the register bus, enable, reset, scan
 # and clock come from the spine's foot at the south-east corner.
 
 # West edge
-place_group west 1.0 231.0 {lnk_valid lnk_flit_start lnk_slot_type* lnk_data* lnk_credit}
+place_group west 1.0 [expr {$die_height - 1.0}] {lnk_valid lnk_flit_start lnk_slot_type* lnk_data* lnk_credit}
 
 # East edge
 foreach door {0 1 2 3} {
-    set bottom [expr {60 * $door}]
-    place_group east [expr {$bottom + 0.5}] [expr {$bottom + 48.1}] \
+    set bottom [expr {66.05 * $door}]
+    place_group east [expr {$bottom + 0.5}] [expr {$bottom + 57.5}] \
         [list door${door}_lane_type* door${door}_lane_hit* door${door}_lane_data* \
             "egr_crd_req\\\[$door\\\]" "egr_crd_rwd\\\[$door\\\]"]
 }

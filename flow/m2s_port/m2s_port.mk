@@ -5,8 +5,10 @@ FLOW_TOP := $(REPOSITORY)/build/flow-top
 FLOW_PART := $(REPOSITORY)/build/flow-part
 VIEWS ?= $(FLOW_TOP)/views
 
-# Partition database that the views are written from
-PARTITION_STAGE ?= 4_place
+# Partition database that the views are written from: the routed one, whose parasitics lie beside it. With
+# PARTITION_STAGE=4_place the top can start from placed partitions. The floorplan checks read the placed database.
+PARTITION_STAGE ?= 8_final
+CHECK_STAGE ?= 4_place
 THREADS ?= 4
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -24,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Partition views, one OpenROAD session a corner
 views-m2s_port: $(VIEWS)/m2s_ingress.lef $(VIEWS)/m2s_egress.lef
 
-$(VIEWS)/%.lef: $(FLOW_PART)/%/$(PARTITION_STAGE).odb $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/abstract.sdc $(TOP_FLOW)/views.tcl
+$(VIEWS)/%.lef: $(FLOW_PART)/%/$(PARTITION_STAGE).odb $(FLOW_PART)/%/$(PARTITION_STAGE).stamp $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/abstract.sdc $(TOP_FLOW)/views.tcl
 	@mkdir -p $(FLOW_TOP)/logs
 	for corner in $(CORNERS); do \
 	  REPOSITORY=$(REPOSITORY) LEVEL=$* DB=$< CORNER=$$corner VIEWS=$(VIEWS) \
@@ -72,15 +74,16 @@ check-floorplan-m2s_port: $(FLOW_TOP)/3_place.odb
 	LEVEL=m2s_port DB=$< SETTINGS=$(TOP_FLOW)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 # The partitions' placement script sets their routing layers.
-check-floorplan-m2s_ingress check-floorplan-m2s_egress: check-floorplan-%: $(FLOW_PART)/%/$(PARTITION_STAGE).odb
+check-floorplan-m2s_ingress check-floorplan-m2s_egress: check-floorplan-%: $(FLOW_PART)/%/$(CHECK_STAGE).odb
 	LEVEL=$* DB=$< SETTINGS=flow/common/place.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must refuse settings that route the top one layer too high
-test-check-floorplan: $(FLOW_TOP)/3_place.odb
-	@LEVEL=m2s_port DB=$< SETTINGS=tests/cases/check_floorplan_wrong_layer.tcl \
+# The check must refuse settings that route the ingress one layer too high
+test-check-floorplan: $(FLOW_PART)/m2s_ingress/$(CHECK_STAGE).odb
+	@mkdir -p $(FLOW_TOP)/logs
+	@LEVEL=m2s_ingress DB=$< SETTINGS=tests/cases/check_floorplan_wrong_layer.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_TOP)/logs/test_check_floorplan.log 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "MISS the flow routes up to M8" $(FLOW_TOP)/logs/test_check_floorplan.log; then \
+	if [ $$status -eq 1 ] && grep -q "MISS the flow routes up to M7" $(FLOW_TOP)/logs/test_check_floorplan.log; then \
 	  echo "test-check-floorplan: the wrong layer is refused"; \
 	else \
 	  echo "test-check-floorplan: FAIL, exit $$status, see $(FLOW_TOP)/logs/test_check_floorplan.log"; exit 1; \

@@ -26,6 +26,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set shifting [expr {$mode eq "shift"}]
     set_case_analysis $shifting [get_ports scan_en]
     set_case_analysis $shifting [get_ports test_mode]
+} else {
+    # In the flow the two are timed at the shift period: they only ever change in shift, at 100 MHz, and func holds
+    # them at 0. Without this the flow would build their trees for 1 GHz.
+    set test_controls [get_ports {scan_en test_mode}]
+    set_multicycle_path 10 -setup -from $test_controls -to [get_clocks clk]
+    set_multicycle_path 9 -hold -from $test_controls -to [get_clocks clk]
+    set_multicycle_path 5 -setup -end -from $test_controls -to [get_clocks aclk]
+    set_multicycle_path 4 -hold -end -from $test_controls -to [get_clocks aclk]
 }
 
 # Drivers and loads

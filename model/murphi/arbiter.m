@@ -1,16 +1,18 @@
 -- The ingress scheduler and one egress arbiter, cycle by cycle. Each cycle the scheduler reads at
--- most one Req and one RwD header, sends data as aligned pairs of one line, and fills four lanes with
--- at most two slots a port against per-port egress credits; the egress arbiter fills the two slot
--- positions of its flit beat from its header queues and data buffer against downstream credits.
--- Port 0 has the full egress in 68-byte mode. Port 1 is a sink that frees its entries at any time.
--- Cut down: one ingress entry per class, three egress Req entries (enough for a Req every cycle)
--- and one RwD entry with its two data pairs, limits of two Req and one RwD, one register stage
--- standing for the lane register, the crossbar stations and the egress input register, data always
--- complete at the ingress, and no drops, resets or limit writes (the credit model covers those).
+-- most one Req and one RwD header, sends data as aligned pairs of one line and fills four lanes, with
+-- at most two slots for a port and only against that port's egress credits. The arbiter at port 0
+-- fills the two positions of each 68-byte flit beat from its queues and data buffer against
+-- downstream credits. Port 1 is a sink that frees its entries at any time.
+-- The model is cut down to finish in minutes. It has one ingress entry per class, two egress Req
+-- entries (three in the order and starvation runs, enough for a Req every cycle), one egress RwD
+-- entry with its two data pairs, limits of two Req and one RwD, and one register stage for the lane
+-- register, crossbar station and egress input register. Data are always complete at the ingress, there is no 256-byte mode, and drops, resets and
+-- limit writes are left to the credit model. Order marks and traffic to port 1 are checked in
+-- separate runs, because together they take too long.
 
 const
   QUEUE_DEPTH: 1;
-  REQ_DEPTH: 3;
+  REQ_DEPTH: 2;
   RWD_DEPTH: 1;
   PAIRS: 2;
   LANES: 4;
@@ -20,6 +22,10 @@ const
 
   -- Flits that a ready RwD may be passed over before it counts as starved; 0 leaves it unchecked.
   WAIT_BOUND: 0;
+
+  -- Traffic to port 1 and order marks at port 0
+  PORT1_TRAFFIC: true;
+  ORDER_MARKS: false;
 
 type
   Port: 0..1;
@@ -75,7 +81,6 @@ var
   -- Ingress
   ingress_queue: array [ClassType] of HeaderQueue;
   egress_credit: array [Port] of array [ClassType] of 0..REQ_DEPTH;
-  limit: array [ClassType] of 1..2;
   lines: array [Port] of LineQueue;
 
   -- Lane register and credit return station
@@ -88,6 +93,7 @@ var
   in_flit: boolean;
   second_beat: boolean;
   owed: 0..4;
+  limit: array [ClassType] of 1..2;
   outstanding: array [ClassType] of 0..2;
 
   -- Sink at port 1
@@ -98,7 +104,6 @@ var
   marked_out: boolean;
   ahead: 0..REQ_DEPTH + 2;
   marked_class: ClassType;
-  marked_port: Port;
   downstream_mark: Mark;
   downstream_due: 0..4;
   wait_flits: 0..16;
@@ -106,19 +111,18 @@ var
 
 -- Order marks
 
-procedure receive(class: ClassType; port: Port; mark: Mark);
+procedure receive(class: ClassType; mark: Mark);
 begin
   if mark = MARKED then
     if ahead > 0 then
-      error "message overtook an earlier one of its class and port";
+      error "message overtook an earlier one of its class at port 0";
     end;
     marked_out := false;
     undefine marked_class;
-    undefine marked_port;
   elsif marked_out then
-    if marked_class = class & marked_port = port then
+    if marked_class = class then
       if ahead = 0 then
-        error "message overtook a later one of its class and port";
+        error "message overtook a later one of its class at port 0";
       end;
       ahead := ahead - 1;
     end;
@@ -145,17 +149,19 @@ begin
   return n;
 end;
 
--- Only messages still ahead of it at the ingress, in the lanes or in the egress queue count.
-procedure take_mark(class: ClassType; port: Port; var mark: Mark);
+procedure take_mark(class: ClassType; var mark: Mark);
 begin
   mark := PLAIN;
   if !marked_out then
     marked_out := true;
     marked_class := class;
-    marked_port := port;
-    ahead := ingress_queue[class].count + lane_headers(port, class);
-    if port = 0 then
-      ahead := ahead + egress_queue[class].count;
+    ahead := lane_headers(0, class) + egress_queue[class].count;
+    for i: 0..QUEUE_DEPTH - 1 do
+      if i < ingress_queue[class].count then
+        if ingress_queue[class].entry[i].port = 0 then
+          ahead := ahead + 1;
+        end;
+      end;
     end;
     mark := MARKED;
   end;
@@ -254,13 +260,11 @@ begin
       else
         switch lane[i].slot_type
         case REQ_HEADER:
-          receive(lane[i].slot_type = REQ_HEADER ? REQ : RWD, 1, lane[i].mark);
           if held[REQ] = REQ_DEPTH then
             error "sink Req queue overflow";
           end;
           held[REQ] := held[REQ] + 1;
         case RWD_HEADER:
-          receive(lane[i].slot_type = REQ_HEADER ? REQ : RWD, 1, lane[i].mark);
           if held[RWD] = RWD_DEPTH then
             error "sink RwD queue overflow";
           end;
@@ -290,12 +294,12 @@ procedure send_downstream(position: 0..3; slot_type: SlotType; mark: Mark; index
 begin
   switch slot_type
   case REQ_HEADER:
-    receive(REQ, 0, mark);
+    receive(REQ, mark);
   case RWD_HEADER:
     if downstream_due != 0 then
       error "RwD header sent before the previous RwD's data";
     end;
-    receive(RWD, 0, mark);
+    receive(RWD, mark);
     downstream_mark := mark;
     downstream_due := 4;
   case DATA:
@@ -327,7 +331,8 @@ begin
   granted[RWD] := false;
   headers := 0;
 
-  -- Flit start
+  -- A flit also starts for data still owed. Otherwise the last data slots of an RwD whose data
+  -- run into the next flit would wait for the next header to arrive.
   if !in_flit then
     req_ok := egress_queue[REQ].count > 0 & outstanding[REQ] < limit[REQ];
     rwd_ok := egress_queue[RWD].count > 0 & pairs.count >= 2 & outstanding[RWD] < limit[RWD] & owed = 0;
@@ -340,6 +345,7 @@ begin
   if in_flit then
     for step: 0..1 do
       position := (second_beat ? 2 : 0) + step;
+      -- An RwD is granted only with no data owed, so its data take the next four generic positions.
       if position != 0 & owed > 0 then
 
         -- Data of the granted RwD
@@ -376,6 +382,7 @@ begin
           headers := headers + 1;
           owed := 4;
           wait_flits := 0;
+          passed_over := false;
         end;
 
       end;
@@ -403,7 +410,9 @@ begin
   end;
 end;
 
--- Ingress scheduler: data pairs first, then the RwD head, then the Req head
+-- Ingress scheduler: data pairs first, then the RwD head, then the Req head. Pairs go first because
+-- a pair needs both slots of its port, and a Req to that port every cycle would otherwise hold
+-- off the data of an RwD whose header has already gone.
 
 procedure schedule(var next_lane: array [0..LANES - 1] of Slot);
 var
@@ -502,21 +511,22 @@ begin
   marked_out := false;
   ahead := 0;
   undefine marked_class;
-  undefine marked_port;
   undefine downstream_mark;
   downstream_due := 0;
   wait_flits := 0;
   passed_over := false;
 end;
 
--- One clock cycle. Arrivals: 0 for none, else a header for port (arrival - 1). The mark goes
--- to the new Req (1) or the new RwD (2). The downstream device at port 0 and the sink at port 1
+-- One clock cycle. Arrivals: 0 for none, else a header for port (arrival - 1). The order mark goes
+-- to the new Req (1) or the new RwD (2) for port 0. The sink at port 1 takes its lanes as they
+-- come, so only port 0 is checked for order. The downstream device at port 0 and the sink at port 1
 -- may each return one credit of each class.
 
 ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
         downstream_req: boolean; downstream_rwd: boolean; sink_frees: boolean do
   rule "clock"
-    (marked = 0 | (marked = 1 & req_arrival != 0) | (marked = 2 & rwd_arrival != 0))
+    (marked = 0 | (ORDER_MARKS & ((marked = 1 & req_arrival = 1) | (marked = 2 & rwd_arrival = 1))))
+    & (PORT1_TRAFFIC | (req_arrival != 2 & rwd_arrival != 2 & !sink_frees))
     & (!downstream_req | outstanding[REQ] > 0)
     & (!downstream_rwd | outstanding[RWD] > 0)
     & (!sink_frees | held[REQ] > 0 | held[RWD] > 0)
@@ -572,7 +582,7 @@ ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
       new_header.port := req_arrival - 1;
       new_header.mark := PLAIN;
       if marked = 1 then
-        take_mark(REQ, req_arrival - 1, new_header.mark);
+        take_mark(REQ, new_header.mark);
       end;
       ingress_queue[REQ].entry[ingress_queue[REQ].count] := new_header;
       ingress_queue[REQ].count := ingress_queue[REQ].count + 1;
@@ -581,7 +591,7 @@ ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
       new_header.port := rwd_arrival - 1;
       new_header.mark := PLAIN;
       if marked = 2 then
-        take_mark(RWD, rwd_arrival - 1, new_header.mark);
+        take_mark(RWD, new_header.mark);
       end;
       ingress_queue[RWD].entry[ingress_queue[RWD].count] := new_header;
       ingress_queue[RWD].count := ingress_queue[RWD].count + 1;

@@ -1,19 +1,21 @@
 -- Messages and credits of the M2S path, one message at a time. The host sends link beats against beat
--- credits and Req or RwD messages against class credits, the ingress unpacks and queues them by class,
+-- credits and Req or RwD messages against class credits. The ingress unpacks and queues them by class,
 -- decodes each to one of two ports or to a miss, and moves them to the egress queues against egress
--- credits, and each egress sends them downstream against credits counted below a limit that software
--- can change at any time. A core reset may come in any state.
--- Sizes are the smallest at which two requests of a class meet in every queue: two credits per class,
--- two link beats, one egress entry per class. An RwD's data travel as one beat. Egress arbitration
--- priority and cycle timing are left to the arbiter model.
+-- credits. Each egress sends them downstream against credits counted below a limit that software can
+-- change at any time, and a core reset may come in any state.
+-- The model is cut down to finish in minutes. It has one Req credit, two RwD and two data-line
+-- credits, a link FIFO of one beat, one egress entry per class, and limits of 0 or 1 with one limit
+-- per class for both ports. An RwD's data travel as one beat. Two Req therefore never meet (the
+-- arbiter model checks Req order), while two RwD meet in every queue and on the link with their data
+-- behind both headers. Arbitration priority and cycle timing are left to the arbiter model.
 
 const
-  LINK_DEPTH: 2;
-  POOL_REQ: 2;
+  LINK_DEPTH: 1;
+  POOL_REQ: 1;
   POOL_RWD: 2;
   POOL_DATA: 2;
   EGRESS_DEPTH: 1;
-  LIMIT_MAX: 2;
+  LIMIT_MAX: 1;
   PORTS: 2;
 
 type
@@ -78,13 +80,13 @@ type
     count: 0..POOL_REQ + POOL_RWD;
   end;
 
-  EgressReq: record
+  EgressQueue: record
     entry: array [0..EGRESS_DEPTH - 1] of Mark;
     count: 0..EGRESS_DEPTH;
   end;
 
   Egress: record
-    queue: array [ClassType] of EgressReq;
+    queue: array [ClassType] of EgressQueue;
     outstanding: array [ClassType] of 0..LIMIT_MAX;
   end;
 

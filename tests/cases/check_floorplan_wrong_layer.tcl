@@ -1,3 +1,3 @@
-# The top's settings with its routing taken one layer too high, which check_floorplan must refuse
-source flow/m2s_port/settings.tcl
-set max_routing_layer M8
+# The ingress's placement settings with its routing taken one layer too high, which check_floorplan must refuse
+source flow/common/place.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7

@@ -1,0 +1,102 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source $::env(REPOSITORY)/flow/common/setup.tcl
+source $repository/flow/common/placement_grid.tcl
+
+load_stage 5_stitch {slow fast}
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# SRAM clock pins off the tree
+# The builder would give the SRAMs a tree of their own, clocked well ahead of the registers. They are hung on the
+# register tree's nearest leaf instead once it is built.
+set sram_clocks {}
+foreach macro [level_macros] {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+        lappend sram_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# Tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -repair_clock_nets
+
+# Leaf nets under a clock net, through the tree's buffers but not through clock gates
+proc clock_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        set buffers 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    incr buffers
+                }
+            }
+        }
+        if {!$buffers} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# SRAM clock pins on the nearest leaf
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance 0
+    foreach leaf [clock_leaves $root] {
+        lassign [driver_location $leaf] leaf_x leaf_y
+        set leaf_distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$nearest eq "" || $leaf_distance < $distance} {
+            set nearest $leaf
+            set distance $leaf_distance
+        }
+    }
+    $iterm connect $nearest
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$nearest getName] [microns $distance]]
+}
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Setup, then hold with a margin
+# Hold is repaired 10 ps beyond the SDC, because flat timing across the levels reads a block's hold a few ps worse
+# than the block alone.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+save_stage 6_cts

@@ -1,0 +1,47 @@
+# Routing: global route with repair, detailed route, antenna check, fill, then parasitics
+source $::env(REPOSITORY)/flow/common/setup.tcl
+
+load_stage 6_cts {slow fast} 1
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# Global route
+# global_route stops on overflow that it can't resolve, so a database that reaches the next step has none.
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $level_dir/7_route.congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_route.congestion_repair.rpt
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $level_dir/7_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $level_dir/7_route.drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type:} [exec cat $level_dir/7_route.drc.rpt]]
+}
+puts "route: $violations violations after detailed route"
+
+# The kit's technology LEF has no antenna rules, so the check is expected to find nothing
+set antenna_nets [check_antennas -report_file $level_dir/7_route.antenna.rpt]
+if {$antenna_nets} {
+    error "route: $antenna_nets nets break the antenna rules"
+}
+
+# Fill and supplies
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+connect_supplies
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+save_stage 7_route
+write_def $level_dir/7_route.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/7_route.spef

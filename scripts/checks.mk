@@ -1,0 +1,30 @@
+# Own simulation checks, run from the repository's root: make -f scripts/checks.mk fourstate
+
+FLOW_PART ?= $(abspath build/flow-part)
+CHECKS_DIR := build/checks
+SCAN_LEVELS := m2s_egress m2s_ingress
+
+# Simulated database of each level; the chain report comes from the stitching stage
+SCAN_STAGE ?= 5_stitch
+
+.PHONY: fourstate test-fourstate scan-shift test-scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+# Four-state run of the RTL after reset
+fourstate:
+	tclsh scripts/fourstate/fourstate.tcl $(CHECKS_DIR)/fourstate
+
+# The same run must fail on a register without its reset
+test-fourstate:
+	tclsh scripts/fourstate/fourstate.tcl $(CHECKS_DIR)/fourstate-fault tests/cases/fourstate_credit_merge_no_reset.sv
+
+# Shift through every chain of each stitched partition
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
+	tclsh scripts/scan_shift/scan_shift.tcl $* $(FLOW_PART)/$*/$(SCAN_STAGE).odb $(FLOW_PART)/$*/5_stitch.chains.rpt \
+	  $(CHECKS_DIR)/scan_shift/$*
+
+# The shift must fail on the egress with two SI pins swapped
+test-scan-shift:
+	tclsh scripts/scan_shift/scan_shift.tcl m2s_egress $(FLOW_PART)/m2s_egress/$(SCAN_STAGE).odb \
+	  $(FLOW_PART)/m2s_egress/5_stitch.chains.rpt $(CHECKS_DIR)/scan_shift/m2s_egress-swap swap
