@@ -59,11 +59,15 @@ foreach corner {slow fast} {
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
-if {[file exists $level_dir/$stage.congestion.rpt]} {
-    puts $report "global route overflow: [regexp -all -line {^violation type} [exec cat $level_dir/$stage.congestion.rpt]] congested places"
-}
-if {[file exists $level_dir/$stage.drc.rpt]} {
-    puts $report "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $level_dir/$stage.drc.rpt]] violations"
+
+# Global route writes its congestion report only where overflow remains
+if {[lindex [split $stage _] 0] >= 7} {
+    set overflow 0
+    if {[file exists $level_dir/7_route.congestion.rpt]} {
+        set overflow [regexp -all -line {^violation type} [exec cat $level_dir/7_route.congestion.rpt]]
+    }
+    puts $report "global route: $overflow places with overflow"
+    puts $report "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $level_dir/7_route.drc.rpt]] violations"
 }
 close $report
 puts [exec cat $level_dir/$stage.$mode.rpt]

@@ -6,10 +6,18 @@ load_stage 4_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Chains are cut from one serpentine walk over horizontal stripes of the core, left to right in one stripe and right to
-# left in the next, so that a chain is a compact band and each hop is short.
+# Chains are cut from one walk over the flops, taken by clock net (the clock gates' outputs and the free clock) so
+# that neighbours in a chain share a branch of the tree and need no hold buffer between them. The nets are taken by
+# the location of their flops' centre, and each net's flops in a serpentine over horizontal stripes of the core, left
+# to right in one stripe and right to left in the next.
 set stripe_height 5.4
 set longest_chain 800
+
+proc serpentine_key {x y} {
+    global stripe_height
+    set stripe [expr {int($y / $stripe_height)}]
+    return [list $stripe [expr {$stripe % 2 ? -$x : $x}]]
+}
 
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
@@ -32,7 +40,7 @@ proc tie_driven {net} {
 # Spare flops join the chains too, with their scan enable taken from the port, so that a flop used by a later
 # change is already scanned.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set flops {}
+set clock_groups [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -49,15 +57,19 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set stripe [expr {int($y / $stripe_height)}]
-    if {$stripe % 2} {
-        set key [expr {-$x}]
-    } else {
-        set key $x
-    }
-    lappend flops [list $inst $stripe $key]
+    dict lappend clock_groups [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[serpentine_key $x $y] $x $y]
 }
-set flops [lsort -integer -index 1 [lsort -real -index 2 $flops]]
+set groups {}
+dict for {clock members} $clock_groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 4}]] / [llength $members]}]
+    set members [lsort -integer -index 1 [lsort -real -index 2 $members]]
+    lappend groups [list $members {*}[serpentine_key $x $y]]
+}
+set flops {}
+foreach group [lsort -integer -index 1 [lsort -real -index 2 $groups]] {
+    lappend flops {*}[lindex $group 0]
+}
 set count [llength $flops]
 if {$count > $chains * $longest_chain} {
     error "stitch: $count flops do not fit in $chains chains of $longest_chain"

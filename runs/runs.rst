@@ -1,0 +1,125 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in ``func``, before the clock tree unless the
+stage says otherwise, with estimated wire parasitics, scan flops, clock gates, 5% derates and 30 ps uncertainty. Hold is
+not judged before the clock tree. Cells are placed standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - P1
+     - ``m2s_egress``
+     - placement, 108 x 51.3 um
+     - +215
+     - 0
+     - not judged
+     - 0.099 (placement)
+     - not run
+     - 9,065
+     - 53.7%
+     - `first-placement`_
+   * - P2
+     - ``m2s_ingress``
+     - placement, 78.72 x 232 um
+     - +0.9
+     - 0
+     - not judged
+     - 0.099 (placement)
+     - not run
+     - 43,346
+     - 52.2%
+     - `first-placement`_
+   * - T1
+     - ``m2s_port``
+     - placement on P1 and P2 views
+     - -1,907
+     - -4,563
+     - -149
+     - not run
+     - not run
+     - 10,267 (own)
+     -
+     - `top-scan-enable`_
+   * - T2
+     - ``m2s_port``
+     - placement on P1 and P2 views
+     - +206
+     - 0
+     - -149
+     - not run
+     - not run
+     - 10,267 (own)
+     -
+     - `top-scan-enable`_
+   * - B1
+     - bench
+     - ``+test=workload``, depth 8
+     - ingress 3.949, egress 1.9485 slots a cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - `sustained-rate`_
+   * - B2
+     - bench
+     - ``+test=workload``, depth 10
+     - ingress 3.9662, egress 1.9510
+     -
+     -
+     -
+     -
+     -
+     -
+     - `sustained-rate`_
+   * - B3
+     - bench
+     - ``+test=workload``, egress readiness fixed
+     - ingress 4.0000, egress 2.0000
+     -
+     -
+     -
+     -
+     -
+     -
+     - `sustained-rate`_
+   * - P3
+     - ``m2s_egress``
+     - placement, 94.82 x 58.05 um
+     - +201
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 9,071
+     - 54.0%
+     - `outline`_
+   * - P4
+     - ``m2s_ingress``
+     - placement, 71.44 x 256.23 um
+     - +6.1
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 43,604
+     - 52.4%
+     - `outline`_
+
+.. include:: first-placement.rst
+.. include:: top-scan-enable.rst
+.. include:: sustained-rate.rst
+.. include:: outline.rst
