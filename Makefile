@@ -14,11 +14,14 @@ help:
 	@echo "make partitions  both partitions through placement"
 	@echo "make place-m2s_port  the top through placement, on the partitions' views"
 	@echo "make early       signoff --early on every level"
+	@echo "make fourstate   Icarus four-state run: no unknown control output after reset"
+	@echo "make scan-shift  shift simulation through every chain of the stitched partitions"
 	@echo "make ci          what CI runs"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
 -include model/murphi/Makefile.inc
+include scripts/checks.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_L.sv
@@ -43,4 +46,23 @@ early: place-m2s_ingress synth-m2s_egress synth-m2s_port
 ci:
 	$(MAKE) function
 	$(MAKE) early
-	$(MAKE) check-floorplan-m2s_ingress test-check-floorplan
+	$(MAKE) fourstate test-fourstate
+	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan
+
+# Legality of the placed partitions: placement, supplies and constraints
+check-place-%: place-%
+	LEVEL=$* LEVEL_DIR=$(FLOW_PART)/$* REPOSITORY=$(REPOSITORY) STAGE=4_place $(OPENROAD) flow/common/check_stage.tcl
+
+# The legality check must refuse an ingress whose SRAMs overlap
+test-check-place: place-m2s_ingress
+	@mkdir -p build/checks/macro_overlap
+	@SOURCE_DB=$(FLOW_PART)/m2s_ingress/4_place.odb LEVEL_DIR=build/checks/macro_overlap \
+	  $(OPENROAD) tests/cases/macro_overlap.tcl > build/checks/macro_overlap/make.log 2>&1
+	@LEVEL=m2s_ingress LEVEL_DIR=build/checks/macro_overlap REPOSITORY=$(REPOSITORY) STAGE=4_place \
+	  $(OPENROAD) flow/common/check_stage.tcl > build/checks/macro_overlap/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "DPL-" build/checks/macro_overlap/check.log; then \
+	  echo "test-check-place: the overlapping SRAMs are refused"; \
+	else \
+	  echo "test-check-place: FAIL, exit $$status, see build/checks/macro_overlap/check.log"; exit 1; \
+	fi

@@ -167,7 +167,11 @@ with the ``k``-th group of four data slots that it receives.
 The slot-packing arbiter fills two slot positions a cycle. It makes the grant, the per-class credit debit and the
 slot-format choice in one cycle, and its grant drives the 256-bit slot mux into the output register. An RwD is granted only
 when its four data slots are in the buffer, and the first data slots are prefetched into registers so that the mux never
-waits on an SRAM read. When both classes can be granted for a position, Req wins. This is the frozen design's rule. Since
+waits on an SRAM read. The read window holds three slots of each bank. An RwD counts as ready once its slots are written
+to the SRAM and at least four are in the window or on their way into it, because the arbiter takes at most two a cycle and
+a read takes two cycles. It is also held while eight data slots are still owed to earlier RwDs, which bounds the owed-data
+count and the buffer. An earlier rule that waited for all four slots in the window left about 9% of header slots empty
+(see the run records). When both classes can be granted for a position, Req wins. This is the frozen design's rule. Since
 the arbiter grants at most one header of each class a cycle, an RwD that loses a position takes the next one in the same
 cycle, so the protocol model finds no starvation of RwD behind Req in this arbiter. It does find it in an arbiter that grants
 one header a cycle (see `Protocol models`_).
@@ -278,6 +282,13 @@ after placement by the project's own scripts, because OpenROAD's ``scan_replace`
 clock domain, hold at most 800 flops and are balanced within 10% inside a level. Each level's chains come out on its own
 ports and reach the top's ``scan_in`` and ``scan_out`` (4 chains for the top, 12 for the ingress, 6 for each egress).
 
+The stitching takes the flops one clock net at a time (each clock gate's output, then the free clock), nets in order of
+their flops' centre, and each net's flops in a serpentine over 5.4 um stripes of the core. The chains are cut from that
+order in equal lengths. Neighbours in a chain then mostly share a branch of the clock tree, which took the egress's hold
+buffers from 3,595 to 1,637 against a plain serpentine. ``SDFH`` has only an inverted output, so a chain of odd length
+inverts what it shifts. The stage's chain report gives each chain's length, first and last flop and whether it inverts.
+Spare flops are stitched too, so a flop that a later change takes into use is already scanned.
+
 Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable on ``scan_en``. Each level
 gates the clocks of its wide register groups: header queue entries, crossbar stations, the link FIFO and the window
 registers. A gated group with a reset has the reset in its gate's enable, because a synchronous reset needs a clock edge.
@@ -297,13 +308,13 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 184.27
+     - 0 to 184.97
      - 0 to 276.48
-     - 184.27 x 276.48
+     - 184.97 x 276.48
    * - south strip
-     - 0 to 184.27
+     - 0 to 184.97
      - 0 to 20
-     - 184.27 x 20
+     - 184.97 x 20
    * - west port strip
      - 0 to 4
      - 20 to 276.48
@@ -325,9 +336,9 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - 8 each
      -
    * - east port strip
-     - 180.27 to 184.27
+     - 180.27 to 184.97
      - 20 to 276.48
-     - 4 wide
+     - 4.7 wide
 
 The partitions are sized from their first placement (scan flops, repair and spares included), at 52% for the ingress and
 54% for each egress, counting standard cells, taps and macros over the core:
@@ -356,8 +367,9 @@ The partitions are sized from their first placement (scan flops, repair and spar
 
 The heights follow from the outline's shape. With a south strip of 20 um, a 10 um spine, 4 um port strips and 8 um channels,
 an egress height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from
-the areas above. The outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um), and the die comes out
-at 184.27 x 276.48 um. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
+the areas above. The outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). The east port strip
+is 0.7 um wider than the west one, so that the last M7 period before the east edge holds both supply straps, and the die
+comes out at 184.97 x 276.48 um, 1.49 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
 and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
 the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
 
@@ -378,6 +390,20 @@ of its 9.6 um period (6.4 to 9.6 um, 16.0 to 19.2 um and so on), so that the fir
 the west port strip. Interleaving the bands keeps
 M7 straps over every part of the die, so that M8 can feed the partitions' M6 supply pins everywhere. A single band over the
 eastern third would leave half of each egress without a feed.
+
+Each partition's clock tree is built of ``BUFx12`` with its wires estimated on M5, since the kit's default estimate is
+for far more resistive wire. The SRAMs' clock pins are taken off the clock before the tree is built and joined to the
+nearest leaf of the register tree afterwards. Otherwise the tree builder gives them a tree of their own, clocked well
+ahead of their registers. The port budgets are read again once the tree exists, because they count from the registers'
+mean clock arrival, and then setup is repaired with 10 ps and hold with 10 ps of margin at the slow and fast corners
+together. The hold margin covers flat timing, which reads a partition's hold a few ps worse than the partition alone.
+Global routing allows no overflow, and the partitions are repaired once more on its parasitics before detailed routing.
+The kit's technology LEF has no antenna rules, so the antenna check is expected to be empty.
+
+The SRAM pins are 24 nm squares at a 96 nm pitch on M4, and the router reaches one only where a track passes through
+its centre. Each SRAM is moved by less than a track pitch from its place on the site grid, so that every pin lies on an
+M4 track and, on a turned macro, on an M5 track as well. Without that the egress's turned SRAMs had no pin on a track
+and detailed routing stopped with no path to them.
 
 Each partition has its own grid (M1 rails, M2 follow-pins, M5 and M6 straps) with supply pins on M6. Each SRAM's macro grid
 crosses its M4 supply stripes at right angles whatever its orientation. The top has an M8 and M9 mesh, and M7 straps outside

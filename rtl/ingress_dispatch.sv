@@ -194,11 +194,14 @@ module ingress_dispatch
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic                 lane_clk;
+    logic                 lane_load;
     logic [SLOT_BITS-1:0] held;
+
+    assign lane_load = lane_type_next[2*lane +: 2] != SLOT_EMPTY;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_type_next[2*lane +: 2] != SLOT_EMPTY),
+      .enable      (lane_load),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );

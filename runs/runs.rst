@@ -118,6 +118,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 43,604
      - 52.4%
      - `outline`_
+   * - T3
+     - ``m2s_port``
+     - placement on P3 and P4 views, 184.97 x 276.48 um
+     - +198
+     - 0
+     - -149
+     - not run
+     - not run
+     - 10,284 (own)
+     -
+     - `outline`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -47,6 +47,56 @@ proc place_on_grid {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# The SRAM pins are 24 nm squares on M4 at a 96 nm pitch, and the router reaches one only where a track passes through
+# its centre. The macro moves up or right by less than a track pitch, so that every pin centre lies on an M4 track
+# along the pin edge's normal and, on a north or south edge, on an M5 track for the via from above. A macro at the
+# core's top or right edge moves down or left instead.
+proc align_pins_to_tracks {inst} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set edge [pin_edge $inst]
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin $iterm
+            break
+        }
+    }
+    set box [$pin getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift_x 0
+    set shift_y [track_shift [$block findTrackGrid [$tech findLayer M4]] y $center_y]
+    if {$edge in {north south}} {
+        set shift_x [track_shift [$block findTrackGrid [$tech findLayer M5]] x $center_x]
+    }
+    set core [$block getCoreArea]
+    set bounds [$inst getBBox]
+    if {[$bounds xMax] + $shift_x > [$core xMax]} {
+        set shift_x [expr {$shift_x - [track_pitch [$block findTrackGrid [$tech findLayer M5]] x]}]
+    }
+    if {[$bounds yMax] + $shift_y > [$core yMax]} {
+        set shift_y [expr {$shift_y - [track_pitch [$block findTrackGrid [$tech findLayer M4]] y]}]
+    }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    $inst setPlacementStatus $status
+}
+
+proc track_pitch {grid axis} {
+    set positions [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [expr {[lindex $positions 1] - [lindex $positions 0]}]
+}
+
+# Distance up to the next track of a grid, in database units
+proc track_shift {grid axis position} {
+    set origin [lindex [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 0]
+    set pitch [track_pitch $grid $axis]
+    return [expr {(($origin - $position) % $pitch + $pitch) % $pitch}]
+}
+
 proc bbox_microns {inst} {
     set box [$inst getBBox]
     return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]

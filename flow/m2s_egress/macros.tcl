@@ -12,9 +12,11 @@ foreach bank {even odd} {
         if {$bank eq "even"} {
             place_on_grid $macro $x 0.0 R270
             expect_pin_edge $macro north
+            align_pins_to_tracks $macro
         } else {
             place_on_grid $macro $x [expr {floor(($core_height - 8.36) / 0.27) * 0.27}] R90
             expect_pin_edge $macro south
+            align_pins_to_tracks $macro
         }
         set x [expr {[lindex [bbox_microns $macro] 2] - [microns [$core xMin]]}]
     }

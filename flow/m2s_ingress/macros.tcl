@@ -13,6 +13,7 @@ foreach bank {0 1 2 3} {
         set macro [find_macro fakeregfile_64x64 "*u_data_buffer/g_bank\\\[$bank\\\].u_$half/*"]
         place_on_grid $macro 0.0 $y MY
         expect_pin_edge $macro east
+        align_pins_to_tracks $macro
         set y [expr {[lindex [bbox_microns $macro] 3] - [microns [$core yMin]]}]
     }
 }
@@ -25,6 +26,7 @@ foreach queue {u_rwd_queue u_req_queue} {
         set macro [find_macro fakeregfile_32x46 "*$queue/u_$half/*"]
         place_on_grid $macro $x $y R0
         expect_pin_edge $macro west
+        align_pins_to_tracks $macro
         set y [expr {[lindex [bbox_microns $macro] 3] - [microns [$core yMin]]}]
     }
 }

@@ -40,7 +40,7 @@ foreach library [[ord::get_db] getLibs] {
     if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set die_width [expr {$port_strip + $ingress_width + $spine_width + $egress_width + $port_strip}]
+set die_width [expr {$port_strip + $ingress_width + $spine_width + $egress_width + $east_strip}]
 set stack_height [expr {4 * $egress_height + 3 * $egress_channel}]
 set partition_top [expr {$south_strip + max($ingress_height, $stack_height) + 0.1}]
 set die_height [expr {ceil($partition_top / $row_height) * $row_height}]

@@ -47,7 +47,7 @@ set image [file join $output_dir fourstate.vvp]
 set build_log [file join $output_dir build.log]
 file delete -force $image
 set status [catch {
-    exec iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-vector -s fourstate_tb -o $image \
+    exec iverilog -g2012 -Wall -Wno-timescale -s fourstate_tb -o $image \
         {*}$rtl_files {*}$models scripts/fourstate/fourstate_tb.sv >& $build_log
 }]
 set messages [lsearch -all -inline -not -regexp [split [read_text $build_log] \n] {sorry: constant selects|^$}]

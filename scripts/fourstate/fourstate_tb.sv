@@ -411,7 +411,7 @@ module fourstate_tb;
     join
     checking = 1'b1;
 
-    // Registers: the window, the egress limits, then the enable
+    // Registers: the ID, the window, the egress limits, then the enable
     register_read(12'h000);
     if (read_value !== 32'h4D32_5301 || response !== 2'b00) begin
       $display("FOURSTATE ERROR ID read %h with response %b", read_value, response);

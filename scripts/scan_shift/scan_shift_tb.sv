@@ -53,7 +53,7 @@ module scan_shift_tb;
     return state[32];
   endfunction
 
-  // Shift by delay d with inversion q matches every bit seen from edge d on
+  // Every bit seen from edge delay on is the bit sent delay - 1 edges before, inverted or not
   function automatic bit shifted_by(int chain, int delay, int inversion);
     for (int t = delay; t <= cycles; t++) begin
       if (seen[chain][t] !== (sent[chain][t - delay + 1] ^ 1'(inversion))) begin

@@ -13,7 +13,7 @@ are estimates with placement parasitics, and nothing here is signed off yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS: ingress +6.1 ps, egress +201 ps, top +206 ps | P4, P3, T2 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS: ingress +6.1 ps, egress +201 ps, top +198 ps | P4, P3, T3 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` (B3) |
@@ -21,9 +21,9 @@ are estimates with placement parasitics, and nothing here is signed off yet.
 | SLVT share | at most 28% of cells | ingress 18.3%, egress 16.5% | P4, P3 |
 | utilization | 52% ingress, 54% egress | 52.4%, 54.0% | P4, P3 |
 | channels between partitions | at most 12 um | spine 10 um, egress channels 8 um | floorplan |
-| outline | about 1.5 times as tall as wide | 184.27 x 276.48 um (1.50) | floorplan |
+| outline | about 1.5 times as tall as wide | 184.97 x 276.48 um (1.49) | T3 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | ingress 43,604, egress 9,071, top 10,267 with port buffers | P4, P3, T2 |
+| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | ingress 43,604, egress 9,071, top 10,284 with port buffers | P4, P3, T3 |
 | static IR drop | 3% per rail (2% top, 1% each partition) | not run yet | |
 | setup and hold at SS and FF with extracted parasitics | no negative slack | not run yet (no clock tree or routing) | |
 | sign-off | SIGNOFF PASS at every level | not run yet | |
