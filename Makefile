@@ -61,7 +61,7 @@ test-check-place: place-m2s_ingress
 	@LEVEL=m2s_ingress LEVEL_DIR=build/checks/macro_overlap REPOSITORY=$(REPOSITORY) STAGE=4_place \
 	  $(OPENROAD) flow/common/check_stage.tcl > build/checks/macro_overlap/check.log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "DPL-" build/checks/macro_overlap/check.log; then \
+	if [ $$status -ne 0 ] && grep -q "illegal macro placements" build/checks/macro_overlap/check.log; then \
 	  echo "test-check-place: the overlapping SRAMs are refused"; \
 	else \
 	  echo "test-check-place: FAIL, exit $$status, see build/checks/macro_overlap/check.log"; exit 1; \
