@@ -221,6 +221,8 @@ Slots 1 to 3 hold anything. ``lnk_flit_start`` is ignored.
 **256-byte mode.** A flit is four beats, and ``lnk_flit_start`` is high on its first. Its sixteenth slot position (slot 3 of
 the fourth beat) is not used and is ignored whatever its type. Every other slot may hold anything. A beat counter restarts at
 every ``lnk_flit_start``, so a flit that is cut short is not an error of the ingress.
+Nor is a flit that runs on past four beats without ``lnk_flit_start``. Only its fourth beat loses slot 3, and every later
+beat is taken whole until the next ``lnk_flit_start``.
 
 **Order of data.** The data slots of an RwD follow its header on the link, in order, possibly in later beats. Several RwD
 headers may come before their data, and data then fill the lines in header order. Headers of either class may stand between

@@ -441,8 +441,77 @@ What they settled:
   still waiting). The bench replays this case and checks that this arbiter grants the RwD within its first ready flit.
 - The egress data buffer needs no credit of its own, since each RwD header credit brings room for four slots.
 
+Partition budgets
+-----------------
+
+The partitions' port budgets come from the top's. Where a partition port faces a top port, the top's port buffer and its
+wire across the 4 um port strip are added to the outside delay (34 to 53 ps measured at placement, taken as 60 ps). Where
+a partition port faces a register in the top (a crossbar station, the credit merge, the register hub), the cycle is split
+evenly, 500 ps on each side. One egress budget serves all four placements, because every egress sits the same distance from
+its station and its port strip.
+
+.. list-table:: Partition budgets in ``func`` (max delay outside the partition, from the mean clock arrival)
+   :header-rows: 1
+
+   * - top budget
+     - partition ports
+     - budget (ps)
+   * - ``lnk_*`` input 400 ps
+     - ingress ``lnk_*`` inputs
+     - 460
+   * - ``lnk_credit`` output 550 ps
+     - ingress ``lnk_credit``
+     - 610
+   * - ``dn*`` output 500 ps
+     - egress ``dn_*`` outputs
+     - 560
+   * - ``dn*`` credit input 450 ps
+     - egress ``dn_crd_*``
+     - 510
+   * - ``crd_*`` output 550 ps, from the credit merge's registers
+     - ingress ``deq_*``, ``drop_*``
+     - 500
+   * - crossbar station
+     - ingress ``door*``, ``egr_crd_*``; egress ``in_*``, ``crd_*``
+     - 500
+   * - register hub
+     - ``csr_*``, ``port_enable`` of every partition
+     - 500
+   * - reset, re-timed in the top
+     - ``rst_sync_n``
+     - 400
+   * - scan shift, 4 ns of 10 ns
+     - every port in ``shift``
+     - 4,000
+
+All minimum delays are 0, and every port has the top's driver (``BUFx4_ASAP7_75t_L``) and 10 fF of load.
+
 Sizing
 ------
 
-``EGRESS_HDR_DEPTH`` can be 4 to 10. At 8 the egress sustains two slots a cycle on the measured workload. After the first
-synthesis it is set to the value, among those that still meet the rates, whose cell count comes nearest the estimate.
+``EGRESS_HDR_DEPTH`` can be 4 to 10. After the first synthesis it is set to the value, among those that still meet the
+rates, whose cell count comes nearest the estimate of 19,000 cells. Every depth met the rates in the egress's own unit
+run, and the egress stays far under its estimate at every depth, so the largest depth is the nearest:
+
+.. list-table:: Egress size by header queue depth (Yosys, before scan and repair, first egress RTL)
+   :header-rows: 1
+
+   * - depth
+     - cells (generic)
+     - flops
+     - ASAP7 cells, mapped
+   * - 4
+     - 7,508
+     - 2,322
+     - 5,744
+   * - 8
+     - 9,467
+     - 2,974
+     - 6,831
+   * - 10
+     - 10,455
+     - 3,300
+     - 7,524
+
+``EGRESS_HDR_DEPTH`` is therefore 10. A deeper queue also covers a longer credit loop: with Req only, a depth of 10 keeps
+one Req a cycle for a round trip of up to 10 edges.
