@@ -67,13 +67,13 @@ A Req takes this path, one register a step, counted from the edge that samples i
      - header queue SRAM write
      - ingress
    * - E6
-     - header queue SRAM read
+     - grant of the queue head (port and credit known from flops)
      - ingress
    * - E7
-     - queue head register
+     - header queue SRAM read
      - ingress
    * - E8
-     - scheduler choice
+     - header registered, lane plan
      - ingress
    * - E9
      - lane register (the dequeue)
@@ -84,14 +84,17 @@ A Req takes this path, one register a step, counted from the edge that samples i
    * - E11
      - egress input register
      - egress, west edge
-   * - E12 to E16
-     - header queue, arbiter and slot mux, output register
+   * - E12
+     - egress header queue entry
      - egress
+   * - E13
+     - output register, loaded through the arbiter's slot mux
+     - egress, east edge
 
-So a read reaches ``dnK_`` in at most 16 cycles against the requirement of 18. A hop into a station or into the next
-level's input register counts, which is why the crossbar costs two cycles. A second station X2 at a door would make it 17,
-and it is added only if placed timing needs it. The dequeue at E9 sets ``deq_req``, which the credit merge in the top
-registers and puts on ``crd_req_count`` two edges later, within the bound of 4.
+So a read reaches ``dnK_`` 13 cycles after it was sampled, against the requirement of 18. A hop into a station or into
+the next level's input register counts, which is why the crossbar costs two cycles. The margin of five cycles leaves room
+for a second station X2 at a door, which is added only if routed timing needs it. The dequeue at E9 sets ``deq_req``, which
+the credit merge in the top registers and puts on ``crd_req_count`` two edges later, within the bound of 4.
 
 Ingress
 -------
@@ -133,6 +136,13 @@ slots a cycle, and at most one header of each class leaves, because each queue i
 share a port's two lanes with a header, so a port can be given two slots every cycle. This matters at full rate: with traffic
 to two ports, every lane must be used every cycle. An RwD's data are sent to a port only after its header's credit at that
 port was debited, so the egress always has room for them.
+
+A queue head is granted as soon as its port has an egress credit of its class. The port and drop flag of every entry are
+also kept in flops, so the grant needs no SRAM read, and the SRAM is read only for the entry that leaves. Data slots never
+go from an SRAM straight to a lane. Each port reads its next slots ahead into the two output registers of their bank, up to
+four staged slots a port and two reads a cycle, and a port reads its second slot of a bank only when no other port waits at
+that bank. The staged slots then fill the lanes that the headers leave, at most two a port. A plain scheme that sends
+headers first and then each line as two pairs reached only 3.58 to 3.78 slots a cycle in a cycle model of the workload.
 
 **Lanes.** The lane register drives four copies of its lanes, one out of the ingress's east edge opposite each egress door,
 on repeated wiring inside the ingress. The spine has no room for a vertical broadcast of 528 bits, so lanes cross it sideways
