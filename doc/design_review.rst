@@ -122,7 +122,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A dropped request keeps its queue place and its record carries class and opcode; the packer returns its credits
        with the error completion, which bounds it at 32 Req and 32 RwD.
-     - ``windows`` (many misses with the packer model checking the bound)
+     - ``windows`` and ``random`` (misses; every drop record checked in order, host credits never above the pool)
    * - R2-4
      - Re-enabling the port returned the full credit pool a second time.
      - serious
