@@ -202,7 +202,7 @@ Rates
      - 4.0
      - 2.0 with two ports loaded
    * - 68-byte, only RwD
-     - 4.0 with four ports loaded
+     - 3.75
      - 1.875
    * - 68-byte, only Req
      - 1.0
@@ -214,7 +214,8 @@ Rates
 In 68-byte mode an egress flit has one header slot and three generic slots. With equal numbers of Req and RwD there are 4/3
 headers for every four slots, so every header slot can be filled and the rest fill the generic slots. With only RwD, each
 message takes five slots, and the generic slots of 16 flits (48) carry the data of 12 RwDs, so 4 of the 16 header slots are
-empty and 60 of 64 slots are used (1.875 a cycle). With only Req, the ingress takes one header a cycle, which already asks
+empty and 60 of 64 slots are used (1.875 a cycle). The link has the same format, so with only RwD it brings 15 slots in
+every 16 (3.75 a cycle). With only Req, the ingress takes one header a cycle, which already asks
 the sibling for a full line of read data every cycle. In 256-byte mode the link brings 15 slots every four cycles, and an
 egress sends 15 slots and one empty position every eight.
 
@@ -294,8 +295,8 @@ ports and reach the top's ``scan_in`` and ``scan_out`` (4 chains for the top, 12
 
 The stitching takes the flops one clock net at a time (each clock gate's output, then the free clock), nets in order of
 their flops' centre, and each net's flops in a serpentine over 5.4 um stripes of the core. The chains are cut from that
-order in equal lengths. Neighbours in a chain then mostly share a branch of the clock tree, which took the egress's hold
-buffers from 3,595 to 1,637 against a plain serpentine. ``SDFH`` has only an inverted output, so a chain of odd length
+order in equal lengths. Neighbours in a chain then mostly share a branch of the clock tree, and the egress needed about
+1,600 hold buffers after the tree where a plain serpentine over the whole core had needed about 4,300. ``SDFH`` has only an inverted output, so a chain of odd length
 inverts what it shifts. The stage's chain report gives each chain's length, first and last flop and whether it inverts.
 Spare flops are stitched too, so a flop that a later change takes into use is already scanned.
 
@@ -405,7 +406,7 @@ Each partition's clock tree is built of ``BUFx12`` with its wires estimated on M
 for far more resistive wire. The SRAMs' clock pins are taken off the clock before the tree is built and joined to the
 nearest leaf of the register tree afterwards. Otherwise the tree builder gives them a tree of their own, clocked well
 ahead of their registers. The port budgets are read again once the tree exists, because they count from the registers'
-mean clock arrival, and then setup is repaired with 10 ps and hold with 10 ps of margin at the slow and fast corners
+mean clock arrival. Setup is then repaired with a margin of 10 ps and hold with one of 10 ps, at the slow and fast corners
 together. The hold margin covers flat timing, which reads a partition's hold a few ps worse than the partition alone.
 Global routing allows no overflow, and the partitions are repaired once more on its parasitics before detailed routing.
 The kit's technology LEF has no antenna rules, so the antenna check is expected to be empty.

@@ -206,7 +206,9 @@ module m2s_tb;
   int req_percent;
   int miss_percent;
   int cut_flit_percent;
+  int long_flit_percent;
   bit header_spread;
+  int data_lag_min;
   int data_lag_max;
   int beat_headers[2];
   int block_window;
@@ -475,7 +477,7 @@ module m2s_tb;
       host_rwd_credits--;
       host_data_credits--;
       slot_type = TYPE_RWD;
-      message.data_ready_edge = edge_number + longint'(random_range(0, data_lag_max));
+      message.data_ready_edge = edge_number + longint'(random_range(data_lag_min, data_lag_max));
       data_owed.push_back(message);
     end
     if (message.dropped) begin
@@ -558,6 +560,10 @@ module m2s_tb;
     return -1;
   endfunction
 
+  function automatic bit link_has_slots();
+    return (data_owed.size() > 0 && data_owed[0].data_ready_edge <= edge_number) || header_ready();
+  endfunction
+
   // Link layer
   function automatic void drive_link();
     int credit;
@@ -577,7 +583,10 @@ module m2s_tb;
     end
     beat_headers[0] = 0;
     beat_headers[1] = 0;
-    if (link_beat_in_flit == 0 && !((data_owed.size() > 0 && data_owed[0].data_ready_edge <= edge_number) || header_ready())) begin
+    if (link_beat_in_flit == 4 && !link_has_slots()) begin
+      link_beat_in_flit = 0;
+    end
+    if (link_beat_in_flit == 0 && !link_has_slots()) begin
       return;
     end
     link_credit_ready.delete(credit);
@@ -602,7 +611,16 @@ module m2s_tb;
       if (link_beat_in_flit == 0 && measure_in) begin
         measured_in_flits++;
       end
-      link_beat_in_flit = (link_beat_in_flit + 1) % 4;
+      // Beat 4 stands for every beat past the fourth of a flit that runs on
+      if (link_beat_in_flit == 4) begin
+        if (chance(20)) begin
+          link_beat_in_flit = 0;
+        end
+      end else if (link_beat_in_flit == 3 && long_flit_percent > 0 && chance(long_flit_percent)) begin
+        link_beat_in_flit = 4;
+      end else begin
+        link_beat_in_flit = (link_beat_in_flit + 1) % 4;
+      end
     end
     if (measure_in) begin
       measured_in_slots += slots;
@@ -1558,7 +1576,9 @@ module m2s_tb;
     req_percent = 50;
     miss_percent = 0;
     cut_flit_percent = 0;
+    long_flit_percent = 0;
     header_spread = 0;
+    data_lag_min = 0;
     data_lag_max = 0;
     traffic_windows.delete();
     traffic_ports.delete();
@@ -1656,6 +1676,9 @@ module m2s_tb;
     $display("ingress: %0d slots in %0d beats in %0d cycles", measured_in_slots, measured_in_beats, measured_in_cycles);
     $display("FIGURE ingress_slot_rate %0.4f", truncated(ingress_rate));
     $display("FIGURE egress_slot_rate %0.4f", truncated(egress_rate));
+    if (ingress_rate < 4.0 || egress_rate < 2.0) begin
+      fail($sformatf("equal mix below 4 slots a cycle in or 2 at each port: %0.4f in, %0.4f out", ingress_rate, egress_rate));
+    end
   endtask
 
   task automatic run_latency();
@@ -1754,6 +1777,14 @@ module m2s_tb;
                      measured_out_cycles[3]));
     end
     drain(1500);
+
+    // Link flits that run on past their fourth beat, where only the fourth beat loses its last slot
+    set_window(0, 24'h040, 24'd8, 24'h100, window_ctrl(1, 2, 1, 0, 1, 2, 3));
+    long_flit_percent = 40;
+    traffic_on = 1;
+    wait_cycles(300);
+    drain(1500);
+    long_flit_percent = 0;
     check_registers_at_rest();
   endtask
 
@@ -1854,6 +1885,42 @@ module m2s_tb;
       wait_cycles(40);
     end
     drain(400);
+
+    // Four ways over a base whose two low bits are not zero, so that the interleave offset borrows
+    set_window(3, 24'h30E, 24'd16, 24'h0F3, window_ctrl(1, 2, 1, 0, 1, 2, 3));
+    traffic_kind = TRAFFIC_LIST;
+    traffic_on = 1;
+    for (int i = 0; i < 24; i++) begin
+      queue_message(i % 3 == 0 ? CLASS_REQ : CLASS_RWD, address_in_window(3, -1));
+    end
+    drain(600);
+
+    // Window 0 moved while a burst of RwD headers waits in the input FIFO
+    traffic_kind = TRAFFIC_RANDOM;
+    traffic_windows.delete();
+    traffic_windows.push_back(0);
+    data_first_percent = 0;
+    traffic_on = 1;
+    for (int move = 0; move < 4; move++) begin
+      reg_write(window_base_addr(0), {8'b0, 24'h111 + 24'(move * 13)});
+      reg_write(window_dev_base_addr(0), {8'b0, 24'h900 + 24'(move)});
+      req_percent = 0;
+      miss_percent = 0;
+      empty_percent = 0;
+      pending_source.delete();
+      wait_cycles(12);
+      hold_headers = 1;
+      transaction = queue_write(window_ctrl_addr(0), window_ctrl(1, 2 - move % 3, move, move % 4, 3 - move % 4, 2, 1),
+                                4'hF);
+      wait_transaction(transaction);
+      hold_headers = 0;
+      $display("window 0 moved under RwD: control word accepted at edge %0d, response at edge %0d", transaction.accept_edge,
+               transaction.response_edge);
+      wait_cycles(random_range(40, 100));
+    end
+    drain(800);
+    data_first_percent = 50;
+    req_percent = 50;
 
     // A single miss sets the drop registers
     traffic_kind = TRAFFIC_LIST;
@@ -1964,6 +2031,25 @@ module m2s_tb;
       reg_write(rwd_limit_addr(k), 32'd32);
     end
     drain(1500);
+
+    // Ten RwD headers to port 1 ahead of their data, then nine lines at once and the last one late
+    traffic_kind = TRAFFIC_LIST;
+    data_lag_min = 1000;
+    data_lag_max = 1000;
+    traffic_on = 1;
+    for (int i = 0; i < 10; i++) begin
+      queue_message(CLASS_RWD, address_in_window(1, 1));
+    end
+    while (pending_source.size() > 0) begin
+      @(cycle_done);
+    end
+    wait_cycles(30);
+    foreach (data_owed[i]) begin
+      data_owed[i].data_ready_edge = i < 9 ? edge_number : edge_number + 40;
+    end
+    data_lag_min = 0;
+    data_lag_max = 0;
+    drain(600);
     check_registers_at_rest();
   endtask
 
@@ -2081,6 +2167,25 @@ module m2s_tb;
     wait_cycles(4);
     test_mode = 0;
     drain(1500);
+    check_registers_at_rest();
+
+    // The first RwD after a core reset, its data late, when the last line written before the reset was line 0
+    for (int round = 0; round < 2; round++) begin
+      core_reset_begin();
+      wait_cycles(10);
+      core_reset_end();
+      configure_ports(0, 4'b0000, 32, 32);
+      set_window(0, 24'h0A0, 24'd8, 24'h123, window_ctrl(1, 0, 0, 2, 0, 0, 0));
+      enable_port();
+      traffic_kind = TRAFFIC_LIST;
+      data_lag_min = 40 * round;
+      data_lag_max = 40 * round;
+      traffic_on = 1;
+      queue_message(CLASS_RWD, address_in_window(0, 2));
+      drain(300);
+    end
+    data_lag_min = 0;
+    data_lag_max = 0;
     check_registers_at_rest();
   endtask
 
@@ -2260,6 +2365,22 @@ module m2s_tb;
     req_limit_check[0] = int'(model.req_limit[0]);
     reg_check(req_out_addr(0));
     reg_check(rwd_out_addr(0));
+
+    // Both classes to all four ports, data slots ahead of headers on the link, so that an RwD often waits for the last
+    // of its data to reach the egress
+    for (int k = 0; k < PORTS; k++) begin
+      reg_write(req_limit_addr(k), 32'd32);
+      reg_write(rwd_limit_addr(k), 32'd32);
+    end
+    set_window(1, 24'h0D0, 24'd16, 24'h400, window_ctrl(1, 2, 0, 0, 1, 2, 3));
+    traffic_kind = TRAFFIC_RANDOM;
+    traffic_windows.push_back(1);
+    req_percent = 50;
+    data_first_percent = 90;
+    traffic_on = 1;
+    wait_cycles(3000);
+    drain(1000);
+    check_registers_at_rest();
   endtask
 
   task automatic run_random();

@@ -88,3 +88,70 @@ test-check-floorplan: $(FLOW_PART)/m2s_ingress/$(CHECK_STAGE).odb
 	else \
 	  echo "test-check-floorplan: FAIL, exit $$status, see $(FLOW_TOP)/logs/test_check_floorplan.log"; exit 1; \
 	fi
+
+# Stages after placement
+# Like the partitions' stages, each runs again only when the content of its inputs changed: its stamp holds their
+# hash, which takes in the stage before through that stage's database or stamp.
+.PHONY: stitch-m2s_port cts-m2s_port route-m2s_port final-m2s_port
+
+# run_top_stage STAGE,INPUT FILES,COMMAND
+define run_top_stage
+	@mkdir -p $(FLOW_TOP)/logs
+	@hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+	stamp=$(FLOW_TOP)/$(1).stamp; \
+	if [ -f $(FLOW_TOP)/$(1).odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "m2s_port $(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "m2s_port $(1): running, log in $(FLOW_TOP)/logs/$(1).log"; \
+	  ( $(3) ) > $(FLOW_TOP)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_TOP)/logs/$(1).log; exit 1; }; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+# Reports of a stage in both modes, then its picture
+top_reports = $(STAGE_ENVIRONMENT) STAGE=$(1) SIGNOFF_MODE=func $(OPENROAD) $(TOP_FLOW)/reports.tcl && \
+	$(STAGE_ENVIRONMENT) STAGE=$(1) SIGNOFF_MODE=shift $(OPENROAD) $(TOP_FLOW)/reports.tcl && \
+	LEVEL=m2s_port LEVEL_DIR=$(FLOW_TOP) REPOSITORY=$(REPOSITORY) STAGE=$(1) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/image.tcl && \
+	cp $(FLOW_TOP)/m2s_port.png $(FLOW_TOP)/$(1).png
+TOP_SCRIPTS := $(TOP_FLOW)/views.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/m2s_port.sdc $(TOP_FLOW)/reports.tcl
+
+# Scan chains of the top's own flops
+stitch-m2s_port: $(FLOW_TOP)/3_place.odb
+	$(call run_top_stage,4_stitch,$(FLOW_TOP)/3_place.odb $(TOP_SCRIPTS) $(TOP_FLOW)/stitch.tcl,\
+	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/stitch.tcl && $(call top_reports,4_stitch))
+
+# Clock trees for clk and aclk, balanced against the partitions' insertion delays, then timing repair
+cts-m2s_port: stitch-m2s_port
+	$(call run_top_stage,5_cts,$(FLOW_TOP)/4_stitch.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/cts.tcl,\
+	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/cts.tcl && $(call top_reports,5_cts))
+
+# Global and detailed routing clear of the M7 reservation, fill and parasitics
+route-m2s_port: cts-m2s_port
+	$(call run_top_stage,6_route,$(FLOW_TOP)/5_cts.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl,\
+	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/route.tcl && $(call top_reports,6_route))
+
+# Final database, netlists and the GDS with the partitions' layouts merged in
+# The GDS is streamed the way ORFS does it, with the layout tool's technology file naming its LEFs relative to the
+# DEF's physical folder (build/ is a link). The partitions stand in the DEF as blocks, and their own GDS fills them
+# in the merge. A partition without a routed GDS yet is left empty, and the log says so.
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_KIT_LEFS := $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_KIT_GDS := $(TOP_KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PARTITION_GDS := $(wildcard $(FLOW_PART)/m2s_ingress/8_final.gds $(FLOW_PART)/m2s_egress/8_final.gds)
+EMPTY_PARTITIONS := $(filter-out $(patsubst $(FLOW_PART)/%/8_final.gds,%,$(PARTITION_GDS)),m2s_ingress m2s_egress)
+final-m2s_port: route-m2s_port
+	$(call run_top_stage,7_final,$(FLOW_TOP)/6_route.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/final.tcl $(PARTITION_GDS),\
+	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/final.tcl && \
+	  echo "partitions without a GDS: $(or $(EMPTY_PARTITIONS),none)" && \
+	  top_dir=$$(cd $(FLOW_TOP) && pwd -P) && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT_DIR)/KLayout/asap7.lyt \
+	    --output $$top_dir/klayout.lyt --lef-files $(TOP_KIT_LEFS) $$top_dir/views/m2s_ingress.lef \
+	    $$top_dir/views/m2s_egress.lef --reference-dir $$top_dir && \
+	  GDS_ALLOW_EMPTY='$(subst $(eval) ,|,fake.* $(EMPTY_PARTITIONS))' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=m2s_port -rd in_def=$$top_dir/7_final.def -rd in_files="$(TOP_KIT_GDS) $(PARTITION_GDS)" \
+	    -rd seal_file="" -rd out_file=$$top_dir/7_final.gds -rd tech_file=$$top_dir/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  $(call top_reports,7_final))

@@ -18,18 +18,61 @@ proc read_kit_lef {} {
     }
 }
 
-proc read_kit_liberty {role} {
+proc read_kit_liberty {role args} {
     global platform flavours sram_masters corner_names
     set corner [dict get $corner_names $role]
     foreach flavour $flavours {
         set vt [string map {SL SLVT L LVT} $flavour]
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+            read_liberty {*}$args [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
         }
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib*]
+        read_liberty {*}$args [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib*]
     }
     # The SRAMs ship one typical view, used at every corner
     foreach macro $sram_masters {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        read_liberty {*}$args $platform/lib/NLDM/$macro.lib
     }
+}
+
+# Kit and partition timing views at one or more corners
+proc read_top_liberty {views roles} {
+    if {[llength $roles] > 1} {
+        define_corners {*}$roles
+        foreach role $roles {
+            read_kit_liberty $role -corner $role
+            foreach partition {m2s_ingress m2s_egress} {
+                read_liberty -corner $role $views/${partition}_$role.lib
+            }
+        }
+    } else {
+        read_kit_liberty $roles
+        foreach partition {m2s_ingress m2s_egress} {
+            read_liberty $views/${partition}_$roles.lib
+        }
+    }
+}
+
+# A saved stage of the top with its constraints. Once the tree is built, parasitics are estimated ahead of the SDC,
+# because its port budgets pick the register nearest the mean clock arrival as they are read.
+proc load_top_stage {stage_dir views name {roles slow} {clock_tree_built 0}} {
+    global platform
+    read_top_liberty $views $roles
+    read_db $stage_dir/$name.odb
+    read_top_constraints $clock_tree_built
+}
+
+proc read_top_constraints {clock_tree_built {parasitics placement}} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, where the tree's trunks on M5 have 19
+    set_wire_rc -clock -layer M5
+    set ::clock_tree_built $clock_tree_built
+    if {$clock_tree_built} {
+        estimate_parasitics -$parasitics
+    }
+    read_sdc $::env(REPOSITORY)/flow/m2s_port/m2s_port.sdc
+    if {$clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
 }

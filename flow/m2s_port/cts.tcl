@@ -1,0 +1,227 @@
+# Top level clock trees for clk and aclk, balanced against the partitions, then setup and hold repair at both corners
+source $::env(REPOSITORY)/flow/m2s_port/views.tcl
+source $::env(REPOSITORY)/flow/m2s_port/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+set views $::env(VIEWS)
+
+load_top_stage $stage_dir $views 4_stitch {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# Partition clock pins off the tree
+# Left on it, the builder puts the partitions and the clock gates on one macro tree and delays that tree's branches
+# by up to ten buffers, so that the top's registers came out 580 ps after the clock port. The partitions get a
+# branch of their own instead, built once the top's tree stands.
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk] getNet]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# Top trees, registers and clock gates
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -repair_clock_nets
+
+# Partition branches
+# Each partition's clock pin gets a branch of its own from a buffer beside the clock port, buffered along its length.
+# A partition's registers are clocked after its pin by the insertion delay in its timing view, so each branch is
+# tuned below to the top's registers.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set branch_nets {}
+foreach partition $partitions {
+    set name [$partition getName]
+    set branch_root [odb::dbInst_create $block $buffer_master clkbuf_$name]
+    $branch_root setLocation [$port_box xMin] [$port_box yMin]
+    $branch_root setPlacementStatus PLACED
+    [$branch_root findITerm A] connect $clock_port_net
+    set branch_net [odb::dbNet_create $block clk_$name]
+    $branch_net setSigType CLOCK
+    [$branch_root findITerm Y] connect $branch_net
+    [$partition findITerm clk] connect $branch_net
+    dict set branch_nets $name $branch_net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+read_top_constraints 1
+
+# Clock arrival, rising edge at the slow corner. Asking for the worst slack first brings the timing up to date.
+proc arrival {pin} {
+    worst_slack -max
+    foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL"} {
+            return [expr {[$path arrival] * 1e12}]
+        }
+    }
+    error "cts: no clock arrival at [get_full_name $pin]"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc register_arrival {clock} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+        lappend arrivals [arrival $pin]
+    }
+    return [mean $arrivals]
+}
+
+# A partition's registers are clocked between min_clock_tree_path and max_clock_tree_path after its pin, so they
+# count at the middle of the two, rising edge, from the slow view.
+proc view_insertion {master} {
+    global views insertions
+    if {[dict exists $insertions $master]} {
+        return [dict get $insertions $master]
+    }
+    set text [exec cat $views/${master}_slow.lib]
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            error "cts: the view of $master has no $kind"
+        }
+        lappend values $value
+    }
+    dict set insertions $master [mean $values]
+    return [mean $values]
+}
+set insertions {}
+
+proc partition_arrival {} {
+    global partitions
+    set arrivals {}
+    foreach partition $partitions {
+        set master [[$partition getMaster] getName]
+        lappend arrivals [expr {[arrival [get_pins [$partition getName]/clk]] + [view_insertion $master]}]
+    }
+    return [mean $arrivals]
+}
+
+# Delay buffers between a net and some of its loads, one more each call, placed beside the net's driver
+proc delay_loads {net loads name} {
+    global buffer_master block
+    set driver_box ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_box [[$iterm getInst] getBBox]
+        }
+    }
+    if {$driver_box eq ""} {
+        set driver_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    }
+    set index 0
+    while {[$block findInst ${name}_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_$index]
+    $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_$index]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+    }
+    return $delayed
+}
+
+proc net_loads {net {skip ""}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ($skip eq "" || ![string match $skip [[$iterm getInst] getName]])} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Balance the partitions' registers against the top's clk registers, then aclk against clk
+# The earlier side gets delay buffers at its root, one at a time, until it is within half a buffer of the other.
+# The top's tree is delayed first if a partition comes late, then each partition's branch on its own.
+set buffer_delay 24.0
+proc partition_registers {partition} {
+    set master [[$partition getMaster] getName]
+    return [expr {[arrival [get_pins [$partition getName]/clk]] + [view_insertion $master]}]
+}
+
+proc report_balance {} {
+    global partitions
+    set line [format "cts: clk registers at %.1f ps, partition registers at" [register_arrival clk]]
+    foreach partition $partitions {
+        append line [format " %.1f" [partition_registers $partition]]
+    }
+    puts "$line ps"
+}
+
+report_balance
+set top_net $clock_port_net
+while {1} {
+    set latest [tcl::mathfunc::max {*}[lmap partition $partitions {partition_registers $partition}]]
+    if {$latest - [register_arrival clk] <= $buffer_delay / 2} break
+    set top_net [delay_loads $top_net [net_loads $top_net clkbuf_u_*] clkdelay_clk]
+    detailed_placement
+    estimate_parasitics -placement
+    report_balance
+}
+foreach partition $partitions {
+    set branch_root [[$block findInst clkbuf_[$partition getName]] findITerm A]
+    while {[register_arrival clk] - [partition_registers $partition] > $buffer_delay / 2} {
+        set delayed [delay_loads $clock_port_net [list $branch_root] clkdelay_[$partition getName]]
+        set branch_root [[$block findInst [$delayed getName]] findITerm A]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+report_balance
+
+set bus_net [[$block findBTerm aclk] getNet]
+set bus_arrival [register_arrival aclk]
+puts [format "cts: aclk registers at %.1f ps" $bus_arrival]
+set top_arrival [register_arrival clk]
+while {$top_arrival - $bus_arrival > $buffer_delay / 2} {
+    set bus_net [delay_loads $bus_net [net_loads $bus_net] clkdelay_aclk]
+    detailed_placement
+    estimate_parasitics -placement
+    set bus_arrival [register_arrival aclk]
+    puts [format "cts: aclk registers at %.1f ps" $bus_arrival]
+}
+global_connect
+
+# Port budgets follow the tree
+read_top_constraints 1
+
+# Setup, then hold with a margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# SLVT back to LVT wherever the slack allows, since synthesis left a third of the top's cells in SLVT and the
+# specification allows 28%
+repair_timing -recover_power 100 -setup_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $stage_dir/5_cts.odb

@@ -1,0 +1,135 @@
+# Top level routing: global route with repair, detailed route clear of the M7 reservation, fill, then parasitics
+source $::env(REPOSITORY)/flow/m2s_port/views.tcl
+source $::env(REPOSITORY)/flow/m2s_port/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+set views $::env(VIEWS)
+
+load_top_stage $stage_dir $views 5_cts {slow fast} 1
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# M7 reservation
+# The floorplan put an obstruction on M7 over each band, which both routers treat as a blockage for every net, so no
+# wire and no via enclosure on M7 lands in a band. The bands are taken from the database here and checked after
+# detailed routing.
+set reserved [[$block getTech] findLayer $reserved_layer]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $reserved} {
+        lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+puts "route: [llength $bands] reserved bands on $reserved_layer"
+if {![llength $bands]} {
+    error "route: the database holds no reservation on $reserved_layer"
+}
+
+# Global route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $stage_dir/6_route.congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -recover_power 100 -setup_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/6_route.congestion_repair.rpt
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $stage_dir/6_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $stage_dir/6_route.drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/6_route.drc.rpt]]
+}
+puts "route: $violations violations after detailed route"
+
+# Wires and vias on M7 inside a band, of any net, supplies included
+proc shape_boxes {shape} {
+    if {![$shape isVia]} {
+        return [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    set outline [$via getBBox]
+    set dx [expr {[$shape xMin] - [$outline xMin]}]
+    set dy [expr {[$shape yMin] - [$outline yMin]}]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $boxes
+}
+
+set intruders 0
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[$via getTopLayer] ne $reserved && [$via getBottomLayer] ne $reserved} continue
+            } elseif {[$box getTechLayer] ne $reserved} {
+                continue
+            }
+            lappend boxes [list $reserved [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                lappend boxes {*}[shape_boxes [$path_shape cget -shape]]
+            }
+        }
+    }
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ne $reserved} continue
+        foreach band $bands {
+            lassign $band bx0 by0 bx1 by1
+            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+                incr intruders
+                if {$intruders <= 10} {
+                    puts "route: [$net getName] has a $reserved_layer shape in the band from [ord::dbu_to_microns $bx0] um"
+                }
+            }
+        }
+    }
+}
+if {$intruders} {
+    error "route: $intruders shapes on $reserved_layer lie in the reserved bands"
+}
+puts "route: no shape on $reserved_layer in the reserved bands"
+
+# The kit's technology LEF has no antenna rules, so the check is expected to find nothing
+set antenna_nets [check_antennas -report_file $stage_dir/6_route.antenna.rpt]
+if {$antenna_nets} {
+    error "route: $antenna_nets nets break the antenna rules"
+}
+
+# Fill and supplies
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+write_db $stage_dir/6_route.odb
+write_def $stage_dir/6_route.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/6_route.spef
