@@ -16,12 +16,15 @@ help:
 	@echo "make early       signoff --early on every level"
 	@echo "make fourstate   Icarus four-state run: no unknown control output after reset"
 	@echo "make scan-shift  shift simulation through every chain of the stitched partitions"
+	@echo "make flat-timing flat timing of all levels with their parasitics, both modes, SS and FF"
+	@echo "make slvt-share  SLVT share of every level's latest database"
 	@echo "make ci          what CI runs"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
 -include model/murphi/Makefile.inc
 include scripts/checks.mk
+include scripts/flat.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_L.sv

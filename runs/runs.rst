@@ -129,8 +129,42 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 10,284 (own)
      -
      - `outline`_
+   * - T4
+     - ``m2s_port``
+     - scan chains on views after the partitions' trees, 186.97 x 276.48 um
+     - +49.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 10,329 (own)
+     - 18.4% of the top's rows
+     - `top-backend`_
+   * - T5a
+     - ``m2s_port``
+     - clock tree, stock, on a 10 um spine
+     - -60.6
+     - -144.9
+     - +10.1 (fast)
+     - not run
+     - not run
+     - 12,799 (own)
+     - 23.0% of the top's rows
+     - `top-backend`_
+   * - T5b
+     - ``m2s_port``
+     - clock tree, own partition branches
+     - +6.9
+     - 0
+     - +7.7 (fast)
+     - not run
+     - not run
+     - 11,252 (own)
+     - 19.6% of the top's rows
+     - `top-backend`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
 .. include:: sustained-rate.rst
 .. include:: outline.rst
+.. include:: top-backend.rst

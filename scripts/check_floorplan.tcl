@@ -413,7 +413,8 @@ proc check_partition {block level settings limits} {
     }
 
     # SRAMs
-    # Each is fixed on the site grid, faces the logic with its pins (at least 5 um of core in front of them, for
+    # Each is fixed on the row grid, up to less than a routing track's pitch (48 nm) by which the floorplan moves it
+    # to put its pins on the tracks. Sites are only 54 nm wide, so across the rows any place passes. It faces the logic with its pins (at least 5 um of core in front of them, for
     # the hold buffers) and keeps a placement blockage along its pin edge.
     set counts {m2s_ingress 12 m2s_egress 4}
     if {[llength $macros] != [dict get $counts $level]} {
@@ -424,10 +425,13 @@ proc check_partition {block level settings limits} {
     set site_width [[$row getSite] getWidth]
     set row_height [[$row getSite] getHeight]
     set front [ord::microns_to_dbu 5.0]
+    set track_pitch [ord::microns_to_dbu 0.048]
     foreach macro $macros {
         set box [$macro getBBox]
         set name [$macro getName]
-        if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+        set offset_x [expr {([$box xMin] - [$core xMin]) % $site_width}]
+        set offset_y [expr {([$box yMin] - [$core yMin]) % $row_height}]
+        if {min($offset_x, $site_width - $offset_x) >= $track_pitch || min($offset_y, $row_height - $offset_y) >= $track_pitch} {
             miss "$name is off the placement grid"
         }
         set edge [pin_edge $macro]

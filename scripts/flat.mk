@@ -6,8 +6,8 @@ FLOW_TOP ?= $(abspath build/flow-top)
 THREADS ?= 4
 
 # Flat timing
-# Each level's final netlist and extracted parasitics; the egress serves all four instances.
-FLAT_DIR := build/checks/flat
+# Each level's final netlist and extracted parasitics. The egress's files serve all four instances.
+FLAT_DIR ?= build/checks/flat
 FLAT_SDC ?= flow/m2s_port/m2s_port.sdc
 FLAT_TOP_NETLIST ?= $(FLOW_TOP)/7_final.v
 FLAT_TOP_SPEF ?= $(FLOW_TOP)/7_final.spef
@@ -64,7 +64,8 @@ test-flat-timing:
 	fi
 
 # SLVT share of each level's newest database
-SLVT_DIR := build/checks/slvt
+SLVT_DIR := $(FLAT_DIR)/slvt
+# The specification's limit, in percent of standard cells
 SLVT_PERCENT ?= 28
 newest_database = $(shell ls -t $(1)/*.odb 2>/dev/null | head -1)
 SLVT_DATABASE_m2s_ingress ?= $(call newest_database,$(FLOW_PART)/m2s_ingress)

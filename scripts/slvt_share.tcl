@@ -1,4 +1,4 @@
-# Share of SLVT cells in one level (openroad; SLVT_INPUT is a database, or a netlist of kit cells with SLVT_TOP)
+# Share of SLVT cells in one level, run by openroad on a database or on a netlist of kit cells (SLVT_INPUT, SLVT_TOP)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set input $::env(SLVT_INPUT)
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$signal_pins} continue
-    switch -regexp -matchvar match -- [$master getName] {
+    switch -regexp -- [$master getName] {
         {_ASAP7_75t_L$} { dict incr counts LVT }
         {_ASAP7_75t_SL$} { dict incr counts SLVT }
         {_ASAP7_75t_R$} { dict incr counts RVT }

@@ -11,8 +11,8 @@ views = "build/flow-top/views"
 
 [files]
 synth = "build/flow-top/1_synth.v"
-odb = "build/flow-top/6_final.odb"
-gds = "build/flow-top/6_final.gds"
+odb = "build/flow-top/7_final.odb"
+gds = "build/flow-top/7_final.gds"
 
 # Modes: the SDC reads the mode's name and holds scan_en and test_mode by it
 [[mode]]

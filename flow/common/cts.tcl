@@ -12,10 +12,13 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set sram_clocks {}
 foreach macro [level_macros] {
     foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![string match *clk [[$iterm getMTerm] getName]]} continue
         lappend sram_clocks [list $iterm [$iterm getNet]]
         $iterm disconnect
     }
+}
+if {[llength [level_macros]] && ![llength $sram_clocks]} {
+    error "cts: no SRAM clock pin was found to take off the tree"
 }
 
 # Tree

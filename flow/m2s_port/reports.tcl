@@ -81,6 +81,19 @@ foreach corner {slow fast} {
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
+
+# Routing figures: global route overflow as its last report gives it, and the detailed router's violations
+if {[lindex [split $stage _] 0] >= 6} {
+    set overflow 0
+    set congestion $stage_dir/6_route.congestion_repair.rpt
+    if {[file exists $congestion]} {
+        foreach {match value} [regexp -all -inline {overflow:(\d+)} [exec cat $congestion]] {
+            incr overflow $value
+        }
+    }
+    puts $report "global route: overflow $overflow after repair"
+    puts $report "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/6_route.drc.rpt]] violations"
+}
 close $report
 puts [exec cat $stage_dir/$stage.$mode.rpt]
 

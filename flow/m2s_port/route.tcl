@@ -7,7 +7,10 @@ set views $::env(VIEWS)
 load_top_stage $stage_dir $views 5_cts {slow fast} 1
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# The spine's vertical tracks are what binds at the top: its lanes, register bus and read data need about 550 of
+# them where the partitions block M2 to M6 on both sides. On a 10 um spine a derating of 0.25 left 44,743 of overflow
+# after two rounds, and 0.0 left 5,449. The top's rows are a fifth full, so few tracks go to pin access.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
 
 # M7 reservation
 # The floorplan put an obstruction on M7 over each band, which both routers treat as a blockage for every net, so no
@@ -27,18 +30,23 @@ if {![llength $bands]} {
 }
 
 # Global route
+# The router writes a congestion report only where overflow remains, so reports of an earlier run go first.
+file delete $stage_dir/6_route.congestion.rpt $stage_dir/6_route.congestion_repair.rpt $stage_dir/6_route.drc.rpt
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $stage_dir/6_route.congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $stage_dir/6_route.congestion.rpt \
+    -verbose
 
 # Repair with global-route parasitics
+# SLVT goes back to LVT wherever the slack allows before the other repairs, which fix the slews that its smaller
+# cells leave and take SLVT again only where a path needs it.
 estimate_parasitics -global_routing
+repair_timing -recover_power 100 -setup_margin 10
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-repair_timing -recover_power 100 -setup_margin 5
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/6_route.congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/6_route.congestion_repair.rpt
 check_placement -verbose
 
 # Detailed route

@@ -7,7 +7,7 @@ set south_strip 20.0
 set port_strip 4.0
 # The east strip is 0.7 um wider, so that the last M7 period before the die's east edge still holds both straps.
 set east_strip 4.7
-set spine_width 10.0
+set spine_width 12.0
 set egress_channel 8.0
 set partition_halo 1.0
 

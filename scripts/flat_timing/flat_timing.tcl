@@ -13,11 +13,12 @@ set inputs {}
 foreach level {TOP INGRESS EGRESS} {
     foreach kind {NETLIST SPEF} {
         set name FLAT_${level}_$kind
-        if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-            puts "flat timing: missing $name ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}])"
+        set path [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+        if {![file isfile $path]} {
+            puts "flat timing: missing $name ($path)"
             exit 1
         }
-        dict set inputs $level $kind $::env($name)
+        dict set inputs $level $kind $path
     }
 }
 if {![file isfile $sdc]} {
@@ -105,6 +106,7 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set channel [open $out/annotation.rpt r]
 set lines [split [read $channel] \n]
 close $channel
+
 # A driver that can't be looked up again counts as unannotated.
 set unannotated 0
 foreach line $lines {
@@ -147,7 +149,6 @@ report_checks -path_delay min -fields {fanout cap slew} -digits 2 >> $out/hold.r
 set channel [open $out/boundary.rpt w]
 puts $channel "instance direction check slack_ps startpoint endpoint"
 close $channel
-set limit_paths {}
 foreach instance [concat u_ingress $egress_instances] {
     foreach direction {input output} {
         set pins [get_pins $instance/* -filter "direction == $direction"]
@@ -156,9 +157,12 @@ foreach instance [concat u_ingress $egress_instances] {
             if {![llength $ends]} {
                 set line "$instance $direction $check none - -"
             } else {
-                set worst [lindex [lsort -real -command {apply {{a b} {
-                    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
-                }}} $ends] 0]
+                set worst [lindex $ends 0]
+                foreach end $ends {
+                    if {[get_property $end slack] < [get_property $worst slack]} {
+                        set worst $end
+                    }
+                }
                 set line [format "%s %s %s %.2f %s %s" $instance $direction $check [get_property $worst slack] \
                     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
             }
@@ -178,7 +182,7 @@ foreach instance [concat u_ingress $egress_instances] {
 }
 
 # Clock insertion delay at the registers of each level
-# The late arrival of the rising edge is the insertion delay; the early one gives the spread that hold sees.
+# The late arrival of the rising edge is the insertion delay, and the early one gives the spread that hold sees.
 set latencies {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -29,6 +29,7 @@ proc figure {session report text pattern} {
 }
 
 set summary {}
+lappend summary "Slack in ps. Unannotated are the loaded drivers without full parasitics, in percent of all drivers (at most $unannotated_limit%)."
 lappend summary [format "%-12s %10s %12s %10s %12s %12s" session "setup WNS" "setup TNS" "hold WNS" "hold TNS" unannotated]
 
 foreach session $sessions {
@@ -82,7 +83,12 @@ foreach session $sessions {
     }
 
     # Clock insertion at the registers of every level
+    # A register that no clock reaches is untimed, which fails the check.
     set text [read_report $directory/clocks.rpt]
+    figure $session clocks.rpt $text {^(registers that no clock reaches)$}
+    foreach {line level count} [regexp -all -inline -line {^unclocked (\S+) ([0-9]+)$} $text] {
+        lappend faults "$session: $count registers in $level have no clock arrival (listed in clocks.rpt)"
+    }
     foreach level $levels {
         set line [figure $session clocks.rpt $text "^(clk $level \[0-9\]+ .*)$"]
         if {$line ne ""} {
