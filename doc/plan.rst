@@ -319,13 +319,13 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 184.97
+     - 0 to 186.97
      - 0 to 276.48
-     - 184.97 x 276.48
+     - 186.97 x 276.48
    * - south strip
-     - 0 to 184.97
+     - 0 to 186.97
      - 0 to 20
-     - 184.97 x 20
+     - 186.97 x 20
    * - west port strip
      - 0 to 4
      - 20 to 276.48
@@ -335,19 +335,19 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - 20 to 276.23
      - 71.44 x 256.23
    * - spine
-     - 75.44 to 85.44
+     - 75.44 to 87.44
      - 20 to 276.48
-     - 10 wide
+     - 12 wide
    * - ``u_egressK``
-     - 85.44 to 180.27
+     - 87.44 to 182.27
      - 20 + 66.05K to 78.05 + 66.05K
      - 94.82 x 58.05
    * - channels between egresses
-     - 85.44 to 180.27
+     - 87.44 to 182.27
      - 8 each
      -
    * - east port strip
-     - 180.27 to 184.97
+     - 182.27 to 186.97
      - 20 to 276.48
      - 4.7 wide
 
@@ -376,20 +376,23 @@ The partitions are sized from their first placement (scan flops, repair and spar
      - 92.66 x 55.89
      - 94.82 x 58.05
 
-The heights follow from the outline's shape. With a south strip of 20 um, a 10 um spine, 4 um port strips and 8 um channels,
-an egress height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from
-the areas above. The outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). The east port strip
-is 0.7 um wider than the west one, so that the last M7 period before the east edge holds both supply straps, and the die
-comes out at 184.97 x 276.48 um, 1.49 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
+The heights follow from the outline's shape. With a south strip of 20 um, 4 um port strips and 8 um channels, an egress
+height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from the areas
+above. With the planned 10 um spine the outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). Two
+later changes widened it. The east port strip is 0.7 um wider than the west one, so that the last M7 period before the east
+edge holds both supply straps. The spine is 12 um, the most that the specification allows between partitions, because at
+10 um the top's global route did not converge: about 550 nets cross each egress's height there, and over the partitions the
+top has only M7, a third of which is reserved. The die is 186.97 x 276.48 um, 1.48 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
 and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
 the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
 
 The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoder and header SRAMs sit at
 mid-height, where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the
 datapath, and the scheduler and lane register lie along the east edge, with the four lane copies leaving opposite the four
-doors. In each egress the SRAMs face the arbiter and slot mux with their pins. The spine holds the crossbar stations at each
-door and carries the register bus, resets and scan lengthwise. The south strip holds the AXI4-Lite slave, the register hub,
-the reset synchronisers and, at its west end, the credit merge. Channels between partitions are at most 12 um wide.
+doors. In each egress the SRAMs stand upright along the south edge, each bank's two halves facing each other with their
+pins across a channel that holds the bank's logic. The spine holds the crossbar stations at each door and carries the register bus, resets and scan lengthwise. The south strip holds the AXI4-Lite slave, the register hub,
+the reset synchronisers and, at its west end, the credit merge. Channels between partitions are at most 12 um wide (the
+spine 12 um, the channels between egresses 8 um).
 
 Routing and power
 -----------------
@@ -412,9 +415,9 @@ Global routing allows no overflow, and the partitions are repaired once more on 
 The kit's technology LEF has no antenna rules, so the antenna check is expected to be empty.
 
 The SRAM pins are 24 nm squares at a 96 nm pitch on M4, and the router reaches one only where a track passes through
-its centre. Each SRAM is moved by less than a track pitch from its place on the site grid, so that every pin lies on an
-M4 track and, on a turned macro, on an M5 track as well. Without that the egress's turned SRAMs had no pin on a track
-and detailed routing stopped with no path to them.
+its centre. Each SRAM is moved by less than a track pitch from its place on the row grid, so that every pin lies on an
+M4 track. No SRAM is turned. On a turned SRAM every pin needs a via from M5, and the M4 end-of-line rules between those
+vias kept the egress's detailed routing above 4,000 violations through four iterations.
 
 Each partition has its own grid (M1 rails, M2 follow-pins, M5 and M6 straps) with supply pins on M6. Each SRAM's macro grid
 crosses its M4 supply stripes at right angles whatever its orientation. The top has an M8 and M9 mesh, and M7 straps outside

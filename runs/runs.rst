@@ -162,6 +162,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 11,252 (own)
      - 19.6% of the top's rows
      - `top-backend`_
+   * - T6
+     - ``m2s_port``
+     - detailed route, two rounds, stopped at fill
+     - not extracted
+     -
+     -
+     - 0
+     - 2,010
+     -
+     -
+     - `top-backend`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -40,32 +40,23 @@ left 44,743 of overflow, nearly all of it over the partitions, where the top has
 reservation and the M7 straps leave without a track. The spine's vertical tracks are what the top needs: about 550
 nets cross each egress's height there (lanes that move up or down to their station, the register bus and each
 egress's read data). The spine is now 12 um, the most that a channel between partitions may be, and the top's
-derating is 0.0, since its rows are a fifth full. Global routing then ended with no overflow.
+derating is 0.0, since its rows are a fifth full. Global routing then ended with no overflow, and repair after it
+needed no setup fix and 324 hold buffers (174 endpoints).
 
-.. list-table::
-   :header-rows: 1
+Detailed routing is slow on that spine: a round over the top takes 10 to 12 minutes with four threads. The first
+run was stopped after its second round to keep the session's time, and a second one, limited to two rounds by
+``ROUTE_ROUNDS=1``, ended with 2,010 markers, 1,835 of them in the spine (end-of-line keep-out on M2 to M5, M3 and
+M5 spacing, 149 M3 shorts). No wire or via of any net lay on M7 in a reserved band, and no antenna rule was broken.
+The stage then stopped at fill (``DPL-0050 No fillers found for SLVTN``), since it offered LVT fill only. It now
+offers SLVT fill too, which filled the placed database cleanly, but the routed stage has not been run again, so the
+top has no routed database, GDS or final netlist yet.
 
-   * - run
-     - stage
-     - setup WNS slow (ps)
-     - hold WNS fast (ps)
-     - clk to partitions (ps)
-     - clk to aclk (ps)
-     - hold buffers
-     - SLVT
-   * - T5a
-     - clock tree, stock
-     - -60.6
-     - +10.1
-     - 48 to 102
-     - 433 to 444
-     - 2,067
-     - 30.9%
-   * - T5b
-     - clock tree, own branches
-     - +6.9
-     - +7.7
-     - -6 to +11
-     - -4
-     - 553
-     - 25.1%
+The clock tree stage also repairs in a new order since these runs: power recovery first, then slews, setup and hold.
+It was run again so, on the egress's newer views, and gave +9.1 ps of setup slack at the slow corner, +7.7 ps of hold at
+the fast one, 598 hold buffers, 25.0% SLVT and one slew miss (324 ps against 320), where the runs above left several
+of up to 831 ps for routing to repair. Its balance was
+
+::
+
+   cts: clk registers at 364.8 ps, partition registers at 375.8 366.7 364.2 377.3 367.1 ps
+   cts: aclk registers at 372.1 ps

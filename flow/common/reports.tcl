@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
-    if {[string match hold* [$inst getName]]} {
+    # Hold buffers take the name of the hierarchy that they land in
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
         incr hold_buffers
     }
     set cell_area [expr {$cell_area + $area}]

@@ -7,10 +7,6 @@ set views $::env(VIEWS)
 load_top_stage $stage_dir $views 4_stitch {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-proc microns {dbu} {
-    return [ord::dbu_to_microns $dbu]
-}
-
 # Partition clock pins off the tree
 # Left on it, the builder puts the partitions and the clock gates on one macro tree and delays that tree's branches
 # by up to ten buffers, so that the top's registers came out 580 ps after the clock port. The partitions get a
@@ -36,7 +32,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -
 # tuned below to the top's registers.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set branch_nets {}
 foreach partition $partitions {
     set name [$partition getName]
     set branch_root [odb::dbInst_create $block $buffer_master clkbuf_$name]
@@ -47,7 +42,6 @@ foreach partition $partitions {
     $branch_net setSigType CLOCK
     [$branch_root findITerm Y] connect $branch_net
     [$partition findITerm clk] connect $branch_net
-    dict set branch_nets $name $branch_net
 }
 global_connect
 detailed_placement
@@ -205,15 +199,15 @@ global_connect
 # Port budgets follow the tree
 read_top_constraints 1
 
-# Setup, then hold with a margin
+# SLVT back to LVT wherever the slack allows, since synthesis left over a third of the top's cells in SLVT and the
+# specification allows 28%. The repairs after it fix the slews that its smaller cells leave.
 estimate_parasitics -placement
+repair_timing -recover_power 100 -setup_margin 10
+
+# Setup, then hold with a margin
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-
-# SLVT back to LVT wherever the slack allows, since synthesis left a third of the top's cells in SLVT and the
-# specification allows 28%
-repair_timing -recover_power 100 -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

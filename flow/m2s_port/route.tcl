@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 # The spine's vertical tracks are what binds at the top: its lanes, register bus and read data need about 550 of
 # them where the partitions block M2 to M6 on both sides. On a 10 um spine a derating of 0.25 left 44,743 of overflow
-# after two rounds, and 0.0 left 5,449. The top's rows are a fifth full, so few tracks go to pin access.
+# after two rounds, and 0.0 left 5,449. A 12 um spine at 0.0 had none. The top's rows are a fifth full, so few
+# tracks go to pin access.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
 
 # M7 reservation
@@ -50,7 +51,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stage_d
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $stage_dir/6_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+# A round over the whole top takes about ten minutes while thousands of markers remain, so ROUTE_ROUNDS can stop
+# the router early for a first look at the database. Its markers are then left in the report.
+set rounds 64
+if {[info exists ::env(ROUTE_ROUNDS)]} {
+    set rounds $::env(ROUTE_ROUNDS)
+}
+detailed_route -output_drc $stage_dir/6_route.drc.rpt -drc_report_iter_step 10 -droute_end_iter $rounds -verbose 1
 set violations 0
 if {[file exists $stage_dir/6_route.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/6_route.drc.rpt]]
@@ -132,7 +139,8 @@ if {$antenna_nets} {
 }
 
 # Fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The top has SLVT cells, whose implant needs SLVT fill beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
