@@ -8,7 +8,7 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 ![The top level after its clock tree, on the partitions' views](runs/images/m2s_port_cts.png)
 
-Figures are from the runs recorded in `runs/`, on the RTL of commit FIGURES_COMMIT. No level is routed yet, so every
+Figures are from the runs recorded in `runs/`, on the RTL of commit d72e303 (unchanged since). No level is routed yet, so every
 timing figure is an estimate with placement parasitics, and nothing here is signed off.
 
 | target | requirement | measured | run |
