@@ -173,9 +173,65 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      -
      -
      - `top-backend`_
+   * - E1
+     - ``m2s_egress``
+     - clock tree (SRAMs turned)
+     - +145 (SS)
+     - 0
+     - +9.7 (FF)
+     -
+     -
+     - 10,709
+     - 56.9%
+     - `partition-backend`_
+   * - E2
+     - ``m2s_egress``
+     - detailed route, SRAMs turned
+     -
+     -
+     -
+     - 0
+     - above 4,000 after four rounds
+     -
+     -
+     - `partition-backend`_
+   * - E3
+     - ``m2s_egress``
+     - detailed route, SRAMs upright; stopped at fill
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - `partition-backend`_
+   * - I1
+     - ``m2s_ingress``
+     - clock tree
+     - +10.0 (SS)
+     - 0
+     - +9.6 (FF)
+     -
+     -
+     - 53,385
+     - 57.7%
+     - `partition-backend`_
+   * - I2
+     - ``m2s_ingress``
+     - global route, stopped after 30 overflow iterations
+     -
+     -
+     -
+     - not cleared
+     -
+     -
+     -
+     - `partition-backend`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
 .. include:: sustained-rate.rst
 .. include:: outline.rst
 .. include:: top-backend.rst
+.. include:: partition-backend.rst
