@@ -296,9 +296,12 @@ ports and reach the top's ``scan_in`` and ``scan_out`` (4 chains for the top, 12
 The stitching takes the flops one clock net at a time (each clock gate's output, then the free clock), nets in order of
 their flops' centre, and each net's flops in a serpentine over 5.4 um stripes of the core. The chains are cut from that
 order in equal lengths. Neighbours in a chain then mostly share a branch of the clock tree, and the egress needed about
-1,600 hold buffers after the tree where a plain serpentine over the whole core had needed about 4,300. ``SDFH`` has only an inverted output, so a chain of odd length
-inverts what it shifts. The stage's chain report gives each chain's length, first and last flop and whether it inverts.
-Spare flops are stitched too, so a flop that a later change takes into use is already scanned.
+1,600 hold buffers after the tree where a plain serpentine over the whole core had needed about 4,300. ``SDFH`` has only
+an inverted output, so a chain of odd length inverts what it shifts. The stage's chain report gives each chain's length, first and last flop and whether it inverts.
+Spare flops are stitched too, so a flop that a later change takes into use is already scanned. The top's 96 ``aclk``
+flops are too few for a balanced chain of their own, so its first chain runs through them and on into ``clk`` flops. This
+breaks the one-domain rule for that chain. The two clocks are edge-aligned and both carry the scan clock in shift, so the
+step between them is timed like any other path, but a chain per domain remains the aim.
 
 Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell, with the test enable on ``scan_en``. Each level
 gates the clocks of its wide register groups: header queue entries, crossbar stations, the link FIFO and the window
