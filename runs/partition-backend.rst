@@ -59,9 +59,18 @@ The pins are 96 nm apart on M4, which is a horizontal layer, so only an upright 
 tracks. On a turned macro each pin needed a via from M5, and the end-of-line rules between those vias could not be met.
 The SRAMs now stand upright along the egress's south edge, each bank's two halves facing each other across a 12 um channel
 that holds the bank's logic (E3). Detailed routing then went from 5,610 violations to 994, 844, 90, 2 and 0. The stage
-then stopped at fill with ``DPL-0050 No fillers found for SLVTN``, because it offered LVT fill only; it now offers SLVT
-fill too.
+then stopped at fill with ``DPL-0050 No fillers found for SLVTN``, because it offered LVT fill only. With SLVT fill
+offered too, the route was run again from global routing (E4): no overflow, detailed routing from 5,610 violations to 0
+in six rounds, fill, and the final database, netlists and GDS. With the route's extracted parasitics its setup slack is
++124.5 ps at SS and its hold slack -2.1 ps at FF on one endpoint:
+
+::
+
+   mode func, slow corner: setup WNS 124.5 ps, TNS 0.0 ps; hold WNS 16.5 ps, TNS 0.0 ps
+   mode func, fast corner: setup WNS 274.7 ps, TNS 0.0 ps; hold WNS -2.1 ps, TNS -2.1 ps
+
+signoff has not been run on it yet.
 
 The ingress's global route ran 30 overflow-removal rounds and started a second pass without clearing its overflow, and
-was stopped after about 25 minutes (I2). Its 2,096 east-edge lane pins are the first suspect. Neither partition has a
-routed database, GDS or sign-off run yet.
+was stopped after about 25 minutes (I2). Its 2,096 east-edge lane pins are the first suspect. The ingress has no
+routed database yet, and neither partition has a sign-off run.

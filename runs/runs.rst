@@ -206,6 +206,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      -
      -
      - `partition-backend`_
+   * - E4
+     - ``m2s_egress``
+     - detailed route with fill, final database and GDS, extracted parasitics
+     - +124.5 (SS)
+     - 0
+     - -2.1 (FF, one endpoint)
+     - 0
+     - 0
+     - 8,517 placed, 2,238 hold buffers
+     - fill included
+     - `partition-backend`_
    * - I1
      - ``m2s_ingress``
      - clock tree

@@ -8,8 +8,8 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 ![The top level after its clock tree, on the partitions' views](runs/images/m2s_port_cts.png)
 
-Figures are from the runs recorded in `runs/`, on the RTL of commit d72e303 (unchanged since). No level is routed yet, so every
-timing figure is an estimate with placement parasitics, and nothing here is signed off.
+Figures are from the runs recorded in `runs/`, on the RTL of commit d72e303 (unchanged since). Except where marked, the timing
+figures are estimates with placement parasitics before routing, and nothing here is signed off.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -39,10 +39,12 @@ one that changes no output and one that only delays a data read. All three level
 at SS, scan chains are stitched at every level and flush in the shift simulation (partitions), and the clock trees are
 built at every level with non-negative setup and hold slack before routing.
 
-Open: routing (the egress is in detailed routing; the ingress's global route did not converge; the top's detailed route
-stood at 2,010 markers in the spine), GDS, and every sign-off check that needs a routed layout (timing with extracted
-parasitics, power, IR drop, DRC and LVS), flat timing on routed views, the top's scan shift simulation, and RTL freeze.
-The ingress is twice its cell estimate. No whole sign-off run has been made yet, so `signoff/pending` holds only the known miss of the project's own flat timing.
+Open: routing of the ingress (its global route did not converge) and of the top (its detailed route stood at 2,010 markers
+in the spine). The egress is routed with no violations and has a GDS, at +124.5 ps setup (SS) and -2.1 ps hold (FF, one
+endpoint) with its extracted parasitics, but no sign-off run yet. Also open: every sign-off check that needs a routed
+layout (timing with extracted parasitics, power, IR drop, DRC and LVS), flat timing on routed views, the top's scan shift
+simulation, and RTL freeze. The ingress is twice its cell estimate. No whole sign-off run has been made yet, so
+`signoff/pending` holds only the known miss of the project's own flat timing.
 
 ## Documents
 
