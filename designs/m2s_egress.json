@@ -35,6 +35,7 @@
       "rtl/ingress_decoder.sv",
       "rtl/ingress_window.sv",
       "rtl/ingress_registers.sv",
+      "rtl/sim/fakeregfile_32x46.sv",
       "rtl/ram_32x46.sv",
       "rtl/ingress_header_queue.sv",
       "rtl/ingress_data_buffer.sv",

@@ -322,40 +322,41 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 186.97
+     - 0 to 194.6
      - 0 to 276.48
-     - 186.97 x 276.48
+     - 194.6 x 276.48
    * - south strip
-     - 0 to 186.97
+     - 0 to 194.6
      - 0 to 20
-     - 186.97 x 20
+     - 194.6 x 20
    * - west port strip
      - 0 to 4
      - 20 to 276.48
      - 4 wide
    * - ``u_ingress``
-     - 4 to 75.44
+     - 4 to 80.03
      - 20 to 276.23
-     - 71.44 x 256.23
+     - 76.03 x 256.23
    * - spine
-     - 75.44 to 87.44
+     - 80.03 to 92.03
      - 20 to 276.48
      - 12 wide
    * - ``u_egressK``
-     - 87.44 to 182.27
+     - 92.03 to 186.86
      - 20 + 66.05K to 78.05 + 66.05K
      - 94.82 x 58.05
    * - channels between egresses
-     - 87.44 to 182.27
+     - 92.03 to 186.86
      - 8 each
      -
    * - east port strip
-     - 182.27 to 186.97
+     - 186.86 to 194.6
      - 20 to 276.48
-     - 4.7 wide
+     - 7.74 wide
 
-The partitions are sized from their first placement (scan flops, repair and spares included), at 52% for the ingress and
-54% for each egress, counting standard cells, taps and macros over the core:
+The egress is sized from its first placement (scan flops, repair and spares included) at 54%, and the ingress after its
+clock tree (hold buffers included) at 52%, counting standard cells, taps and macros over the core. Sized at its first
+placement, the ingress had too few vertical tracks for the traffic that crosses its middle:
 
 .. list-table:: Partition sizes
    :header-rows: 1
@@ -367,11 +368,11 @@ The partitions are sized from their first placement (scan flops, repair and spar
      - core (um)
      - die (um)
    * - ingress
-     - 6,869
+     - 7,546
      - 2,281
-     - 17,596
-     - 69.28 x 254.07
-     - 71.44 x 256.23
+     - 18,900
+     - 73.87 x 254.07
+     - 76.03 x 256.23
    * - egress
      - 1,860
      - 936
@@ -381,18 +382,21 @@ The partitions are sized from their first placement (scan flops, repair and spar
 
 The heights follow from the outline's shape. With a south strip of 20 um, 4 um port strips and 8 um channels, an egress
 height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from the areas
-above. With the planned 10 um spine the outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). Two
-later changes widened it. The east port strip is 0.7 um wider than the west one, so that the last M7 period before the east
-edge holds both supply straps. The spine is 12 um, the most that the specification allows between partitions, because at
+above. With the planned 10 um spine the outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). Three
+later changes widened it. The ingress is sized for 52% after its clock tree rather than at placement, for vertical
+tracks. The east port strip reaches past both supply straps of the first M7 period beyond the egresses, so that its
+rows are fed (7.74 um with the widths above). The spine is 12 um, the most that the specification allows between partitions, because at
 10 um the top's global route did not converge: about 550 nets cross each egress's height there, and over the partitions the
-top has only M7, a third of which is reserved. The die is 186.97 x 276.48 um, 1.48 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
+top has only M7, a third of which is reserved. The die is 194.6 x 276.48 um, 1.42 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
 and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
 the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
 
-The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoder and header SRAMs sit at
-mid-height, where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the
-datapath, and the scheduler and lane register lie along the east edge, with the four lane copies leaving opposite the four
-doors. In each egress the SRAMs stand upright along the south edge, each bank's two halves facing each other with their
+The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoders sit at mid-height,
+where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the datapath. The
+header SRAMs stand in a row along the north edge above that column, each queue's two halves facing each other across a
+12 um channel. The scheduler and lane register lie along the east edge, with the four lane copies leaving opposite the
+four doors. An earlier floorplan put the header SRAMs at mid-height on the east edge, where they covered the second and
+third doors: those lanes could cross them only on M6, and global routing kept overflow beside them. In each egress the SRAMs stand upright along the south edge, each bank's two halves facing each other with their
 pins across a channel that holds the bank's logic. The spine holds the crossbar stations at each door and carries the register bus, resets and scan lengthwise. The south strip holds the AXI4-Lite slave, the register hub,
 the reset synchronisers and, at its west end, the credit merge. Channels between partitions are at most 12 um wide (the
 spine 12 um, the channels between egresses 8 um).

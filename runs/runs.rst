@@ -239,6 +239,61 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      -
      -
      - `partition-backend`_
+   * - E5
+     - ``m2s_egress``
+     - rebuilt with SRAM clock buffers, port buffers, delay cells for hold; final database and GDS
+     - +104.2 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 10,029, 835 hold buffers
+     - 55.7%
+     - `egress-signoff`_
+   * - S1
+     - ``m2s_egress``
+     - ``signoff run`` on E4
+     - +136.2
+     - 0
+     - +3.0
+     -
+     -
+     -
+     -
+     - `egress-signoff`_
+   * - S2
+     - ``m2s_egress``
+     - ``signoff run`` on E5, FAIL in structure and record
+     - +105.9
+     - 0
+     - +7.9
+     -
+     - 0
+     - 8,595 synthesized
+     -
+     - `egress-signoff`_
+   * - S3
+     - ``m2s_egress``
+     - ``signoff run --record`` on E5, SIGNOFF PASS
+     - +105.9
+     - 0
+     - +7.9
+     -
+     - 0
+     - 8,595 synthesized
+     -
+     - `egress-signoff`_
+   * - I3
+     - ``m2s_ingress``
+     - header SRAMs along the north edge; global route with 30 rounds, non-default rules off
+     - +10.9 (SS, tree)
+     - 0
+     - +6.9 (FF, tree)
+     - 1,139 (M3 494, M5 631)
+     -
+     - 2,652 hold buffers
+     - 55.8%
+     - `ingress-routing`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -246,3 +301,5 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: outline.rst
 .. include:: top-backend.rst
 .. include:: partition-backend.rst
+.. include:: egress-signoff.rst
+.. include:: ingress-routing.rst

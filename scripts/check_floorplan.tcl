@@ -399,6 +399,8 @@ proc check_partition {block level settings limits} {
     set macros {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # Fill after routing is free room
+        if {[string match FILLER* [$master getName]]} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         if {[$master isBlock]} {
             lappend macros $inst

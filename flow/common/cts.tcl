@@ -23,8 +23,10 @@ if {[llength [level_macros]] && ![llength $sram_clocks]} {
 
 # Tree
 repair_clock_inverters
+# Levels are balanced across the clock gates: flop-to-flop moves between gated register groups (the link FIFO's
+# entries) otherwise saw tens of ps of skew, and took most of the ingress's hold buffers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-    -repair_clock_nets
+    -balance_levels -repair_clock_nets
 
 # Leaf nets under a clock net, through the tree's buffers but not through clock gates
 proc clock_leaves {net} {
@@ -61,10 +63,18 @@ proc driver_location {net} {
     return [list [$box xMin] [$box yMin]]
 }
 
-# SRAM clock pins on the nearest leaf
+# SRAM clocks, one buffer each beside the macro
+# Each SRAM gets a buffer of its own, driven from the net above the nearest leaf, so that it sits at the leaves'
+# depth. Hung on a leaf directly, its two clock pins slowed that leaf's edges beyond the clock slew limit.
+set sram_pins {}
 foreach entry $sram_clocks {
     lassign $entry iterm root
-    lassign [[$iterm getInst] getLocation] x y
+    dict lappend sram_pins [[$iterm getInst] getName] $entry
+}
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {name entries} $sram_pins {
+    lassign [lindex $entries 0] iterm root
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -78,9 +88,24 @@ foreach entry $sram_clocks {
             set distance $leaf_distance
         }
     }
-    $iterm connect $nearest
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [microns $distance]]
+    set parent $root
+    foreach leaf_iterm [$nearest getITerms] {
+        if {[$leaf_iterm isOutputSignal] && [string match BUF* [[[$leaf_iterm getInst] getMaster] getName]]} {
+            set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach entry $entries {
+        [lindex $entry 0] connect $net
+    }
+    puts "cts: $name on [$parent getName] through [$buffer getName]"
+    incr index
 }
 detailed_placement
 
@@ -93,9 +118,9 @@ set_propagated_clock [all_clocks]
 # Hold is repaired 10 ps beyond the SDC, because flat timing across the levels reads a block's hold a few ps worse
 # than the block alone.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+repair_hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,28 @@ if {[file exists $level_flow/spares.tcl]} {
     source $level_flow/spares.tcl
 }
 
+# Port buffers
+# Sign-off wants a buffer between each switching port and any logic. Inputs that reach only registers or buffers
+# already have one, so only the others get a buffer, beside their pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_$port_buffers \
+        -net_name port_buffer_net_$port_buffers -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    incr port_buffers
+}
+puts "place: $port_buffers input ports buffered"
+
 # Design repair
 estimate_parasitics -placement
 repair_design

@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
         set tap_area [expr {$tap_area + $area}]
         continue
     }
+    # Fill after routing is free room
+    if {[string match FILLER* [$master getName]]} continue
     incr cells
     # Hold buffers take the name of the hierarchy that they land in
     if {[regexp {(^|/)hold\d+$} [$inst getName]]} {

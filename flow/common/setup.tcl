@@ -67,6 +67,16 @@ proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* fakeregfile_*}
 }
 
+# Hold repair may use the delay cells (HB*xp67), which the kit's *xp* ban also takes. Each gives the delay of several
+# buffers, where plain buffers took 1,800 cells in the egress and 8,300 in the ingress. Other repairs keep away from
+# them.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
+    unset_dont_use $delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+}
+
 # Once the tree is built, the port budgets count from the registers' mean clock arrival
 proc load_stage {name {roles slow} {clock_tree_built 0}} {
     global level_dir

@@ -60,7 +60,8 @@ proc add_spare_cells {region_pattern share} {
                 set tie [odb::dbInst_create $block $tie_master spare_tie_$ties]
                 $tie setLocation $x $y
                 $tie setPlacementStatus PLACED
-                set tie_net [odb::dbNet_create $block spare_tie_$ties]
+                # A net may not share its cell's name in the Verilog netlists
+                set tie_net [odb::dbNet_create $block spare_tie_net_$ties]
                 [$tie findITerm L] connect $tie_net
                 incr ties
                 set tie_loads 0

@@ -40,7 +40,13 @@ foreach library [[ord::get_db] getLibs] {
     if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set die_width [expr {$port_strip + $ingress_width + $spine_width + $egress_width + $east_strip}]
+# The east strip is at least as wide as the west one and reaches past the VSS strap of the first M7 period that
+# starts clear of the egresses, so that its rows are fed by the regular straps.
+set egress_east [expr {$port_strip + $ingress_width + $spine_width + $egress_width}]
+set half_strap [expr {$m7_strap_width / 2}]
+set period_start [expr {ceil(($egress_east + $partition_halo - $m7_vdd_centre + $half_strap) / $reserved_period) * \
+    $reserved_period}]
+set die_width [expr {max($egress_east + $port_strip, $period_start + $m7_vss_centre + $half_strap + $east_strip_margin)}]
 set stack_height [expr {4 * $egress_height + 3 * $egress_channel}]
 set partition_top [expr {$south_strip + max($ingress_height, $stack_height) + 0.1}]
 set die_height [expr {ceil($partition_top / $row_height) * $row_height}]

@@ -8,6 +8,7 @@ read_kit_liberty slow
 read_liberty $views/m2s_ingress_slow.lib
 read_liberty $views/m2s_egress_slow.lib
 read_db $stage_dir/2_2_pdn.odb
+set_top_padding
 read_sdc $::env(REPOSITORY)/flow/m2s_port/m2s_port.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}

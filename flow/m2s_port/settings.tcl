@@ -5,8 +5,8 @@
 # spine between the ingress and the egresses, and the channels between egresses.
 set south_strip 20.0
 set port_strip 4.0
-# The east strip is 0.7 um wider, so that the last M7 period before the die's east edge still holds both straps.
-set east_strip 4.7
+# The east strip is sized by the floorplan to hold both straps of an M7 period, with this much room beyond them.
+set east_strip_margin 0.128
 set spine_width 12.0
 set egress_channel 8.0
 set partition_halo 1.0

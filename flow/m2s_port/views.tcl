@@ -58,7 +58,15 @@ proc load_top_stage {stage_dir views name {roles slow} {clock_tree_built 0}} {
     global platform
     read_top_liberty $views $roles
     read_db $stage_dir/$name.odb
+    set_top_padding
     read_top_constraints $clock_tree_built
+}
+
+# One free site each side of every cell in detailed placement
+# The spine's stations sit at about half density under the lanes that cross it, and their M2 and M3 pin access held
+# most of the detailed route's markers there.
+proc set_top_padding {} {
+    set_placement_padding -global -left 1 -right 1
 }
 
 proc read_top_constraints {clock_tree_built {parasitics placement}} {
