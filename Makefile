@@ -4,7 +4,7 @@ SHELL := /bin/bash
 REPOSITORY := $(abspath .)
 THREADS ?= 4
 
-.PHONY: help lint bench function early ci
+.PHONY: help lint bench function early ci signoff own-checks
 
 help:
 	@echo "make lint        Verilator lint of the RTL"
@@ -15,10 +15,11 @@ help:
 	@echo "make place-m2s_port  the top through placement, on the partitions' views"
 	@echo "make early       signoff --early on every level"
 	@echo "make fourstate   Icarus four-state run: no unknown control output after reset"
-	@echo "make scan-shift  shift simulation through every chain of the stitched partitions"
+	@echo "make scan-shift  shift simulation through every chain of the stitched levels"
 	@echo "make flat-timing flat timing of all levels with their parasitics, both modes, SS and FF"
 	@echo "make slvt-share  SLVT share of every level's latest database"
 	@echo "make ci          what CI runs"
+	@echo "make signoff     every level to GDS, signoff on each, then the project's own checks (hours)"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
@@ -37,8 +38,9 @@ lint:
 bench:
 	signoff run signoff/m2s_port.toml --only lock,design,bench --out build/signoff/bench
 
+# Coverage joined at RTL freeze
 function:
-	signoff run signoff/m2s_port.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/m2s_port.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints of every level against its limits, before routing
 early: place-m2s_ingress synth-m2s_egress synth-m2s_port
@@ -69,3 +71,26 @@ test-check-place: place-m2s_ingress
 	else \
 	  echo "test-check-place: FAIL, exit $$status, see build/checks/macro_overlap/check.log"; exit 1; \
 	fi
+
+# Sign-off
+# Every level is built from this checkout to GDS, the partitions first, since the top reads their views. signoff runs
+# on each partition and then on the top, whose levels check reads the partitions' runs. The project's own checks run
+# on the final databases whatever the verdicts, and the target fails at the end if any step failed.
+signoff:
+	$(MAKE) partitions-final
+	$(MAKE) final-m2s_port
+	@status=0; \
+	for level in m2s_ingress m2s_egress m2s_port; do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	$(MAKE) -k scan-shift SCAN_STAGE=8_final SCAN_TOP_DATABASE=$(FLOW_TOP)/7_final.odb || status=1; \
+	$(MAKE) -k test-scan-shift fourstate test-fourstate flat-timing test-flat-timing slvt-share test-slvt-share \
+	  || status=1; \
+	$(MAKE) -k check-floorplan-m2s_ingress check-floorplan-m2s_egress CHECK_STAGE=8_final || status=1; \
+	$(MAKE) -k check-floorplan-m2s_port test-check-floorplan || status=1; \
+	exit $$status

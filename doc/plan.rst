@@ -322,13 +322,13 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 194.6
+     - 0 to 196.47
      - 0 to 276.48
-     - 194.6 x 276.48
+     - 196.47 x 276.48
    * - south strip
-     - 0 to 194.6
+     - 0 to 196.47
      - 0 to 20
-     - 194.6 x 20
+     - 196.47 x 20
    * - west port strip
      - 0 to 4
      - 20 to 276.48
@@ -350,9 +350,9 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - 8 each
      -
    * - east port strip
-     - 186.86 to 194.6
+     - 186.86 to 196.47
      - 20 to 276.48
-     - 7.74 wide
+     - 9.61 wide
 
 The egress is sized from its first placement (scan flops, repair and spares included) at 54%, and the ingress after its
 clock tree (hold buffers included) at 52%, counting standard cells, taps and macros over the core. Sized at its first
@@ -385,9 +385,9 @@ height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height
 above. With the planned 10 um spine the outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). Three
 later changes widened it. The ingress is sized for 52% after its clock tree rather than at placement, for vertical
 tracks. The east port strip reaches past both supply straps of the first M7 period beyond the egresses, so that its
-rows are fed (7.74 um with the widths above). The spine is 12 um, the most that the specification allows between partitions, because at
+rows are fed, with 2 um beyond them for the pins' wires (9.61 um with the widths above). The spine is 12 um, the most that the specification allows between partitions, because at
 10 um the top's global route did not converge: about 550 nets cross each egress's height there, and over the partitions the
-top has only M7, a third of which is reserved. The die is 194.6 x 276.48 um, 1.42 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
+top has only M7, a third of which is reserved. The die is 196.47 x 276.48 um, 1.41 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
 and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
 the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
 

@@ -1,13 +1,15 @@
 # Own simulation checks, run from the repository's root: make -f scripts/checks.mk fourstate
 
 FLOW_PART ?= $(abspath build/flow-part)
+FLOW_TOP ?= $(abspath build/flow-top)
 CHECKS_DIR := build/checks
 SCAN_LEVELS := m2s_egress m2s_ingress
 
 # Simulated database of each level; the chain report comes from the stitching stage
 SCAN_STAGE ?= 5_stitch
+SCAN_TOP_DATABASE ?= $(FLOW_TOP)/4_stitch.odb
 
-.PHONY: fourstate test-fourstate scan-shift test-scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS))
+.PHONY: fourstate test-fourstate scan-shift test-scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS)) scan-shift-m2s_port
 
 # Four-state run of the RTL after reset
 fourstate:
@@ -17,14 +19,21 @@ fourstate:
 test-fourstate:
 	tclsh scripts/fourstate/fourstate.tcl $(CHECKS_DIR)/fourstate-fault tests/cases/fourstate_credit_merge_no_reset.sv
 
-# Shift through every chain of each stitched partition
-scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+# Shift through every chain of each stitched level
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS)) scan-shift-m2s_port
 
 $(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
 	tclsh scripts/scan_shift/scan_shift.tcl $* $(FLOW_PART)/$*/$(SCAN_STAGE).odb $(FLOW_PART)/$*/5_stitch.chains.rpt \
 	  $(CHECKS_DIR)/scan_shift/$*
 
-# The shift must fail on the egress with two SI pins swapped
+# The top's own chains, with the partitions as port-only stubs
+scan-shift-m2s_port:
+	tclsh scripts/scan_shift/scan_shift.tcl m2s_port $(SCAN_TOP_DATABASE) $(FLOW_TOP)/4_stitch.chains.rpt \
+	  $(CHECKS_DIR)/scan_shift/m2s_port -partitions $(FLOW_PART)
+
+# The shift must fail on the egress and on the top with two SI pins swapped
 test-scan-shift:
 	tclsh scripts/scan_shift/scan_shift.tcl m2s_egress $(FLOW_PART)/m2s_egress/$(SCAN_STAGE).odb \
-	  $(FLOW_PART)/m2s_egress/5_stitch.chains.rpt $(CHECKS_DIR)/scan_shift/m2s_egress-swap swap
+	  $(FLOW_PART)/m2s_egress/5_stitch.chains.rpt $(CHECKS_DIR)/scan_shift/m2s_egress-swap -swap
+	tclsh scripts/scan_shift/scan_shift.tcl m2s_port $(SCAN_TOP_DATABASE) $(FLOW_TOP)/4_stitch.chains.rpt \
+	  $(CHECKS_DIR)/scan_shift/m2s_port-swap -partitions $(FLOW_PART) -swap

@@ -5,8 +5,9 @@
 # spine between the ingress and the egresses, and the channels between egresses.
 set south_strip 20.0
 set port_strip 4.0
-# The east strip is sized by the floorplan to hold both straps of an M7 period, with this much room beyond them.
-set east_strip_margin 0.128
+# The east strip is sized by the floorplan to hold both straps of an M7 period, with this much room beyond them for
+# the downstream ports' pin wires. With 0.13 um, the VSS strap's vias at the edge held 990 detailed-route markers.
+set east_strip_margin 2.0
 set spine_width 12.0
 set egress_channel 8.0
 set partition_halo 1.0

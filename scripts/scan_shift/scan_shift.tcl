@@ -1,13 +1,35 @@
-# Scan shift simulation of one level (tclsh scan_shift.tcl LEVEL DATABASE CHAIN_REPORT OUTPUT_DIR ?swap?)
+# Scan shift simulation of one level
+# (tclsh scan_shift.tcl LEVEL DATABASE CHAIN_REPORT OUTPUT_DIR ?-partitions FLOW_PART_DIR? ?-swap?)
 #
-# With swap, the SI pins of the first flop of chain 0 and the last flop of chain 1 are swapped in the netlist, and
-# the run must fail on those chains.
+# With -swap, the SI pins of the first flop of chain 0 and the last flop of chain 1 are swapped in the netlist, and
+# the run must fail on those chains. A level that holds partitions needs -partitions, the folder of their flows.
 
 package require json
 
-lassign $argv level database report output_dir mode
-if {$output_dir eq "" || $mode ni {"" swap}} {
-    error "usage: tclsh scan_shift.tcl LEVEL DATABASE CHAIN_REPORT OUTPUT_DIR ?swap?"
+set usage "usage: tclsh scan_shift.tcl LEVEL DATABASE CHAIN_REPORT OUTPUT_DIR ?-partitions FLOW_PART_DIR? ?-swap?"
+lassign $argv level database report output_dir
+if {$output_dir eq ""} {
+    error $usage
+}
+set mode ""
+set partition_dir ""
+set options [lrange $argv 4 end]
+while {[llength $options]} {
+    set options [lassign $options option]
+    switch -- $option {
+        -swap {
+            set mode swap
+        }
+        -partitions {
+            set options [lassign $options partition_dir]
+            if {$partition_dir eq ""} {
+                error $usage
+            }
+        }
+        default {
+            error $usage
+        }
+    }
 }
 
 proc read_text {path} {
@@ -107,10 +129,13 @@ set modelled [lmap {match name} $modelled {set name}]
 
 set models [list $cells]
 set physical {}
+set partitions {}
 foreach master $masters {
     if {$master eq "module" || $master in $modelled} continue
     if {[file exists tb/models/$master.sv]} {
         lappend models tb/models/$master.sv
+    } elseif {$partition_dir ne "" && [file isdirectory [file join $partition_dir $master]]} {
+        lappend partitions $master
     } elseif {[file exists rtl/sim/$master.sv]} {
         lappend models rtl/sim/$master.sv
     } elseif {[regexp -line "^\\s*$master\\s+\\S+\\s*\\(\\);" $text] && ![regexp -line "^\\s*$master\\s+\\S+\\s*\\(\\s*\\." $text]} {
@@ -122,6 +147,50 @@ foreach master $masters {
 set physical_file [file join $output_dir physical.v]
 write_text $physical_file "// Cells without pins (taps, fillers), written by scripts/scan_shift/scan_shift.tcl\n\n$physical"
 lappend models $physical_file
+
+# Partition stubs
+# The partitions are hard macros at this level and their own runs flush their chains. Each gets a model of its ports
+# alone, taken from its final netlist or else from its stitched database, so its outputs stay undriven and the scan
+# ports that reach it are not checked here.
+set stubs ""
+set partition_chains 0
+foreach partition $partitions {
+    set source [file join $partition_dir $partition 8_final.v]
+    if {![file exists $source]} {
+        set partition_database [file join $partition_dir $partition 5_stitch.odb]
+        set source [file join $output_dir $partition.v]
+        set log [file join $output_dir $partition.log]
+        if {![file exists $partition_database]} {
+            fail "no 8_final.v or 5_stitch.odb of the partition $partition in $partition_dir"
+        }
+        file delete -force $source
+        if {[catch {
+            exec env DATABASE=$partition_database NETLIST=$source SWAP_FLOPS= \
+                openroad -exit -no_init -threads 1 scripts/scan_shift/write_netlist.tcl >& $log
+        }] || ![file exists $source]} {
+            fail "OpenROAD could not write the netlist of $partition (log in $log)"
+        }
+    }
+    set partition_text [read_text $source]
+    if {[regexp -all -line {^module\s} $partition_text] != 1
+        || ![regexp -lineanchor "^module\\s+$partition\\s*\\(\[^)\]*\\);" $partition_text header]} {
+        fail "$source does not hold $partition alone"
+    }
+    set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?\S+;} $partition_text]
+    if {![regexp -line {^\s*input\s+(?:\[(\d+):0\]\s+)?scan_in;} $partition_text match msb]} {
+        fail "$partition in $source has no scan_in port"
+    }
+    set width [expr {$msb eq "" ? 1 : $msb + 1}]
+    set instances [regexp -all -line "^\\s*$partition\\s+\\S+\\s*\\(" $text]
+    incr partition_chains [expr {$width * $instances}]
+    append stubs "$header\n[join $declarations \n]\nendmodule\n\n"
+}
+if {$partitions ne ""} {
+    set stub_file [file join $output_dir partitions.v]
+    set title "// Port-only models of [join $partitions {, }], outputs undriven, written by scripts/scan_shift/scan_shift.tcl"
+    write_text $stub_file "$title\n\n$stubs"
+    lappend models $stub_file
+}
 
 # Wrapper with the testbench's ports
 # The design's clocks all take the shift clock, the scan controls come from the testbench, and every other input is 0.
@@ -153,8 +222,17 @@ foreach port $ports {
         }
     }
 }
-if {$scan_width != $chain_count} {
-    fail "$level has $scan_width scan chain ports, the report lists $chain_count chains"
+if {$partitions eq ""} {
+    if {$scan_width != $chain_count} {
+        fail "$level has $scan_width scan chain ports, the report lists $chain_count chains"
+    }
+} else {
+    # The level's own chains come first on its scan ports, and the rest pass through to the partitions.
+    if {$scan_width != $chain_count + $partition_chains} {
+        fail "$level has $scan_width scan chain ports, but its report lists $chain_count chains and its partitions\
+            take $partition_chains"
+    }
+    puts "scan shift: $partition_chains of the $scan_width scan chain ports of $level left to the partitions' own runs"
 }
 set wrapper [file join $output_dir scan_shift_dut.sv]
 write_text $wrapper [string cat \
