@@ -408,7 +408,20 @@ proc check_partition {block level settings limits} {
     }
     set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
     set target [dict get $targets $level]
-    if {abs($utilization - $target) > $tolerance} {
+
+    # The ingress is sized for its target after the clock tree, the egress at placement, as the specification's
+    # floorplan says. Before its tree the ingress's figure is only reported.
+    set tree 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} {
+            set tree 1
+            break
+        }
+    }
+    if {$level eq "m2s_ingress" && !$tree} {
+        puts [format "note utilization %.1f%% before the clock tree; the %.0f%% target is judged after it" \
+            $utilization $target]
+    } elseif {abs($utilization - $target) > $tolerance} {
         miss [format "utilization %.1f%%, target %.0f%% +/- %.0f" $utilization $target $tolerance]
     } else {
         pass [format "utilization %.1f%% (target %.0f%% +/- %.0f)" $utilization $target $tolerance]
