@@ -536,3 +536,33 @@ run, and the egress stays far under its estimate at every depth, so the largest 
 
 ``EGRESS_HDR_DEPTH`` is therefore 10. A deeper queue also covers a longer credit loop: with Req only, a depth of 10 keeps
 one Req a cycle for a round trip of up to 10 edges.
+
+RTL freeze
+----------
+
+The RTL, bench and models are frozen at commit d72e303. A later RTL change needs a reason from a report, a review or a
+failing test, and the late arbitration change is made as an ECO on the frozen egress. Measured at the freeze:
+
+.. list-table:: Size at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - cells after routing
+     - standard-cell area (um2)
+     - SRAM area (um2)
+   * - ``m2s_ingress``
+     - 42,799
+     - 48,783
+     - 7,589
+     - 2,281
+   * - ``m2s_egress``
+     - 8,595
+     - 10,029
+     - 1,905
+     - 936
+   * - ``m2s_port`` (own cells)
+     -
+     - 11,475 after the clock tree
+     - 1,368 after the clock tree
+     -

@@ -38,3 +38,26 @@ the tree's hold buffers took it to 55.8%.
 The ingress is now sized for 52% after the tree instead (76.032 um wide, 49.0% at placement), which gives 7% more
 vertical tracks, and global routing keeps a fifth of M3 and M5 in reserve rather than a quarter. The die widens with
 it, and its east strip grows to hold the straps of the next M7 period.
+
+With both changes (I4) global routing had no overflow after eight rounds, with M3 at 74% and M5 at 59% of their
+derated tracks. After the repairs on global-route parasitics, setup stood at -73.6 ps (SS) and hold at -116 ps (FF) on
+the link FIFO's scan inputs. The clock nets had been routed on M2 and M3 among the data, while the tree had been built
+and repaired with its wires estimated on M5. The run was stopped, and the ingress now routes its clock nets on M4 to
+M6. Run again from global routing, setup came to -31.3 ps after repair (15 endpoints, the register read data) and hold
+to -1.2 ps. Detailed routing went from 28,007 violations to 6,056, 5,036, 7, 2 and 0 in nine rounds, about 95 minutes
+on 8 threads. With the route's extracted parasitics:
+
+::
+
+   utilization 53.1%
+   hold buffers 3489
+   mode func, slow corner: setup WNS -51.9 ps, TNS -1037.6 ps; hold WNS 16.4 ps, TNS 0.0 ps
+   mode func, fast corner: setup WNS 105.5 ps, TNS 0.0 ps; hold WNS 4.7 ps, TNS 0.0 ps
+   detailed route: 0 violations
+
+The worst paths leave a lane register through the scan flop's ``QN`` into 24 fF (263 ps of slew) towards an east-edge
+port, the link FIFO's read pointer fans out into the header skid, and the register read data come from ``csr_addr``.
+An ECO round on the routed database, repairing with the extracted parasitics and routing the touched nets again,
+stopped at its first repair (``RSZ-0074 Failed to build tree from global routes``), and on global-route estimates its
+incremental route ended in overflow (``GRT-0116``). It is not part of the flow. The final database, netlists and GDS
+are written from this route, and the setup miss stands in ``signoff/pending``.

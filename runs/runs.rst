@@ -294,6 +294,50 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 2,652 hold buffers
      - 55.8%
      - `ingress-routing`_
+   * - I4
+     - ``m2s_ingress``
+     - 76.03 um wide; detailed route, fill, final database and GDS, extracted parasitics
+     - -51.9 (SS)
+     - -1,037.6
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 48,783, 3,489 hold buffers
+     - 53.1%
+     - `ingress-routing`_
+   * - S4
+     - ``m2s_ingress``
+     - ``signoff run`` on I4, FAIL in structure, slack, clocks, electrical and record
+     - -55.4
+     -
+     - +2.5
+     -
+     - 0
+     - 42,799 synthesized
+     -
+     - `ingress-routing`_
+   * - T7
+     - ``m2s_port``
+     - detailed route on the ingress's tree views, east strip 0.13 um beyond its straps; stopped
+     -
+     -
+     -
+     - 0
+     - 1,124 after 10 rounds
+     -
+     -
+     - `top-routing`_
+   * - T8
+     - ``m2s_port``
+     - detailed route on the ingress's tree views, east strip 2 um beyond its straps
+     - -3.7 (SS, tree)
+     - -3.7
+     - +8.4 (FF, tree)
+     - 0
+     - 16 after 14 rounds
+     - 11,475 own, 446 hold buffers
+     - 16.7% of the rows
+     - `top-routing`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -303,3 +347,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: partition-backend.rst
 .. include:: egress-signoff.rst
 .. include:: ingress-routing.rst
+.. include:: top-routing.rst

@@ -81,3 +81,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and stitched into chains after placement"
+
+# Register bus
+# The ingress's fields are at most 24 bits wide, so the top byte lane of a write is not read.
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
+reason = "write bits and the byte strobe of the top byte lane, above the ingress's 24-bit register fields"

@@ -8,43 +8,62 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 ![The top level after its clock tree, on the partitions' views](runs/images/m2s_port_cts.png)
 
-Figures are from the runs recorded in `runs/`, on the RTL of commit d72e303 (unchanged since). Except where marked, the timing
-figures are estimates with placement parasitics before routing, and nothing here is signed off.
+The RTL is frozen at commit d72e303 (see below). Figures are from the runs recorded in `runs/`, made with the flow of the
+commit that carries this README, except the top's, which come from runs on the ingress's clock-tree views (T8). The design
+is not signed off: the egress passes sign-off, the ingress is routed and fails it on the items listed in
+`signoff/pending`, and the top is not routed yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | after the clock trees, setup WNS at SS: ingress +10.0 ps, egress +145 ps, top +9.1 ps | `runs/` partition back end, T5b |
-| hold | 8 ps uncertainty, FF | after the clock trees, hold WNS at FF: ingress +9.6 ps, egress +9.7 ps, top +7.7 ps | as above |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints); top -3.7 ps on one endpoint after its tree, before routing | S3, S4, T8 |
+| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps; top +8.4 ps (FF) after its tree | S3, S4, T8 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` (B3) |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` (B3) |
-| SLVT share | at most 28% of cells | ingress 16.4%, egress 15.5%, top 25.1% (after the trees) | `make slvt-share` |
-| utilization | 52% ingress, 54% egress | 52.4% and 51.8% placed; 57.7% and 56.9% after the trees' hold buffers | P4, egress 4_place |
-| channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | T5b |
-| outline | about 1.5 times as tall as wide | 186.97 x 276.48 um (1.48) | T5b |
+| SLVT share | at most 28% of cells | egress 16.8%, ingress 19.5% (routed); top 24.7% (tree) | E5, I4, T8 |
+| utilization | 52% ingress, 54% egress | ingress 49.0% placed, 52.3% after the tree, 53.1% routed; egress 51.8% placed, 55.7% routed | I4, E5 |
+| channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
+| outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T8 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | placed: ingress 43,604, egress 8,517, top 10,284 with port buffers | P4, egress 4_place, T3 |
-| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328 | 5_stitch, T4 |
-| static IR drop | 3% per rail (2% top, 1% each partition) | not run yet | |
-| setup and hold with extracted parasitics, flat timing | no negative slack | not run yet (no routed level) | |
-| sign-off | SIGNOFF PASS at every level | not run yet | |
+| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029; top 11,475 after its tree | I4, E5, T8 |
+| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation | `make scan-shift` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top not run | S3, S4 |
+| power | | egress 30.8 mW, ingress 108.9 mW (estimates, TT, bench workload) | S3, S4 |
+| flat timing | no negative slack | not run on routed views (the top is not routed) | |
+| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top not run | S3, S4 |
+
+The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
+estimate.
+
+## RTL freeze
+
+The RTL, bench and models are frozen at commit d72e303; later RTL changes need a reason from a report, a review or a
+failing test. Coverage (100% of lines, 99.5% of branches) runs in CI from here on. Measured at the freeze:
+
+| level | synthesized cells | cells after routing | standard-cell area | SRAM area | core |
+|---|---|---|---|---|---|
+| `m2s_ingress` | 42,799 | 48,783 | 7,589 um2 | 2,281 um2 | 73.87 x 254.07 um |
+| `m2s_egress` | 8,595 | 10,029 | 1,905 um2 | 936 um2 | 92.66 x 55.89 um |
+| `m2s_port` (own cells) | | 11,475 after the tree | 1,368 um2 after the tree | | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the two protocol models, the full-size RTL of all three levels
-with 28 SRAMs, the self-checking bench (eleven runs, every output checked against a reference model, all passing), and the
-four bench figures at their goals. Coverage (lines 100%, branches 99.5%) and mutants pass in signoff; two mutants survive,
-one that changes no output and one that only delays a data read. All three levels are placed on the floorplan at 1.0 GHz
-at SS, scan chains are stitched at every level and flush in the shift simulation (partitions), and the clock trees are
-built at every level with non-negative setup and hold slack before routing.
+with 28 SRAMs, the self-checking bench (eleven runs, every output checked against a reference model), the four bench
+figures at their goals, coverage and mutants in signoff and coverage in CI. Every level is placed, stitched and has its
+clock tree. The egress is routed to GDS and signed off (SIGNOFF PASS, `runs/egress-signoff.rst`). The ingress is routed
+to GDS with no detailed-route violation (`runs/ingress-routing.rst`). The scan shift simulation flushes every chain of
+every level. `make signoff` rebuilds every level and runs the command and the project's checks.
 
-Open: routing of the ingress (its global route did not converge) and of the top (its detailed route stood at 2,010 markers
-in the spine). The egress is routed with no violations and has a GDS, at +124.5 ps setup (SS) and -2.1 ps hold (FF, one
-endpoint) with its extracted parasitics, but no sign-off run yet. Also open: every sign-off check that needs a routed
-layout (timing with extracted parasitics, power, IR drop, DRC and LVS), flat timing on routed views, the top's scan shift
-simulation, and RTL freeze. The ingress is twice its cell estimate. No whole sign-off run has been made yet, so
-`signoff/pending` holds only the known miss of the project's own flat timing.
+Open:
+- The ingress misses setup by 55.4 ps at SS on 78 endpoints with its extracted parasitics, its clock slew reaches 285 ps
+  at TT on seven pins, its port registers are up to 69 ps apart, 18 pins exceed the slew limit at SS and one scan input
+  has no port buffer. An ECO round on the routed database did not run through (`runs/ingress-routing.rst`).
+- The top's detailed route stood at 16 markers after 14 rounds on the ingress's clock-tree views (`runs/top-routing.rst`),
+  so the top has no routed database, GDS or sign-off run yet, and flat timing has not run on routed views.
+- The ingress is more than twice its cell estimate, and both partitions end above their utilization targets once hold
+  buffers and repairs are in. The outline is 1.41 times as tall as wide.
 
 ## Documents
 
@@ -66,12 +85,14 @@ as signed off. The protocol models need Debian's `rumur`.
 | `.ci/run` | what CI runs: `make ci` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | signoff's lock, design and bench checks on the top |
-| `make function` | the same with mutants |
+| `make function` | the same with mutants and coverage |
 | `make model` | the two Murphi protocol models (outside CI, about four minutes) |
 | `make partitions` | both partitions through placement |
-| `make place-m2s_port` | the top through placement, on the partitions' views |
+| `make partitions-final` | both partitions to their final databases, netlists and GDS |
+| `make place-m2s_port`, `make final-m2s_port` | the top through placement, or to its final database and merged GDS, on the partitions' views |
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
+| `make signoff` | every level from this checkout to GDS, `signoff run` on each, then the project's own checks (hours) |
 | `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share` | the project's own checks |
 
 Built files go to `build/`, which may be a link to a cache folder.
