@@ -61,3 +61,23 @@ An ECO round on the routed database, repairing with the extracted parasitics and
 stopped at its first repair (``RSZ-0074 Failed to build tree from global routes``), and on global-route estimates its
 incremental route ended in overflow (``GRT-0116``). It is not part of the flow. The final database, netlists and GDS
 are written from this route, and the setup miss stands in ``signoff/pending``.
+
+The first sign-off run on this database (S4) failed in structure, slack, clocks, electrical and record:
+
+::
+
+   FAIL  slack        34 of 36 items passed, 297 s
+           fail output_setup/func/SS: -0.05535 ns (at least 0), u_dispatch/g_lane[0].held[34]$_DFF_P_/QN to door0_lane_data[34]
+           fail setup/func/SS: -0.043195 ns (at least 0), u_link_fifo/read_pointer[3]$_SDFFE_PN0P_/QN to u_unpacker/u_req_skid/g_entry[2].stored[66]$_DFF_P_/D; 76 of 19609 endpoints miss
+   FAIL  clocks       5 of 10 items passed, 955 s
+           fail port_skew/func/SS/clk: 0.068784 ns (at most 0.05), u_registers/g_window[0].u_window/offset[7]$_SDFF_PN0_/CLK at 0.4927, mean 0.424; 33 of 1184 port registers over
+           fail slew/func/TT: 284.67 ps (at most 60), u_req_decoder/compare_header[32]$_DFF_P_/CLK; 7 of 9355 pins over
+   FAIL  electrical   6 of 13 items passed, 295 s
+           fail slew/func/SS: 18 pins over; worst place7337/A 0.3811 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[9]
+
+The structure item was the register bus's top byte lane, which the ingress's 24-bit fields never read, now listed under
+``[[allow]]``. The second run (S5, ``--record``) passed 24 checks, structure included, wrote the ingress's figures to
+``runs/signoff.csv`` (hold +2.5 ps, power 108.9 mW as an estimate) and failed in slack, clocks and electrical, each
+listed in ``signoff/pending``. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, placement,
+grid, IR drop, routing, LVS and DRC passed.

@@ -316,6 +316,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 42,799 synthesized
      -
      - `ingress-routing`_
+   * - S5
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I4, FAIL in slack, clocks and electrical
+     - -55.4
+     -
+     - +2.5
+     -
+     - 0
+     - 42,799 synthesized
+     -
+     - `ingress-routing`_
    * - T7
      - ``m2s_port``
      - detailed route on the ingress's tree views, east strip 0.13 um beyond its straps; stopped

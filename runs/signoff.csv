@@ -16,3 +16,20 @@ m2s_egress,setup_slack_ns,0.105916
 m2s_egress,synth_cells,8595
 m2s_egress,timed_endpoints,13439
 m2s_egress,wire_length_um,106694
+m2s_ingress,bench_credit_latency_cycles,2
+m2s_ingress,bench_cycles,5127
+m2s_ingress,bench_egress_slot_rate,2
+m2s_ingress,bench_ingress_slot_rate,4
+m2s_ingress,bench_read_latency_cycles,13
+m2s_ingress,cell_area_um2,7589.24
+m2s_ingress,core_area_um2,18768.7
+m2s_ingress,die_area_um2,19481.7
+m2s_ingress,excepted_endpoints,0
+m2s_ingress,exceptions,1
+m2s_ingress,hold_slack_ns,0.002491
+m2s_ingress,period_ns,1
+m2s_ingress,power_mw,108.939
+m2s_ingress,setup_slack_ns,-0.05535
+m2s_ingress,synth_cells,42799
+m2s_ingress,timed_endpoints,43557
+m2s_ingress,wire_length_um,644771
