@@ -81,3 +81,8 @@ The structure item was the register bus's top byte lane, which the ingress's 24-
 ``runs/signoff.csv`` (hold +2.5 ps, power 108.9 mW as an estimate) and failed in slack, clocks and electrical, each
 listed in ``signoff/pending``. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, placement,
 grid, IR drop, routing, LVS and DRC passed.
+
+The clock slew miss is one leaf of the request decoder's gated compare clock: a ``BUFx12`` drives ten flops and a
+dummy load spread over 136 um of the ingress's height (``clknet_3_4__leaf_u_req_decoder/compare_clk``, 7.6 x 136 um).
+The tree builder clustered that small gated tree's sinks without a bound on a cluster's size, and the placer had spread
+the register across the decoders.

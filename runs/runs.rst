@@ -345,7 +345,7 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - -3.7
      - +8.4 (FF, tree)
      - 0
-     - 16 after 14 rounds
+     - 8 to 14 from round 14 to 27, not ended
      - 11,475 own, 446 hold buffers
      - 16.7% of the rows
      - `top-routing`_

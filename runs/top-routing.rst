@@ -16,5 +16,13 @@ the strap's via stack and the downstream ports' pin wires:
    violation type: Short | srcs: net:VSS net:dn0_data[8] | bbox = (194.3890, 24.0180) - (194.4550, 24.0240) on Layer M4
 
 The strip now keeps 2 um beyond the straps, and the die is 196.47 um wide. In T8 detailed routing went from 6,122
-markers to 1,679, 1,581, 454, 252, 182, 179, 116, 65, 26 and 16 in thirteen rounds. What remained lay on M3 beside the
-spine's VSS via stacks and on M6 at the ingress's east edge.
+markers to 1,679, 1,581, 454, 252, 182, 179, 116, 65, 26 and 16 in thirteen rounds, and then stayed between 8 and 14
+up to its 27th round, where the rounds took 2 to 20 minutes each. What remained lay on M3 beside the spine's VSS via
+stacks, spacing to signal wires on the next track, and on M6 at the ingress's east edge:
+
+::
+
+   violation type: Metal Spacing | srcs: net:VSS net:net1888 | bbox = (88.4880, 47.8070) - (88.5060, 47.8210) on Layer M3
+   violation type: Short | srcs: net:csr_wdata[19] inst:u_ingress | bbox = (80.0530, 49.4720) - (80.0640, 49.5040) on Layer M6
+
+The route had not ended when this was written, so the top has no routed database, GDS or sign-off run yet.

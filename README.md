@@ -27,7 +27,7 @@ is not signed off: the egress passes sign-off, the ingress is routed and fails i
 | outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T8 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
 | cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029; top 11,475 after its tree | I4, E5, T8 |
-| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation | `make scan-shift` |
+| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation (partitions routed, top stitched) | `make scan-shift` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top not run | S3, S4 |
 | power | | egress 30.8 mW, ingress 108.9 mW (estimates, TT, bench workload) | S3, S4 |
 | flat timing | no negative slack | not run on routed views (the top is not routed) | |
@@ -60,8 +60,8 @@ Open:
 - The ingress misses setup by 55.4 ps at SS on 78 endpoints with its extracted parasitics, its clock slew reaches 285 ps
   at TT on seven pins, its port registers are up to 69 ps apart, 18 pins exceed the slew limit at SS and one scan input
   has no port buffer. An ECO round on the routed database did not run through (`runs/ingress-routing.rst`).
-- The top's detailed route stood at 16 markers after 14 rounds on the ingress's clock-tree views (`runs/top-routing.rst`),
-  so the top has no routed database, GDS or sign-off run yet, and flat timing has not run on routed views.
+- The top's detailed route on the ingress's clock-tree views has stayed between 8 and 14 markers from its 14th to its
+  27th round (`runs/top-routing.rst`), so the top has no routed database, GDS or sign-off run yet, and flat timing has not run on routed views.
 - The ingress is more than twice its cell estimate, and both partitions end above their utilization targets once hold
   buffers and repairs are in. The outline is 1.41 times as tall as wide.
 
