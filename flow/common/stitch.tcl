@@ -149,6 +149,11 @@ foreach tie [$block getInsts] {
         }
     }
 }
+
+# Level repairs
+if {[file exists $level_flow/stitching.tcl]} {
+    source $level_flow/stitching.tcl
+}
 puts [exec cat $level_dir/5_stitch.chains.rpt]
 puts "stitch: $count flops in $chains chains"
 

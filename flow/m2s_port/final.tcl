@@ -4,9 +4,24 @@ set stage_dir $::env(STAGE_DIR)
 set views $::env(VIEWS)
 
 load_top_stage $stage_dir $views 6_route {slow fast} 1
+set block [ord::get_db_block]
+
+# Nets named like an instance
+# The tree's delay buffers and their output nets share a name, which a netlist puts in one name space, and which
+# Yosys then refuses. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from instances"
 write_db $stage_dir/7_final.odb
 write_def $stage_dir/7_final.def
-file copy -force $stage_dir/6_route.spef $stage_dir/7_final.spef
+# Parasitics again, under the new names. Extraction drops the router's patches, so it comes after the database.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/7_final.spef
 
 # Netlists, without and with supply pins
 write_verilog $stage_dir/7_final.v

@@ -90,7 +90,10 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_strap_width -spacing $mesh_spaci
 
 # Vias
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Two cuts a row keep each stack 0.1 um wide. Across the whole 0.544 um strap, the stacks' M3 pads every 0.27 um
+# left the spine's station flops under the straps with no clean pin access (spacing markers that stayed through
+# 27 rounds of detailed routing).
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays between M8 and M9 break the deck's cut spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

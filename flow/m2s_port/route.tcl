@@ -30,6 +30,21 @@ if {![llength $bands]} {
     error "route: the database holds no reservation on $reserved_layer"
 }
 
+# M5 beside the partitions' side edges
+# A via from the first M5 track outside a partition up to M6 overhangs the partition's M6 obstruction by 11 nm. The
+# router kept such shorts at the ingress's east edge through 27 rounds, so these tracks are blocked. The same strip on
+# M6 as well gave 16,842 markers in the first round and 11,791 in the third.
+set edge_keepout 0.1
+set m5 [[$block getTech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach x [list [expr {[$box xMin] - [ord::microns_to_dbu $edge_keepout]}] [$box xMax]] {
+        odb::dbObstruction_create $block $m5 $x [$box yMin] [expr {$x + [ord::microns_to_dbu $edge_keepout]}] \
+            [$box yMax]
+    }
+}
+
 # Global route
 # The router writes a congestion report only where overflow remains, so reports of an earlier run go first.
 file delete $stage_dir/6_route.congestion.rpt $stage_dir/6_route.congestion_repair.rpt $stage_dir/6_route.drc.rpt
@@ -51,17 +66,45 @@ global_route -end_incremental -allow_congestion -congestion_report_file $stage_d
 check_placement -verbose
 
 # Detailed route
-# A round over the whole top takes about ten minutes while thousands of markers remain, so ROUTE_ROUNDS can stop
-# the router early for a first look at the database. Its markers are then left in the report.
-set rounds 64
+# Rounds are capped at 20. In the earlier top routes the markers stopped falling by then, while single rounds grew to
+# 25 minutes. ROUTE_ROUNDS sets a lower cap for a first look at the database.
+set rounds 20
 if {[info exists ::env(ROUTE_ROUNDS)]} {
     set rounds $::env(ROUTE_ROUNDS)
 }
 detailed_route -output_drc $stage_dir/6_route.drc.rpt -drc_report_iter_step 10 -droute_end_iter $rounds -verbose 1
-set violations 0
-if {[file exists $stage_dir/6_route.drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/6_route.drc.rpt]]
+
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    return [regexp -all -inline -line {^\s*srcs:.*$} [exec cat $report]]
 }
+
+# Last markers
+# A few markers can outlast every round in one spot, such as a short to a partition's edge that one net's route kept
+# from the 6th round to the 17th. The signal nets in them lose their wires and are routed again on their guides, with
+# everything else in place, up to three times.
+set markers [route_markers $stage_dir/6_route.drc.rpt]
+for {set repair 1} {[llength $markers] && $repair <= 3} {incr repair} {
+    set rerouted {}
+    foreach line $markers {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $rerouted} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend rerouted [$net getName]
+        }
+    }
+    if {![llength $rerouted]} break
+    puts "route: repair $repair, [llength $markers] markers, nets routed again: [join $rerouted {, }]"
+    detailed_route -output_drc $stage_dir/6_route.drc.rpt -droute_end_iter $rounds -verbose 1
+    set markers [route_markers $stage_dir/6_route.drc.rpt]
+}
+set violations [llength $markers]
 puts "route: $violations violations after detailed route"
 
 # Wires and vias on M7 inside a band, of any net, supplies included
