@@ -421,6 +421,10 @@ together. The hold margin covers flat timing, which reads a partition's hold a f
 Global routing allows no overflow, and the partitions are repaired once more on its parasitics before detailed routing.
 The kit's technology LEF has no antenna rules, so the antenna check is expected to be empty.
 
+At the top, clock nets are routed on M4 to M7, like the partitions' trees estimated on M5. M5 and M7 are kept clear for
+0.1 um beside each partition's side edges, because a via from the first track there down or up to M6 overhangs the
+partition's M6 obstruction. M6 itself stays open, since some lane pins on M6 end at the ingress's edge.
+
 The SRAM pins are 24 nm squares at a 96 nm pitch on M4, and the router reaches one only where a track passes through
 its centre. Each SRAM is moved by less than a track pitch from its place on the row grid, so that every pin lies on an
 M4 track. No SRAM is turned. On a turned SRAM every pin needs a via from M5, and the M4 end-of-line rules between those

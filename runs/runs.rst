@@ -349,6 +349,83 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 11,475 own, 446 hold buffers
      - 16.7% of the rows
      - `top-routing`_
+   * - T9
+     - ``m2s_port``
+     - detailed route on both partitions' final views, narrow via stacks, M5 strip at partition edges; stopped
+     - -16.2 (SS, global route)
+     - -16.2
+     - +10.1 (global route)
+     - 0
+     - 1 from round 6 to 17
+     -
+     -
+     - `top-routing`_
+   * - T10
+     - ``m2s_port``
+     - as T9 with the strip on M6 too; stopped
+     -
+     -
+     -
+     - 0
+     - 11,791 in round 3
+     -
+     -
+     - `top-routing`_
+   * - T11
+     - ``m2s_port``
+     - as T9, 20 rounds, three reroutes of the last markers; final, GDS
+     - -17.6 (SS, extracted)
+     - -40.4
+     - -5.1 (FF, extracted)
+     - 0
+     - 4, one spot
+     - 13,113 own, 1,818 hold buffers
+     - 18.0% of the rows
+     - `top-routing`_
+   * - I5
+     - ``m2s_ingress``
+     - trial from stitching to GDS: scan hop buffers, tree ratio, port register balance, slew margin 30%
+     - -114.0 (sign-off, SS)
+     -
+     - -19.8 (sign-off, FF)
+     - 0
+     - 0
+     -
+     -
+     - `ingress-closure`_
+   * - T12
+     - ``m2s_port``
+     - as T11 with M7 kept clear beside the partitions and clock nets on M4 to M7; final, GDS
+     - -11.0 (SS, extracted)
+     - -21.6
+     - -1.0 (FF, extracted)
+     - 0
+     - 0 after round 7
+     - 13,167 own, 1,906 hold buffers
+     - 18.0% of the rows
+     - `top-routing`_
+   * - S6
+     - ``m2s_port``
+     - ``signoff run --record`` on T11, FAIL in crossings, routing, ir, drc, slack, clocks, electrical and levels
+     - -18.2
+     -
+     - -5.1
+     -
+     - 1 short
+     - 13,113 own
+     -
+     - `top-signoff`_
+   * - F1
+     - all
+     - flat timing on T11 and the partitions' final databases, extracted parasitics
+     - -181.4 (SS, func)
+     - -2,018.8
+     - -10.3 (FF)
+     -
+     -
+     -
+     -
+     - `top-signoff`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -359,3 +436,5 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: egress-signoff.rst
 .. include:: ingress-routing.rst
 .. include:: top-routing.rst
+.. include:: ingress-closure.rst
+.. include:: top-signoff.rst

@@ -58,6 +58,15 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode holds both synchronised resets released, so the raw resets reach no register that shifts"
 
+# Egress read data above its register fields
+# The egress drives read bits 6 to 31 at zero, so its timing view gives those pins no arc from clk, and they read as
+# asynchronous at the register hub.
+[[crossing]]
+scheme = "static"
+from = ["u_egress*.csr_rdata"]
+to = ["u_csr_hub.response_data"]
+reason = "constant zero: read bits above the egress's 6-bit register fields, tied inside the egress by the register map"
+
 # Scan ports in func
 # The specification budgets them in shift only. In func they carry no traffic and are timed at clk with half a
 # cycle on each side, which the SDC states and this entry holds it to.

@@ -6,7 +6,9 @@ set views $::env(VIEWS)
 
 load_top_stage $stage_dir $views 5_cts {slow fast} 1
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# The tree was built and repaired with its wires estimated on M5. Routed on M2 to M7, 3,100 of its 5,070 um went onto
+# M2 and M3, so clock nets keep to M4 and above.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # The spine's vertical tracks are what binds at the top: its lanes, register bus and read data need about 550 of
 # them where the partitions block M2 to M6 on both sides. On a 10 um spine a derating of 0.25 left 44,743 of overflow
 # after two rounds, and 0.0 left 5,449. A 12 um spine at 0.0 had none. The top's rows are a fifth full, so few
@@ -30,18 +32,20 @@ if {![llength $bands]} {
     error "route: the database holds no reservation on $reserved_layer"
 }
 
-# M5 beside the partitions' side edges
-# A via from the first M5 track outside a partition up to M6 overhangs the partition's M6 obstruction by 11 nm. The
-# router kept such shorts at the ingress's east edge through 27 rounds, so these tracks are blocked. The same strip on
-# M6 as well gave 16,842 markers in the first round and 11,791 in the third.
+# M5 and M7 beside the partitions' side edges
+# A via from the first track outside a partition to M6 overhangs the partition's M6 obstruction by 11 nm: from M5 at
+# 12 nm beyond the edge, or from M7 at 16 nm (VIA67's M6 enclosure reaches 27 nm from its centre). The router kept
+# such shorts at the ingress's east edge through every round, so both tracks are blocked. M6 itself stays open,
+# because lane pins on M6 end at the edge: the same strip on M6 gave 16,842 markers in the first round.
 set edge_keepout 0.1
-set m5 [[$block getTech] findLayer M5]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    foreach x [list [expr {[$box xMin] - [ord::microns_to_dbu $edge_keepout]}] [$box xMax]] {
-        odb::dbObstruction_create $block $m5 $x [$box yMin] [expr {$x + [ord::microns_to_dbu $edge_keepout]}] \
-            [$box yMax]
+    foreach layer {M5 M7} {
+        foreach x [list [expr {[$box xMin] - [ord::microns_to_dbu $edge_keepout]}] [$box xMax]] {
+            odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x [$box yMin] \
+                [expr {$x + [ord::microns_to_dbu $edge_keepout]}] [$box yMax]
+        }
     }
 }
 

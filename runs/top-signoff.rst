@@ -1,0 +1,61 @@
+top-signoff
+-----------
+
+The first sign-off run of the top (S6) read T11's final database and GDS, with the partitions as their views and GDS
+(the ingress from I4, the egress from E5). It passed 21 checks, LVS among them, and failed eight:
+
+::
+
+   FAIL  crossings    3 of 4 items passed
+           fail unlisted/func: 104 crossings with no [[crossing]] entry: u_egress0.csr_rdata[9] (asynchronous) to u_csr_hub.response_data[9] (clk), ...
+   FAIL  routing      5 of 6 items passed
+           fail rules/Short/M6: 1 in routing/violations.txt: door_lane_data[511] and inst:u_ingress at 80.058 47.120 um
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 6.0544 % (at most 2), 42.4 mV at u_egress2 (139.444, 181.041)
+           fail drop/VSS: 8.8506 % (at most 2), 62 mV at u_egress3 (139.444, 246.705)
+   FAIL  drc          3 of 5 items passed
+           fail rule/M5.AUX.3: 8712 of 'M5 may not bend' at (87.36, 44.80) in m2s_port, ...
+           fail rule/V6.S.1-2-3: 2180 of 'Min. spacing between V6 : 45nm' at (87.40, 48.06) in m2s_port, ...
+   FAIL  slack        26 of 30 items passed
+           fail setup/func/SS: -0.018237 ns (at least 0), scan_in[35] to u_egress3/scan_in[1]
+           fail output_setup/func/SS: -0.013718 ns (at least 0), u_egress3/scan_out[4] to scan_out[38]
+           fail hold/func/FF: -0.00506 ns (at least 0), u_credit_merge/req_pending[3]$_SDFF_PN0_/QN to u_credit_merge/crd_req_count[0]$_SDFF_PN0_/SI
+   FAIL  clocks       13 of 16 items passed
+           fail slew/func/TT: 187.26 ps (at most 60), u_csr_hub/served_tag[1]$_SDFFE_PN0P_/CLK; 53 of 1313 pins over
+           fail port_skew/func/FF/clk: 0.054739 ns (at most 0.05), u_credit_merge/crd_req_count[2]$_SDFF_PN0_/CLK
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 56 pins over; worst input628/Y 0.4802 ns (at most 0.32)
+   FAIL  levels       1 of 2 items passed
+           fail m2s_ingress: build/signoff/m2s_ingress/report.json says FAIL
+
+The 104 crossings are the egress's read data bits 6 to 31, which its register map ties to zero, so its timing view
+gives them no arc from ``clk``. They are now listed as static, and a run of the crossings check alone passes with that
+entry. The routing short is the one that T12 removed. Each other miss stands in ``signoff/pending``.
+
+Both DRC rules fail in the supply stacks from the M2 rails to the M7 straps over the top's rows, at the x of the
+spine's VDD strap (87.40 um). Since the change that keeps those stacks to two cuts a row, each stack's M5 is the union
+of VIA45's enclosure and a narrower M5 piece, which bends. Its V6 cuts stand 34 nm apart, as they did in the
+full-width stacks before. The drop is worst inside the northern egresses, at 6.1% and 8.9% against the top's 2%, where
+each egress alone stays within its 1%. It has not been traced yet.
+
+Its timing agrees with the final stage's own reports within 1 ps. Every setup miss at the top is a scan port in
+``func``, where the specification's budgets do not apply and the SDC times them at ``clk`` with half a cycle each
+side.
+
+Flat timing (F1), on the same databases with each level's netlist and extracted parasitics, timed every register of
+all six instances:
+
+::
+
+   session       setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+   func_slow       -181.40     -2018.81      23.20         0.00         0.0%
+   func_fast         68.31         0.00     -10.32       -58.16         0.0%
+   shift_slow       462.33         0.00      23.20         0.00         0.0%
+   shift_fast       481.13         0.00     -10.32       -58.16         0.0%
+
+The worst setup paths in ``func`` run from ``scan_in`` to the first flops of the northern egresses' chains (-181.4 ps
+into ``u_egress3``, -103.2 ps into ``u_egress2``), which the views time only to the egress's pins. The functional
+misses are inside the ingress, on its link FIFO's paths into the header skid (-44.6 ps), as in its own sign-off run.
+Hold misses at FF are on inputs of ``u_egress2`` and ``u_egress3`` (-10.3 ps). The clock reaches the egresses'
+registers 28 to 62 ps after the top's at SS, and the ingress's 70 ps after, so the skew across the levels is 300 ps at
+SS and 201 ps at FF, latest late arrival against earliest early one.

@@ -6,32 +6,33 @@ decodes each address against eight windows, translates it and queues it by class
 to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
 edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
 
-![The top level after its clock tree, on the partitions' views](runs/images/m2s_port_cts.png)
+![The top level routed with the partitions in place (T12)](runs/images/m2s_port_route.png)
 
 The RTL is frozen at commit d72e303 (see below). Figures are from the runs recorded in `runs/`, made with the flow of the
-commit that carries this README, except the top's, which come from runs on the ingress's clock-tree views (T8). The design
-is not signed off: the egress passes sign-off, the ingress is routed and fails it on the items listed in
-`signoff/pending`, and the top is not routed yet.
+commit that carries this README, with three exceptions: the ingress is I4, which predates the stitching stage's scan hop
+buffers; the top's sign-off run (S6) and flat timing (F1) read T11, routed before M7 was kept clear beside the
+partitions; and T12, the top as the flow now routes it, has its final stage's reports only. The design is not signed
+off: the egress passes sign-off, and the ingress and the top fail it on the items listed in `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints); top -3.7 ps on one endpoint after its tree, before routing | S3, S4, T8 |
-| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps; top +8.4 ps (FF) after its tree | S3, S4, T8 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints), top -18.2 ps on two scan ports in `func`; T12's own reports -11.0 ps | S3, S4, S6, T12 |
+| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps, top -5.1 ps (FF, three scan inputs); T12 -1.0 ps | S3, S4, S6, T12 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` (B3) |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` (B3) |
-| SLVT share | at most 28% of cells | egress 16.8%, ingress 19.5% (routed); top 24.7% (tree) | E5, I4, T8 |
+| SLVT share | at most 28% of cells | egress 16.8%, ingress 19.5%, top 15.4% (routed) | E5, I4, T12 |
 | utilization | 52% ingress, 54% egress | ingress 49.0% placed, 52.3% after the tree, 53.1% routed; egress 51.8% placed, 55.7% routed | I4, E5 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
-| outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T8 |
+| outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T12 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029; top 11,475 after its tree | I4, E5, T8 |
+| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029, top 13,167 | I4, E5, T12 |
 | scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation (partitions routed, top stitched) | `make scan-shift` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top not run | S3, S4 |
-| power | | egress 30.8 mW, ingress 108.9 mW (estimates, TT, bench workload) | S3, S4 |
-| flat timing | no negative slack | not run on routed views (the top is not routed) | |
-| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top not run | S3, S4 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top 6.05% VDD, 8.85% VSS | S3, S4, S6 |
+| power | | egress 30.8 mW, ingress 108.9 mW, top with all partitions 238.6 mW (estimates, TT, bench workload) | S3, S4, S6 |
+| flat timing | no negative slack | setup -181.4 ps at SS on scan inputs in `func`, -44.6 ps inside the ingress; hold -10.3 ps at FF | F1 |
+| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top FAIL (routing, DRC, IR drop, slack, clocks, slew, levels) | S3, S4, S6 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate.
@@ -51,17 +52,23 @@ failing test. Coverage (100% of lines, 99.5% of branches) runs in CI from here o
 
 Closed: the specification and interface, the review table, the two protocol models, the full-size RTL of all three levels
 with 28 SRAMs, the self-checking bench (eleven runs, every output checked against a reference model), the four bench
-figures at their goals, coverage and mutants in signoff and coverage in CI. Every level is placed, stitched and has its
-clock tree. The egress is routed to GDS and signed off (SIGNOFF PASS, `runs/egress-signoff.rst`). The ingress is routed
-to GDS with no detailed-route violation (`runs/ingress-routing.rst`). The scan shift simulation flushes every chain of
-every level. `make signoff` rebuilds every level and runs the command and the project's checks.
+figures at their goals, coverage and mutants in signoff and coverage in CI. Every level is routed to GDS: the egress
+(signed off, `runs/egress-signoff.rst`), the ingress with no detailed-route violation (`runs/ingress-routing.rst`), and
+the top with none in T12 (`runs/top-routing.rst`). Every level has had a sign-off run, and flat timing has run on the
+routed databases (`runs/top-signoff.rst`). The scan shift simulation flushes every chain of every level. `make signoff`
+rebuilds every level and runs the command and the project's checks.
 
 Open:
 - The ingress misses setup by 55.4 ps at SS on 78 endpoints with its extracted parasitics, its clock slew reaches 285 ps
-  at TT on seven pins, its port registers are up to 69 ps apart, 18 pins exceed the slew limit at SS and one scan input
-  has no port buffer. An ECO round on the routed database did not run through (`runs/ingress-routing.rst`).
-- The top's detailed route on the ingress's clock-tree views has stayed between 8 and 14 markers from its 14th to its
-  27th round (`runs/top-routing.rst`), so the top has no routed database, GDS or sign-off run yet, and flat timing has not run on routed views.
+  at TT on seven pins, its port registers are up to 69 ps apart, and 18 pins exceed the slew limit at SS. A trial (I5,
+  `runs/ingress-closure.rst`) closed its output miss and its missing scan port buffer through the stitching stage,
+  which the flow now has, while its other changes made setup, clock slew and port skew worse and were left out. An ECO
+  round on the routed database did not run through (`runs/ingress-routing.rst`).
+- At the top, the supply stacks from M2 to M7 break two DRC rules (M5 may not bend, V6 spacing) 10,892 times, and the
+  static drop reaches 6.1% on VDD and 8.9% on VSS inside the northern egresses, against 2%. Its clock slew (187 ps at
+  TT), the skew of the credit merge's port registers (55 ps at FF) and 56 slews at SS, mostly on the long scan wires to
+  the northern egress, miss. Its setup misses are scan ports in `func`; flat timing adds the ingress's own misses and
+  10 ps of hold at FF into two egresses.
 - The ingress is more than twice its cell estimate, and both partitions end above their utilization targets once hold
   buffers and repairs are in. The outline is 1.41 times as tall as wide.
 
