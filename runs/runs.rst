@@ -426,6 +426,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      -
      -
      - `top-signoff`_
+   * - S7
+     - ``m2s_port``
+     - ``signoff run`` on T12, as S6 but for the new crossing entry
+     - -8.4
+     -
+     - -1.0
+     -
+     - 0
+     - 13,167 own
+     -
+     - `top-signoff`_
+   * - F2
+     - all
+     - flat timing on T12 and the partitions' final databases, extracted parasitics
+     - -189.0 (SS, func)
+     - -2,078.0
+     - -15.5 (FF)
+     -
+     -
+     -
+     -
+     - `top-signoff`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -59,3 +59,37 @@ misses are inside the ingress, on its link FIFO's paths into the header skid (-4
 Hold misses at FF are on inputs of ``u_egress2`` and ``u_egress3`` (-10.3 ps). The clock reaches the egresses'
 registers 28 to 62 ps after the top's at SS, and the ingress's 70 ps after, so the skew across the levels is 300 ps at
 SS and 201 ps at FF, latest late arrival against earliest early one.
+
+The bump list in the top's sign-off configuration still held the first cut's outline (168 x 252 um), so no bump fed
+the east column (x = 175 um) or the north row (y = 275 um) of the present die. With bumps over the whole die, a run
+of the ir check alone on T12 read 4.65% on VDD and 4.48% on VSS, still worst inside ``u_egress2`` and ``u_egress3``.
+The drop through the top's grid from M9 down to the partitions' M6 pins needs tracing.
+
+The second sign-off run (S7) read T12 with the same configuration as S6 (the bump list not yet widened). Routing and
+port skew pass there, and the crossings pass with the new entry. What remains:
+
+::
+
+   OPEN  slack        26 of 30 items passed
+           fail setup/func/SS: -0.008357 ns (at least 0), scan_in[36] to u_egress3/scan_in[2]
+           fail output_setup/func/SS: -0.010965 ns (at least 0), u_ingress/scan_out[10] to scan_out[14]
+           fail hold/func/FF: -0.001015 ns (at least 0), u_credit_merge/enable_seen$_SDFF_PN0_/QN to u_credit_merge/rwd_pending[6]$_SDFF_PN0_/SI
+   FAIL  clocks       14 of 17 items passed
+           fail slew/func/TT: 184.25 ps (at most 60), u_csr_hub/served_tag[1]$_SDFFE_PN0P_/CLK; 55 of 1313 pins over
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 60 pins over; worst input625/Y 0.4702 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 6.0544 % (at most 2), 42.4 mV at u_egress2 (139.444, 181.041)
+
+Flat timing on T12 (F2):
+
+::
+
+   session       setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+   func_slow       -188.95     -2078.00      12.67         0.00         0.0%
+   func_fast         48.58         0.00     -15.53       -38.19         0.0%
+   shift_slow       461.40         0.00      12.67         0.00         0.0%
+   shift_fast       480.59         0.00     -15.53       -38.19         0.0%
+
+Its setup misses are the same scan inputs and the ingress's own paths. Its hold miss at FF is functional: the lane
+type registers at ``u_egress2``'s inputs, by 15.5 ps, which the top's timing through the egress's view does not show.

@@ -9,15 +9,15 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 ![The top level routed with the partitions in place (T12)](runs/images/m2s_port_route.png)
 
 The RTL is frozen at commit d72e303 (see below). Figures are from the runs recorded in `runs/`, made with the flow of the
-commit that carries this README, with three exceptions: the ingress is I4, which predates the stitching stage's scan hop
-buffers; the top's sign-off run (S6) and flat timing (F1) read T11, routed before M7 was kept clear beside the
-partitions; and T12, the top as the flow now routes it, has its final stage's reports only. The design is not signed
+commit that carries this README, with two exceptions: the ingress is I4, which predates the stitching stage's scan hop
+buffers, and the top's sign-off runs (S6 on T11, S7 on T12) read the bump list of the first outline, which the
+configuration has since widened to the whole die (the IR figure below comes from a run of that check alone). The design is not signed
 off: the egress passes sign-off, and the ingress and the top fail it on the items listed in `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints), top -18.2 ps on two scan ports in `func`; T12's own reports -11.0 ps | S3, S4, S6, T12 |
-| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps, top -5.1 ps (FF, three scan inputs); T12 -1.0 ps | S3, S4, S6, T12 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints), top -11.0 ps on a scan port in `func` | S3, S4, S7 |
+| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps, top -1.0 ps (FF, one scan input) | S3, S4, S7 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` (B3) |
@@ -29,10 +29,10 @@ off: the egress passes sign-off, and the ingress and the top fail it on the item
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
 | cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029, top 13,167 | I4, E5, T12 |
 | scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation (partitions routed, top stitched) | `make scan-shift` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top 6.05% VDD, 8.85% VSS | S3, S4, S6 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top 4.65% VDD, 4.48% VSS | S3, S4, ir check on T12 |
 | power | | egress 30.8 mW, ingress 108.9 mW, top with all partitions 238.6 mW (estimates, TT, bench workload) | S3, S4, S6 |
-| flat timing | no negative slack | setup -181.4 ps at SS on scan inputs in `func`, -44.6 ps inside the ingress; hold -10.3 ps at FF | F1 |
-| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top FAIL (routing, DRC, IR drop, slack, clocks, slew, levels) | S3, S4, S6 |
+| flat timing | no negative slack | setup -189.0 ps at SS on scan inputs in `func`, -44.6 ps inside the ingress; hold -15.5 ps at FF into an egress | F2 |
+| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top FAIL (DRC, IR drop, slack, clock slew, slew, levels) | S3, S4, S7 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate.
@@ -65,10 +65,9 @@ Open:
   which the flow now has, while its other changes made setup, clock slew and port skew worse and were left out. An ECO
   round on the routed database did not run through (`runs/ingress-routing.rst`).
 - At the top, the supply stacks from M2 to M7 break two DRC rules (M5 may not bend, V6 spacing) 10,892 times, and the
-  static drop reaches 6.1% on VDD and 8.9% on VSS inside the northern egresses, against 2%. Its clock slew (187 ps at
-  TT), the skew of the credit merge's port registers (55 ps at FF) and 56 slews at SS, mostly on the long scan wires to
-  the northern egress, miss. Its setup misses are scan ports in `func`; flat timing adds the ingress's own misses and
-  10 ps of hold at FF into two egresses.
+  static drop reaches 4.7% inside the northern egresses, against 2%. Its clock slew (184 ps at TT) and 60 slews at SS,
+  mostly on the long scan wires to the northern egress, miss. Its setup misses are scan ports in `func`; flat timing
+  adds the ingress's own misses and 15.5 ps of hold at FF into one egress.
 - The ingress is more than twice its cell estimate, and both partitions end above their utilization targets once hold
   buffers and repairs are in. The outline is 1.41 times as tall as wide.
 
