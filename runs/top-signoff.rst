@@ -32,11 +32,18 @@ The 104 crossings are the egress's read data bits 6 to 31, which its register ma
 gives them no arc from ``clk``. They are now listed as static, and a run of the crossings check alone passes with that
 entry. The routing short is the one that T12 removed. Each other miss stands in ``signoff/pending``.
 
-Both DRC rules fail in the supply stacks from the M2 rails to the M7 straps over the top's rows, at the x of the
-spine's VDD strap (87.40 um). Since the change that keeps those stacks to two cuts a row, each stack's M5 is the union
-of VIA45's enclosure and a narrower M5 piece, which bends. Its V6 cuts stand 34 nm apart, as they did in the
-full-width stacks before. The drop is worst inside the northern egresses, at 6.1% and 8.9% against the top's 2%, where
-each egress alone stays within its 1%. It has not been traced yet.
+Both DRC rules fail in the supply stacks from the M2 rails to the M7 straps over the top's rows. The bend comes from
+the GDS merge, not from the stacks: the top's DEF and both partitions define a via named ``VIA45_1_2_58_58``, with an
+M5 pad 82 nm wide at the top and 120 nm wide in the partitions, whose M5 straps are 0.12 um wide. The merge reads the
+partitions' GDS into the layout streamed from the top's DEF and joins cells of one name, so every stack got both pads,
+and their union bends. A GDS streamed from the same DEF without the partitions has one clean rectangle there. The V6
+cuts of ``via6_7_544_36_1_2_66_66`` stand 34 nm apart, where the deck wants 45. A cut pitch of 0.078 um on the stack's
+connection gives 46 nm and via names that no partition uses. On four windows of a pdngen-stage GDS (spine, south
+strip, both port strips) the kit's deck then found neither rule, and no rule gained a marker. Each stack's M3 pad
+grows from 80 to 106 nm. This change has not been placed or routed yet.
+
+In S6 the drop is worst inside the northern egresses, at 6.1% and 8.9% against the top's 2%, where each egress alone
+stays within its 1%. It has not been traced yet.
 
 Its timing agrees with the final stage's own reports within 1 ps. Every setup miss at the top is a scan port in
 ``func``, where the specification's budgets do not apply and the SDC times them at ``clk`` with half a cycle each
@@ -80,6 +87,16 @@ port skew pass there, and the crossings pass with the new entry. What remains:
            fail slew/func/SS: 60 pins over; worst input625/Y 0.4702 ns (at most 0.32)
    OPEN  ir           0 of 2 items passed
            fail drop/VDD: 6.0544 % (at most 2), 42.4 mV at u_egress2 (139.444, 181.041)
+   OPEN  drc          3 of 5 items passed
+           fail rule/M5.AUX.3: 8712 of 'M5 may not bend' at (87.36, 44.80) in m2s_port, ...
+           fail rule/V6.S.1-2-3: 2180 of 'Min. spacing between V6 : 45nm' at (87.40, 43.74) in m2s_port, ...
+   OPEN  levels       1 of 2 items passed
+           fail m2s_ingress: build/signoff/m2s_ingress/report.json says FAIL
+   SIGNOFF FAIL m2s_port (not signed off): 23 passed; failed: routing, clocks; open: ir, drc, slack, electrical, levels
+
+Routing and clocks failed there only on the pending rows for the short and the port skew, which nothing failed
+under any more, and both rows are gone. LVS passed in both runs. The DRC deck ran on 112 of the die's 560 windows in
+each run.
 
 Flat timing on T12 (F2):
 
