@@ -28,7 +28,7 @@ off: the egress passes sign-off, and the ingress and the top fail it on the item
 | outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T12 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
 | cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029, top 13,167 | I4, E5, T12 |
-| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation (partitions routed, top stitched) | `make scan-shift` |
+| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation on the routed databases (T12 for the top) | `make scan-shift` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top 4.65% VDD, 4.48% VSS | S3, S4, ir check on T12 |
 | power | | egress 30.8 mW, ingress 108.9 mW, top with all partitions 238.6 mW (estimates, TT, bench workload) | S3, S4, S6 |
 | flat timing | no negative slack | setup -189.0 ps at SS on scan inputs in `func`, -44.6 ps inside the ingress; hold -15.5 ps at FF into an egress | F2 |
