@@ -140,3 +140,46 @@ covers it. Bench runs are named by their ``+test`` argument.
      - ``axi_reset``
 
 No finding eased a requirement.
+
+Review at RTL freeze
+--------------------
+
+The outline and the late change were reviewed again at RTL freeze, on the requirements, the plan's sections on sizes,
+outline and the late change, the locked limits and the measured figures of the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Ceilings from cell area without taps (96 um2 in the ingress, 43 in the egress) left room for about 50 and 120
+       buffers, with closure still to come.
+     - serious
+     - Ceilings from routed cells with taps, plus 3% for closure buffers, and the SRAMs, at the utilization targets:
+       20,350, 5,800 and 56,400 um2.
+     - ``die_area_um2`` goals in each level's sign-off; the floorplan check's utilization on the routed partition
+   * - DR-20
+     - Kept at whole M7 periods (186.87 or 196.47 um wide), no die fits 1.45 to 1.55 under the top's ceiling.
+     - serious
+     - The die's width is not tied to whole periods. The east strip is 4 um and gets one extra strap of each net.
+     - the top's floorplan check (ratio, bands, channels); the grid check of the top
+   * - DR-21
+     - An ingress as tall as a reshaped egress stack at equal area is 72.7 um wide, between the 71.44 um that overflowed
+       and the 76.03 um that routed.
+     - serious
+     - The ingress keeps 76.03 um and takes its height from its ceiling. The egress narrows to 92.72 um and grows to
+       61.29 um.
+     - the ingress's global route in its run record (I6)
+   * - DR-22
+     - The 16-flit counter can never act in the frozen arbiter, so a patch with the force tied low passes every bench
+       run. Counting an RwD only at its queue head would force a grant without a credit.
+     - serious
+     - Only flits in which an RwD is ready and not granted count. The arbiter model proves the count stays at 3 or
+       less in 68-byte flits and 1 in 256-byte flits (the review's count of 1 held only for 256-byte flits), and a
+       variant granting one header a cycle shows the bound of 16.
+     - ``make model``; the bench's bound assertion in every run of both configurations

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one level, held on its placed database and flow settings (LEVEL, DB, SETTINGS)
+# Floorplan and scan targets of one level, held on one of its databases and its flow settings (LEVEL, DB, SETTINGS)
 
 set misses 0
 
@@ -188,10 +188,10 @@ proc check_top {block settings limits} {
     # Outline
     set die [$block getDieArea]
     set ratio [expr {double([$die dy]) / [$die dx]}]
-    if {abs($ratio - 1.5) > 0.1} {
-        miss [format "die is %.2f times as tall as wide, not about 1.5" $ratio]
+    if {$ratio < 1.45 || $ratio > 1.55} {
+        miss [format "die is %.3f times as tall as wide, not 1.45 to 1.55" $ratio]
     } else {
-        pass [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+        pass [format "die %.3f x %.3f um, %.3f times as tall as wide" [um [$die dx]] [um [$die dy]] $ratio]
     }
 
     # Partitions
@@ -390,47 +390,54 @@ proc pin_edge {inst} {
     return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
 }
 
-proc check_partition {block level settings limits} {
-    # Utilization: standard cells, taps and macros over the core
-    set targets {m2s_ingress 52.0 m2s_egress 54.0}
-    set tolerance 3.0
+# Standard cells, taps and SRAMs over the core, in percent; fill after routing is free room
+proc utilization {block} {
     set core [$block getCoreArea]
     set area 0.0
-    set macros {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        # Fill after routing is free room
         if {[string match FILLER* [$master getName]]} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        if {[$master isBlock]} {
+    }
+    return [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+}
+
+proc check_partition {block level settings limits} {
+    # Utilization
+    # The figure of the database under check is judged, at most the target once rounded to a whole percent. Given
+    # the routed database, that is the figure that counts, since hold and repair buffers take room too. The other
+    # stages' figures in the same folder are printed beside it.
+    set targets {m2s_ingress 52 m2s_egress 54}
+    set utilization [utilization $block]
+    set target [dict get $targets $level]
+    set folder [file dirname $::env(DB)]
+    foreach stage {4_place 6_cts 7_route 8_final} {
+        set path $folder/$stage.odb
+        if {![file exists $path] || [file normalize $path] eq [file normalize $::env(DB)]} continue
+        set other [odb::dbDatabase_create]
+        odb::read_db $other $path
+        puts [format "note utilization %.1f%% in %s" [utilization [[$other getChip] getBlock]] $stage]
+        odb::dbDatabase_destroy $other
+    }
+    set stage [file rootname [file tail $::env(DB)]]
+    if {round($utilization) > $target} {
+        miss [format "utilization %.1f%% in %s, target %d%%" $utilization $stage $target]
+    } else {
+        pass [format "utilization %.1f%% in %s (target %d%%)" $utilization $stage $target]
+    }
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
             lappend macros $inst
         }
-    }
-    set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-    set target [dict get $targets $level]
-
-    # The ingress is sized for its target after the clock tree, the egress at placement, as the specification's
-    # floorplan says. Before its tree the ingress's figure is only reported.
-    set tree 0
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_* [$inst getName]]} {
-            set tree 1
-            break
-        }
-    }
-    if {$level eq "m2s_ingress" && !$tree} {
-        puts [format "note utilization %.1f%% before the clock tree; the %.0f%% target is judged after it" \
-            $utilization $target]
-    } elseif {abs($utilization - $target) > $tolerance} {
-        miss [format "utilization %.1f%%, target %.0f%% +/- %.0f" $utilization $target $tolerance]
-    } else {
-        pass [format "utilization %.1f%% (target %.0f%% +/- %.0f)" $utilization $target $tolerance]
     }
 
     # SRAMs
     # Each is fixed on the row grid, up to less than a routing track's pitch (48 nm) by which the floorplan moves it
-    # to put its pins on the tracks. Sites are only 54 nm wide, so across the rows any place passes. It faces the logic with its pins (at least 5 um of core in front of them, for
-    # the hold buffers) and keeps a placement blockage along its pin edge.
+    # to put its pins on the tracks. Sites are only 54 nm wide, so across the rows any place passes. It faces the
+    # logic with its pins (at least 5 um of core in front of them, for the hold buffers) and keeps a placement
+    # blockage along its pin edge.
     set counts {m2s_ingress 12 m2s_egress 4}
     if {[llength $macros] != [dict get $counts $level]} {
         miss "[llength $macros] SRAMs in the database, not [dict get $counts $level]"

@@ -26,30 +26,34 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$ingress eq "NULL" || [llength $egresses] != 4} {
     error "expected u_ingress and four m2s_egress instances"
 }
-set ingress_width [ord::dbu_to_microns [[$ingress getMaster] getWidth]]
-set ingress_height [ord::dbu_to_microns [[$ingress getMaster] getHeight]]
-set egress_width [ord::dbu_to_microns [[[lindex $egresses 0] getMaster] getWidth]]
-set egress_height [ord::dbu_to_microns [[[lindex $egresses 0] getMaster] getHeight]]
 
-# Die from the dimension table
-# Its height is rounded up to whole rows above the tallest partition, with 0.1 um for place_macro, which moves each
-# partition by up to a track to put its pins on the tracks. The rows start one row above the die's edge, since vias
-# on a rail that straddles the edge are dropped and leave it unconnected.
+# Partition views against the outline
+source $::env(REPOSITORY)/flow/m2s_port/outline.tcl
+foreach inst [concat $ingress $egresses] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set expected [list $egress_width $egress_height]
+    if {$name eq "m2s_ingress"} {
+        set expected [list $ingress_width $ingress_height]
+    }
+    set actual [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+    foreach want $expected have $actual {
+        if {abs($want - $have) > 0.001} {
+            error "$name's view is $actual um, its outline $expected um"
+        }
+    }
+}
+
+# Die
+# The rows start one row above the die's edge, since vias on a rail that straddles the edge are dropped and leave it
+# unconnected.
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite asap7sc7p5t]
     if {$site ne "NULL"} break
 }
-set row_height [ord::dbu_to_microns [$site getHeight]]
-# The east strip is at least as wide as the west one and reaches past the VSS strap of the first M7 period that
-# starts clear of the egresses, so that its rows are fed by the regular straps.
-set egress_east [expr {$port_strip + $ingress_width + $spine_width + $egress_width}]
-set half_strap [expr {$m7_strap_width / 2}]
-set period_start [expr {ceil(($egress_east + $partition_halo - $m7_vdd_centre + $half_strap) / $reserved_period) * \
-    $reserved_period}]
-set die_width [expr {max($egress_east + $port_strip, $period_start + $m7_vss_centre + $half_strap + $east_strip_margin)}]
-set stack_height [expr {4 * $egress_height + 3 * $egress_channel}]
-set partition_top [expr {$south_strip + max($ingress_height, $stack_height) + 0.1}]
-set die_height [expr {ceil($partition_top / $row_height) * $row_height}]
+if {abs([ord::dbu_to_microns [$site getHeight]] - $row_height) > 0.0001} {
+    error "row height [ord::dbu_to_microns [$site getHeight]] um, the outline assumes $row_height"
+}
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $row_height $die_width $die_height" \
     -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
