@@ -1,5 +1,6 @@
 # Sign-off of the top level, with both partitions as hardened blocks
-include = "signoff/m2s_port.limits.toml"
+# The bumps follow the outline: make bumps writes their file
+include = ["signoff/m2s_port.limits.toml", "signoff/m2s_port.bumps.toml"]
 design = "design.json"
 
 # aclk is clk divided by two outside the block, rising edges aligned
@@ -83,36 +84,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and stitched into chains after placement"
 
-# Supply from the bumps
-# Bumps sit on a 50 um grid from (25, 25) over the whole die, VDD and VSS alternating. Each is fed at six points on
-# the two M9 straps of its net under its 16 um pad (straps every 8 um, VDD from x = 4 and VSS from x = 8). The row
-# at y = 275 overhangs the die's north edge and keeps the four points inside it.
-[power]
-sources.VDD = [
-  ["M9", 20.0, 19.0], ["M9", 20.0, 25.0], ["M9", 20.0, 31.0], ["M9", 28.0, 19.0], ["M9", 28.0, 25.0], ["M9", 28.0, 31.0],
-  ["M9", 124.0, 19.0], ["M9", 124.0, 25.0], ["M9", 124.0, 31.0], ["M9", 132.0, 19.0], ["M9", 132.0, 25.0], ["M9", 132.0, 31.0],
-  ["M9", 68.0, 69.0], ["M9", 68.0, 75.0], ["M9", 68.0, 81.0], ["M9", 76.0, 69.0], ["M9", 76.0, 75.0], ["M9", 76.0, 81.0],
-  ["M9", 172.0, 69.0], ["M9", 172.0, 75.0], ["M9", 172.0, 81.0], ["M9", 180.0, 69.0], ["M9", 180.0, 75.0], ["M9", 180.0, 81.0],
-  ["M9", 20.0, 119.0], ["M9", 20.0, 125.0], ["M9", 20.0, 131.0], ["M9", 28.0, 119.0], ["M9", 28.0, 125.0], ["M9", 28.0, 131.0],
-  ["M9", 124.0, 119.0], ["M9", 124.0, 125.0], ["M9", 124.0, 131.0], ["M9", 132.0, 119.0], ["M9", 132.0, 125.0], ["M9", 132.0, 131.0],
-  ["M9", 68.0, 169.0], ["M9", 68.0, 175.0], ["M9", 68.0, 181.0], ["M9", 76.0, 169.0], ["M9", 76.0, 175.0], ["M9", 76.0, 181.0],
-  ["M9", 172.0, 169.0], ["M9", 172.0, 175.0], ["M9", 172.0, 181.0], ["M9", 180.0, 169.0], ["M9", 180.0, 175.0], ["M9", 180.0, 181.0],
-  ["M9", 20.0, 219.0], ["M9", 20.0, 225.0], ["M9", 20.0, 231.0], ["M9", 28.0, 219.0], ["M9", 28.0, 225.0], ["M9", 28.0, 231.0],
-  ["M9", 124.0, 219.0], ["M9", 124.0, 225.0], ["M9", 124.0, 231.0], ["M9", 132.0, 219.0], ["M9", 132.0, 225.0], ["M9", 132.0, 231.0],
-  ["M9", 68.0, 269.0], ["M9", 68.0, 275.0], ["M9", 76.0, 269.0], ["M9", 76.0, 275.0], ["M9", 172.0, 269.0], ["M9", 172.0, 275.0],
-  ["M9", 180.0, 269.0], ["M9", 180.0, 275.0],
-]
-sources.VSS = [
-  ["M9", 72.0, 19.0], ["M9", 72.0, 25.0], ["M9", 72.0, 31.0], ["M9", 80.0, 19.0], ["M9", 80.0, 25.0], ["M9", 80.0, 31.0],
-  ["M9", 168.0, 19.0], ["M9", 168.0, 25.0], ["M9", 168.0, 31.0], ["M9", 176.0, 19.0], ["M9", 176.0, 25.0], ["M9", 176.0, 31.0],
-  ["M9", 24.0, 69.0], ["M9", 24.0, 75.0], ["M9", 24.0, 81.0], ["M9", 32.0, 69.0], ["M9", 32.0, 75.0], ["M9", 32.0, 81.0],
-  ["M9", 120.0, 69.0], ["M9", 120.0, 75.0], ["M9", 120.0, 81.0], ["M9", 128.0, 69.0], ["M9", 128.0, 75.0], ["M9", 128.0, 81.0],
-  ["M9", 72.0, 119.0], ["M9", 72.0, 125.0], ["M9", 72.0, 131.0], ["M9", 80.0, 119.0], ["M9", 80.0, 125.0], ["M9", 80.0, 131.0],
-  ["M9", 168.0, 119.0], ["M9", 168.0, 125.0], ["M9", 168.0, 131.0], ["M9", 176.0, 119.0], ["M9", 176.0, 125.0], ["M9", 176.0, 131.0],
-  ["M9", 24.0, 169.0], ["M9", 24.0, 175.0], ["M9", 24.0, 181.0], ["M9", 32.0, 169.0], ["M9", 32.0, 175.0], ["M9", 32.0, 181.0],
-  ["M9", 120.0, 169.0], ["M9", 120.0, 175.0], ["M9", 120.0, 181.0], ["M9", 128.0, 169.0], ["M9", 128.0, 175.0], ["M9", 128.0, 181.0],
-  ["M9", 72.0, 219.0], ["M9", 72.0, 225.0], ["M9", 72.0, 231.0], ["M9", 80.0, 219.0], ["M9", 80.0, 225.0], ["M9", 80.0, 231.0],
-  ["M9", 168.0, 219.0], ["M9", 168.0, 225.0], ["M9", 168.0, 231.0], ["M9", 176.0, 219.0], ["M9", 176.0, 225.0], ["M9", 176.0, 231.0],
-  ["M9", 24.0, 269.0], ["M9", 24.0, 275.0], ["M9", 32.0, 269.0], ["M9", 32.0, 275.0], ["M9", 120.0, 269.0], ["M9", 120.0, 275.0],
-  ["M9", 128.0, 269.0], ["M9", 128.0, 275.0],
-]
+# Mutants
+# The unpacker's walk over a beat's slots adds 4 to its owed count at each RwD header slot. With bit 0 of that sum stuck
+# at 1 the count is still at least 4, and at most three slots of the beat follow, so every data slot after the header
+# is accepted as before and no output changes.
+[[mutants.keep]]
+module = "ingress_unpacker"
+reason = "a mutant of bit 0 of the owed count after an RwD header slot changes no output: the count stays at 4 or more for the at most three slots that follow in the beat"

@@ -4,7 +4,10 @@ source $repository/flow/common/placement_grid.tcl
 
 load_stage 5_stitch {slow fast}
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock M2-M6
+# Clock nets are estimated at M5's resistance and routed on M4 to M6 to match. Routed on M2 to M6, 61% of the
+# ingress's clock wire went onto M2 and M3, at about twice M5's resistance a micron, and its latency rose by 62 to 97
+# ps between the tree and the route.
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # SRAM clock pins off the tree
 # The builder would give the SRAMs a tree of their own, clocked well ahead of the registers. They are hung on the
@@ -25,7 +28,11 @@ if {[llength [level_macros]] && ![llength $sram_clocks]} {
 repair_clock_inverters
 # Levels are balanced across the clock gates: flop-to-flop moves between gated register groups (the link FIFO's
 # entries) otherwise saw tens of ps of skew, and took most of the ingress's hold buffers.
+# Leaves are bounded to 20 sinks within 30 um. The builder splits a region's sinks with at most 60% to one side by
+# default, so a register in two groups (the decoder's compare register, 54 flops 100 um from 34) put two flops of one
+# group into a leaf of the other, 136 um tall, and the leaf's far pins saw 285 ps of clock slew.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 30 -clustering_unbalance_ratio 0.8 \
     -balance_levels -repair_clock_nets
 
 # Leaf nets under a clock net, through the tree's buffers but not through clock gates
@@ -117,8 +124,9 @@ set_propagated_clock [all_clocks]
 # Setup, then hold with a margin
 # Hold is repaired 10 ps beyond the SDC, because flat timing across the levels reads a block's hold a few ps worse
 # than the block alone.
+# Wires are cut at 100 um: a slew margin alone left scan and lane copy nets of 125 to 200 um on one buffer.
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement

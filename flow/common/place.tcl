@@ -4,7 +4,7 @@ source $repository/flow/common/placement_grid.tcl
 
 load_stage 3_floorplan
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Global placement, at the level's target density
 source $level_flow/placement.tcl
@@ -48,7 +48,7 @@ puts "place: $port_buffers input ports buffered"
 
 # Design repair
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 
 # Setup repair, with ideal clocks until the tree is built

@@ -3,7 +3,7 @@ source $::env(REPOSITORY)/flow/common/setup.tcl
 
 load_stage 6_cts {slow fast} 1
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 if {[file exists $level_flow/routing.tcl]} {
     source $level_flow/routing.tcl
@@ -17,7 +17,7 @@ global_route -congestion_iterations 30 -congestion_report_file $level_dir/7_rout
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
 # Extracted wires came out slower than the estimates: 358 ps against the 320 ps limit on a routed block
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_hold -hold_margin 10 -max_buffer_percent 60
 global_route -start_incremental

@@ -154,6 +154,21 @@ foreach tie [$block getInsts] {
 if {[file exists $level_flow/stitching.tcl]} {
     source $level_flow/stitching.tcl
 }
+# Scan port buffers
+# Sign-off wants a buffer between each switching port and any logic, and a scan flop's SI is logic. The placement
+# stage buffers only the inputs that reach logic by then, before the chains connect the scan inputs. Each scan output
+# gets a buffer at its pin too, so that the top sees a small pin load and not a wire from the chain's last flop,
+# which can lie 200 um inside the partition.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach {port name} [list scan_in scan_in_buffer scan_out scan_out_buffer] {
+        set bterm [$block findBTerm "$port\[$chain\]"]
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] -buffer_name ${name}_$chain \
+            -net_name ${name}_net_$chain -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    }
+}
+puts "stitch: $chains scan inputs and outputs buffered"
+
 puts [exec cat $level_dir/5_stitch.chains.rpt]
 puts "stitch: $count flops in $chains chains"
 
@@ -161,7 +176,7 @@ puts "stitch: $count flops in $chains chains"
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 check_placement -verbose
 

@@ -33,14 +33,3 @@ foreach inst [$block getInsts] {
     incr hop_buffers
 }
 puts "stitch: $hop_buffers long scan hops buffered"
-
-# Scan input buffers
-# Sign-off wants a buffer between each switching port and any logic, and a scan flop's SI is logic. The placement
-# stage buffers only the inputs that reach logic by then, before the chains connect the scan inputs.
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set box [$scan_in getBBox]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$scan_in getNet] getName] -buffer_name scan_in_buffer_$chain \
-        -net_name scan_in_buffer_net_$chain -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
-}
-puts "stitch: $chains scan inputs buffered"

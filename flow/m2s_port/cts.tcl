@@ -5,7 +5,7 @@ set stage_dir $::env(STAGE_DIR)
 set views $::env(VIEWS)
 
 load_top_stage $stage_dir $views 4_stitch {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Partition clock pins off the tree
 # Left on it, the builder puts the partitions and the clock gates on one macro tree and delays that tree's branches
@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 
 # Top trees, registers and clock gates
 repair_clock_inverters
+# Leaves are bounded to 20 sinks within 30 um, as in the partitions. With the builder's defaults one leaf of the
+# register hub reached 55 clock pins, at 184 ps of clock slew.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-    -repair_clock_nets
+    -sink_clustering_size 20 -sink_clustering_max_diameter 30 -clustering_unbalance_ratio 0.8 -repair_clock_nets
 
 # Partition branches
 # Each partition's clock pin gets a branch of its own from a buffer beside the clock port, buffered along its length.
@@ -205,7 +207,8 @@ estimate_parasitics -placement
 repair_timing -recover_power 100 -setup_margin 10
 
 # Setup, then hold with a margin
-repair_design
+# Wires are cut at 100 um: a slew margin alone left the scan wires up the spine, over 200 um, on one buffer.
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

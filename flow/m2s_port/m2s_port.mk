@@ -21,7 +21,8 @@ CORNERS := slow typical fast
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: views-m2s_port synth-m2s_port early-m2s_port floorplan-m2s_port pdn-m2s_port place-m2s_port \
-	check-floorplan-m2s_port check-floorplan-m2s_ingress check-floorplan-m2s_egress test-check-floorplan
+	check-floorplan-m2s_port check-floorplan-m2s_ingress check-floorplan-m2s_egress test-check-floorplan \
+	test-check-utilization
 
 # Partition views, one OpenROAD session a corner
 views-m2s_port: $(VIEWS)/m2s_ingress.lef $(VIEWS)/m2s_egress.lef
@@ -60,6 +61,7 @@ pdn-m2s_port: $(FLOW_TOP)/2_2_pdn.odb
 place-m2s_port: $(FLOW_TOP)/3_place.odb
 
 $(FLOW_TOP)/2_1_floorplan.odb: $(FLOW_TOP)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings.tcl \
+  $(TOP_FLOW)/outline.tcl flow/m2s_ingress/outline.tcl flow/m2s_egress/outline.tcl \
   $(VIEWS)/m2s_ingress.lef $(VIEWS)/m2s_egress.lef
 	$(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(FLOW_TOP)/logs/2_1_floorplan.log 2>&1
 
@@ -87,6 +89,20 @@ test-check-floorplan: $(FLOW_PART)/m2s_ingress/$(CHECK_STAGE).odb
 	  echo "test-check-floorplan: the wrong layer is refused"; \
 	else \
 	  echo "test-check-floorplan: FAIL, exit $$status, see $(FLOW_TOP)/logs/test_check_floorplan.log"; exit 1; \
+	fi
+
+# The check must refuse an ingress whose cells exceed its utilization target
+test-check-utilization: $(FLOW_PART)/m2s_ingress/$(CHECK_STAGE).odb
+	@mkdir -p build/checks/utilization
+	@SOURCE_DB=$< LEVEL_DIR=build/checks/utilization $(OPENROAD) tests/cases/utilization_over_target.tcl \
+	  > build/checks/utilization/make.log 2>&1
+	@LEVEL=m2s_ingress DB=build/checks/utilization/4_place.odb SETTINGS=flow/common/place.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/checks/utilization/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "MISS utilization" build/checks/utilization/check.log; then \
+	  echo "test-check-utilization: the over-full ingress is refused"; \
+	else \
+	  echo "test-check-utilization: FAIL, exit $$status, see build/checks/utilization/check.log"; exit 1; \
 	fi
 
 # Stages after placement

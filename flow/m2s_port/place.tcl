@@ -23,7 +23,7 @@ buffer_ports
 # Placement
 global_placement -density $placement_density
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

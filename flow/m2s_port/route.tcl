@@ -61,7 +61,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # cells leave and take SLVT again only where a path needs it.
 estimate_parasitics -global_routing
 repair_timing -recover_power 100 -setup_margin 10
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental

@@ -5,9 +5,6 @@
 # spine between the ingress and the egresses, and the channels between egresses.
 set south_strip 20.0
 set port_strip 4.0
-# The east strip is sized by the floorplan to hold both straps of an M7 period, with this much room beyond them for
-# the downstream ports' pin wires. With 0.13 um, the VSS strap's vias at the edge held 990 detailed-route markers.
-set east_strip_margin 2.0
 set spine_width 12.0
 set egress_channel 8.0
 set partition_halo 1.0
@@ -31,13 +28,18 @@ set vertical_pin_layer M5
 
 # Power grid (um)
 # One pair of M7 straps sits at the start of each period, VDD at 1.0 and VSS at 2.2, so that it also lies over the
-# west port strip's rows. M8 and M9 form the mesh that the bumps feed, with straps of each net every 8 um, VDD
-# centred at 4 and VSS at 8 from the die's corner.
+# west port strip's rows. Over the partitions the partitions' own grids take M7: five straps in the rest of each
+# period up to its band, 0.7 um apart, by net and offset in the period. The straps of different patterns keep
+# 0.156 um apart, since pdngen drops a strap of a later pattern that comes closer to an earlier one. M8 and M9 form
+# the mesh that the bumps feed, with straps of each net every 6 um, VDD centred at 3 and VSS at 6 from the die's
+# corner. They are 2 um wide, the widest that the kit allows on M8 and M9, and 1 um apart, its spacing for straps
+# longer than 1 um.
 set m7_strap_width 0.544
 set m7_vdd_centre 1.0
 set m7_vss_centre 2.2
-set mesh_strap_width 1.6
-set mesh_pitch 8.0
+set partition_straps {VDD 2.9 VSS 3.6 VDD 4.3 VSS 5.0 VDD 5.7}
+set mesh_strap_width 2.0
+set mesh_pitch 6.0
 
 # Placement
 set placement_density 0.55

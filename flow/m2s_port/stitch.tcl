@@ -265,7 +265,7 @@ puts "stitch: $count flops in $chains chains"
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
