@@ -20,12 +20,16 @@ help:
 	@echo "make slvt-share  SLVT share of every level's latest database"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level to GDS, signoff on each, then the project's own checks (hours)"
+	@echo "make eco-rtl     the frozen RTL with the late change's patches applied, in build/rtl-eco"
+	@echo "make handoff     hand-off views of every level for switch integration (after make signoff)"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
 -include model/murphi/Makefile.inc
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/eco.mk
+include scripts/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_L.sv
@@ -52,7 +56,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) fourstate test-fourstate
-	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan
+	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan test-check-utilization check-bumps test-check-bumps
 
 # Legality of the placed partitions: placement, supplies and constraints
 check-place-%: place-%
@@ -92,5 +96,5 @@ own-checks:
 	$(MAKE) -k test-scan-shift fourstate test-fourstate flat-timing test-flat-timing slvt-share test-slvt-share \
 	  || status=1; \
 	$(MAKE) -k check-floorplan-m2s_ingress check-floorplan-m2s_egress CHECK_STAGE=8_final || status=1; \
-	$(MAKE) -k check-floorplan-m2s_port test-check-floorplan || status=1; \
+	$(MAKE) -k check-floorplan-m2s_port test-check-floorplan test-check-utilization check-bumps || status=1; \
 	exit $$status

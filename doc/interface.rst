@@ -315,6 +315,13 @@ slots are in the egress. When both classes can be granted for one position, Req 
 granted a cycle, so an RwD that loses a position to a Req takes the next position of that cycle that may carry a header.
 A grant debits one credit of its class in the same cycle.
 
+An RwD that can be granted is never passed over in more than 16 flits. The flits are counted from the last RwD grant at
+the port, and a flit counts when in one of its beats the RwD at the head of its queue could be granted and no RwD was
+granted in it. A flit in which no RwD could be granted leaves the count as it is. In 68-byte flits an RwD can still be
+passed over for a few flits when the data owed to earlier RwDs fill the generic positions while Req take the header
+slots. With the late change, an RwD whose count has reached 16 takes the next position that may carry a header ahead of
+Req. Without it, the priority above keeps the count at 3 or less in 68-byte flits and at 1 or less in 256-byte flits.
+
 **Downstream credits.** ``dnK_crd_req`` and ``dnK_crd_rwd`` each return one credit. The egress counts the credits outstanding
 per class. A grant and a return in one cycle leave the count unchanged, except that a return is ignored when the count
 was zero at the start of the cycle (a grant in that cycle then leaves it at one).
@@ -430,7 +437,8 @@ Where requests meet
 - **Read and write waiting together on AXI4-Lite.** The write is taken first.
 - **RwD and Req both grantable at an egress.** Req wins the position. Since only one Req is granted a cycle, the RwD takes
   the next position in that cycle that may carry a header, if there is one (in 68-byte mode, position 1 of a flit's first
-  beat when no data are owed).
+  beat when no data are owed). An RwD passed over in 16 flits wins the next such position instead (see
+  `Downstream interface`_).
 
 Resets
 ------

@@ -311,8 +311,8 @@ Valid bits stay on free-running clocks.
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as wide. Ingress and credit return are on the west edge, AXI4-Lite on the
-south, and the egresses stack along the east edge, each with its port on that edge.
+The outline is a rectangle about 1.5 times as tall as wide (1.45 to 1.55). Ingress and credit return are on the west
+edge, AXI4-Lite on the south, and the egresses stack along the east edge, each with its port on that edge.
 
 .. list-table:: Floorplan
    :header-rows: 1
@@ -322,74 +322,107 @@ south, and the egresses stack along the east edge, each with its port on that ed
      - y (um)
      - size (um)
    * - die
-     - 0 to 196.47
-     - 0 to 276.48
-     - 196.47 x 276.48
+     - 0 to 188.75
+     - 0 to 289.44
+     - 188.75 x 289.44
    * - south strip
-     - 0 to 196.47
+     - 0 to 188.75
      - 0 to 20
-     - 196.47 x 20
+     - 188.75 x 20
    * - west port strip
      - 0 to 4
-     - 20 to 276.48
+     - 20 to 289.44
      - 4 wide
    * - ``u_ingress``
      - 4 to 80.03
-     - 20 to 276.23
-     - 76.03 x 256.23
+     - 20 to 287.57
+     - 76.03 x 267.57
    * - spine
      - 80.03 to 92.03
-     - 20 to 276.48
+     - 20 to 289.44
      - 12 wide
    * - ``u_egressK``
-     - 92.03 to 186.86
-     - 20 + 66.05K to 78.05 + 66.05K
-     - 94.82 x 58.05
+     - 92.03 to 184.75
+     - 20 + 69.29K to 81.29 + 69.29K
+     - 92.72 x 61.29
    * - channels between egresses
-     - 92.03 to 186.86
+     - 92.03 to 184.75
      - 8 each
      -
    * - east port strip
-     - 186.86 to 196.47
-     - 20 to 276.48
-     - 9.61 wide
+     - 184.75 to 188.75
+     - 20 to 289.44
+     - 4 wide
 
-The egress is sized from its first placement (scan flops, repair and spares included) at 54%, and the ingress after its
-clock tree (hold buffers included) at 52%, counting standard cells, taps and macros over the core. Sized at its first
-placement, the ingress had too few vertical tracks for the traffic that crosses its middle:
+The die is 1.53 times as tall as wide and covers 54,632 um2. The figures come from the partitions' outlines and the
+strips around them (flow/m2s_port/outline.tcl), and the floorplan refuses partition views of any other size.
+The spine is 12 um, the most that the specification allows between partitions, because at 10 um the top's global
+route did not converge: about 550 nets cross each egress's height there, and over the partitions the top has only M7, a
+third of which is reserved. The first cut in the architecture (168 x 252 um) assumed 21,000 cells for the ingress, which
+came out at 43,000 placed cells, mostly the six-beat link FIFO and input register in flops, the window registers and the
+register read path.
 
-.. list-table:: Partition sizes
+Outline ceilings
+~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze as a ceiling on each level's die area, which sign-off holds as a goal. A
+partition's ceiling is the area that its utilization target gives for the frozen design's routed standard cells with
+taps, plus 3% of those for closure buffers, and its SRAMs, with the margin from core to die that the partition had at
+the freeze. The top adds the spine, channels and strips of the freeze's floorplan (12,821 um2) to the partitions at
+their ceilings.
+
+.. list-table:: Outline ceilings
    :header-rows: 1
 
    * - level
-     - cells and taps (um2)
+     - cells and taps, routed at freeze (um2)
      - SRAMs (um2)
-     - core needed (um2)
-     - core (um)
+     - core at the target (um2)
+     - die ceiling (um2)
      - die (um)
-   * - ingress
-     - 7,546
+     - core utilization at freeze
+   * - ``m2s_ingress``
+     - 7,685
      - 2,281
-     - 18,900
-     - 73.87 x 254.07
-     - 76.03 x 256.23
-   * - egress
-     - 1,860
+     - 19,609 at 52%
+     - 20,350
+     - 76.03 x 267.57 (20,344)
+     - 50.8%
+   * - ``m2s_egress``
+     - 1,948
      - 936
-     - 5,179
-     - 92.66 x 55.89
-     - 94.82 x 58.05
+     - 5,449 at 54%
+     - 5,800
+     - 92.72 x 61.29 (5,683)
+     - 53.9%
+   * - ``m2s_port``
+     -
+     -
+     -
+     - 56,400
+     - 188.75 x 289.44 (54,632)
+     -
 
-The heights follow from the outline's shape. With a south strip of 20 um, 4 um port strips and 8 um channels, an egress
-height ``h`` gives a stack of ``4h + 24`` um, which is also the ingress's height, and the two widths follow from the areas
-above. With the planned 10 um spine the outline is 1.5 times as tall as wide at ``h`` = 58.05 um (215 rows of 0.27 um). Three
-later changes widened it. The ingress is sized for 52% after its clock tree rather than at placement, for vertical
-tracks. The east port strip reaches past both supply straps of the first M7 period beyond the egresses, so that its
-rows are fed, with 2 um beyond them for the pins' wires (9.61 um with the widths above). The spine is 12 um, the most that the specification allows between partitions, because at
-10 um the top's global route did not converge: about 550 nets cross each egress's height there, and over the partitions the
-top has only M7, a third of which is reserved. The die is 196.47 x 276.48 um, 1.41 times as tall as wide. The first cut in the architecture (168 x 252 um, 42 x 232 um for the ingress) assumed 0.11 um2 a cell
-and 21,000 cells for the ingress. The ingress came out at 43,000 placed cells, mostly because of the six-beat link FIFO and
-the input register in flops (3,700 flops), the window registers and the register read path, so it is wider than planned.
+Utilization is judged on the routed partition, standard cells, taps and SRAMs over the core, at most the target once
+rounded to a whole percent. Hold and repair buffers count, so skew is best fixed in the clock tree.
+
+Shape
+~~~~~
+
+At the freeze the die was 196.47 x 276.48 um, 1.41 times as tall as wide. The partitions then stood at 94.82 x 58.05 um
+(egress) and 76.03 x 256.23 um (ingress), and the east port strip was 9.61 um wide so that it held both straps of the
+first M7 period beyond the egresses. Two changes bring the ratio to 1.53 at about the same area.
+
+- The partitions grow taller at their ceilings. The ingress keeps the width at which it routed, because sized for
+  placement alone (71.44 um wide) it held global-route overflow on M3 and M5 across its middle, where all its vertical
+  traffic crosses. Its height is the most that its ceiling allows.
+- The east port strip is 4 um, like the west one, and the die's width is no longer whole M7 periods. The egress is
+  92.72 um wide so that the egresses' east edge (184.75 um) plus the strip ends before the twentieth band starts at
+  188.8 um. The power grid then puts one extra strap of each net over the strip's rows.
+
+An egress 90 um wide and 57.5 um tall would also give the shape, but its core (4,861 um2) would hold the freeze's cells
+at 59%, against the 54% target. With an egress stack of ``4h + 24`` um and the ingress beside it, each um of egress
+height adds 4 um to the die's height, so a taller egress at a narrower width moves the ratio fastest.
 
 The ingress takes link beats on its west edge, with the FIFO and unpacker along it. The decoders sit at mid-height,
 where the header fields of all four slots meet. The data SRAMs form a column with their pins towards the datapath. The
@@ -441,7 +474,7 @@ Protocol models
 ---------------
 
 The credit and ordering rules are the block's main job, so two small Murphi models were checked before the RTL
-(``make model``, outside CI, about four minutes).
+(``make model``, outside CI, about six minutes on two threads with the late change's runs).
 
 The first covers messages and credits: link beats against beat credits, the per-class ingress queues with their data lines,
 egress credits, downstream credits with a limit that software can change, credit return to the host including the pool at
@@ -449,7 +482,7 @@ enable, a request that hits no window, and a core reset at any time. It is cut t
 credits, a one-beat link FIFO and one egress entry per class. It checks credit conservation at every interface, queue
 overflow, order, data staying with its header, and that every state can drain.
 
-The second runs the ingress scheduler and the egress arbiter cycle by cycle in 68-byte mode, with one register stage
+The second runs the ingress scheduler and the egress arbiter cycle by cycle in either flit mode, with one register stage
 standing for the lane register, the station and the egress input register. Drops, resets and limit writes are left to the
 first model. It checks the lane rules, credits at both ports, data order against headers and the flit format.
 
@@ -460,7 +493,9 @@ What they settled:
 - An RwD's data slots follow the data of earlier RwDs, and an RwD header may be granted while earlier data are still owed.
   Otherwise a port carrying only RwD reaches 10 of 12 slots instead of 15 of 16.
 - A flit also starts when a granted RwD still owes data slots, or its last slots would wait for the next header.
-- With one header of each class granted a cycle, a ready RwD is never passed over for a whole flit. With one header a cycle,
+- With one header of each class granted a cycle, a ready RwD is passed over in at most three flits in 68-byte mode, while
+  data owed to earlier RwDs fill the generic positions and Req takes each header slot, and in at most one flit in
+  256-byte mode. The first model of the arbiter granted an RwD only with nothing owed and showed one. With one header a cycle,
   Req arriving every cycle with credits returned every cycle hold an RwD back for good (the model's counterexample: port 0,
   ``REQ_LIMIT`` 2, one RwD with its data in the egress, then a Req and a Req credit every cycle; after 16 flits the RwD is
   still waiting). The bench replays this case and checks that this arbiter grants the RwD within its first ready flit.
@@ -570,3 +605,91 @@ failing test, and the late arbitration change is made as an ECO on the frozen eg
      - 11,475 after the clock tree
      - 1,368 after the clock tree
      -
+
+Late change
+-----------
+
+The late change makes sure that an RwD that can be granted waits at most 16 flits behind Req. It is made on the frozen
+egress: the RTL change is a patch in ``eco/``, which ``make eco-rtl`` applies to a copy of ``rtl/``, so the frozen RTL,
+scripts and databases still rebuild as they are. ``make eco-bench`` runs every bench run on that copy.
+
+The arbiter counts flits since its last RwD grant. A flit counts when, in one of its beats, the RwD at the head of its
+queue is ready (it has a credit, its four data slots are in the egress and the data owed to earlier RwDs are within
+their bound) and no RwD is granted in the flit. Each RwD grant clears the count, and a flit in which no RwD is ready
+leaves it as it is. At a count of 16 the ready RwD takes the next position that may carry a header ahead of Req. Only a
+ready RwD is counted and forced, so the forced grant never debits a credit that is not there. The change adds a 5-bit
+count, one flag for the flit in progress and two terms in the class priority, all inside ``egress_arbiter``, and leaves
+the egress's ports as they are.
+
+In this arbiter the forced grant is never reached. A ready RwD is passed over only when Req takes a position and no later
+position of that beat may carry a header. In 68-byte flits this happens while data owed to earlier RwDs fill the generic
+positions and Req takes each header slot. No data are added until the RwD is granted, so the owed data drain and the
+RwD is passed over in three flits at most. For example, with eight slots owed at the start of a flit and a Req at every
+header slot, the generic positions carry owed data for three flits (the last slot leaves in the third flit's second
+beat, whose other position goes to the Req), and the RwD takes position 1 of the fourth. In 256-byte flits the only such
+position is the empty last one, so the RwD takes the first header position of the next flit. When the change was
+planned we expected a count of at most 1, which holds for 256-byte flits only.
+
+The arbiter model shows this. For these runs it takes the egress alone, fed in any cycle with headers of either class
+(three entries a class) and data pairs, and returns downstream credits in any cycle. The wait is a ghost count kept as
+the change keeps it.
+
+.. list-table:: Arbiter model runs of the RwD wait
+   :header-rows: 1
+
+   * - run
+     - arbiter
+     - flits
+     - limits (Req, RwD)
+     - invariant
+     - result
+   * - ``arbiter_wait``
+     - frozen
+     - 68-byte
+     - 3, 3
+     - wait at most 3 flits
+     - holds (fails at 2)
+   * - ``arbiter_wait_limit1``
+     - frozen
+     - 68-byte
+     - 1, 1
+     - wait at most 3 flits
+     - holds
+   * - ``arbiter_wait_late``
+     - with the change
+     - 68-byte
+     - 3, 3
+     - wait at most 3 flits
+     - holds, same states as the frozen arbiter
+   * - ``arbiter_wait_256``, ``_limit1``, ``_late``
+     - as above
+     - 256-byte
+     - 3, 3 or 1, 1
+     - wait at most 1 flit
+     - holds
+   * - ``arbiter_one_grant``
+     - one header a cycle
+     - 68-byte
+     - 3, 3
+     - wait at most 16 flits
+     - fails: RwD starves
+   * - ``arbiter_one_grant_late``, ``_256_late``
+     - one header a cycle, with the change
+     - both
+     - 3, 3
+     - wait at most 16 flits
+     - holds (fails at 15)
+
+The model leaves out the egress's data window. Its RwD is ready as soon as its slots are in the buffer and the owed
+bound allows, where the RTL also waits for the window's SRAM reads, so the window's timing can delay a ready flag but
+is not checked. It also leaves out the ingress, the registered flags of the header queues and credit counters, limit
+writes and resets. A limit of 3 is the model's largest.
+
+The bench measures the same count at every port in every run and fails the run when it exceeds 16. It sees only the
+ports, so it takes an RwD as ready from the earliest edge at which its header and data could be in the egress (from its
+RwD credit on ``crd_`` and its last data slot on the link), with its downstream credit counted as soon as it is
+returned, and with the owed bound read off the data still due at the port. Its count is therefore never below the
+arbiter's own, and it reads up to 5 where the arbiter's is at most 3. The run ``rwd_wait`` sweeps the reported case on
+port 0: Req offered every cycle, Req and RwD credits returned in the same cycles (every cycle, or in bursts of four
+cycles in sixteen), both limits at 1 and at 63, RwD data ahead of their headers at the egress or 24 cycles behind them on
+the link, six RwDs in a row ahead of each group of Req, and both egress flit modes.

@@ -147,6 +147,7 @@ package m2s_model_pkg;
     longint data_done_edge;
     longint data_ready_edge;
     longint receive_edge;
+    longint dequeue_edge;
   endclass
 
   // Registers and decode as software and traffic see them

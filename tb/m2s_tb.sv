@@ -253,12 +253,21 @@ module m2s_tb;
   int dn_max_rwd_outstanding[PORTS];
   bit reset_credit_noise;
   bit dn_req_always[PORTS];
+  bit dn_rwd_always[PORTS];
   int dn_slot_position;
   bit dn_flit_req_first[PORTS];
   bit dn_previous_flit_req_first[PORTS];
   int dn_last_rwd_flit_position[PORTS];
   bit dn_last_rwd_after_req_flit[PORTS];
   int spurious_returns;
+
+  // RwD wait at each port, in flits in which an RwD was ready and none was granted, since the last RwD grant
+  m2s_message rwd_dequeue_order[$];
+  int rwd_pool_left;
+  int rwd_wait_flits[PORTS];
+  bit rwd_wait_passed[PORTS];
+  int rwd_wait_longest[PORTS];
+  bit rwd_owed_ok[PORTS];
 
   // Measurements
   bit measure_in;
@@ -387,6 +396,7 @@ module m2s_tb;
     message.data_sent = 0;
     message.data_received = 0;
     message.receive_edge = -1;
+    message.dequeue_edge = -1;
     message.data_done_edge = 0;
     message.data_ready_edge = 0;
     next_tag++;
@@ -479,6 +489,7 @@ module m2s_tb;
       slot_type = TYPE_RWD;
       message.data_ready_edge = edge_number + longint'(random_range(data_lag_min, data_lag_max));
       data_owed.push_back(message);
+      rwd_dequeue_order.push_back(message);
     end
     if (message.dropped) begin
       drop_queue[message.message_class].push_back(message);
@@ -660,6 +671,9 @@ module m2s_tb;
       if (dn_req_always[k]) begin
         dn_crd_req[k] = 1;
       end
+      if (dn_rwd_always[k]) begin
+        dn_crd_rwd[k] = 1;
+      end
       if (spurious_returns > 0) begin
         dn_crd_req[k] = 1;
         dn_crd_rwd[k] = 1;
@@ -839,6 +853,7 @@ module m2s_tb;
     end
     if (transaction.address == ADDR_CTRL && transaction.strobe[0] && transaction.data[0] && !enable_seen) begin
       enable_seen = 1;
+      rwd_pool_left = POOL_RWD;
       owed_req += POOL_REQ;
       owed_rwd += POOL_RWD;
       owed_data += POOL_DATA;
@@ -994,6 +1009,7 @@ module m2s_tb;
     returned_req += longint'(crd_req_count);
     returned_rwd += longint'(crd_rwd_count);
     returned_data += longint'(crd_data_count);
+    note_rwd_dequeues(int'(crd_rwd_count), crd_drop_valid && crd_drop_class);
     if (returned_req > owed_req || returned_rwd > owed_rwd || returned_data > owed_data) begin
       fail($sformatf("credits returned beyond those owed: Req %0d/%0d RwD %0d/%0d data %0d/%0d", returned_req, owed_req,
                      returned_rwd, owed_rwd, returned_data, owed_data));
@@ -1044,6 +1060,24 @@ module m2s_tb;
         model.record_drop(message);
         packer_ready.push_back(edge_number + longint'(random_range(packer_delay_min, packer_delay_max)));
         packer_class.push_back(message_class);
+      end
+    end
+  endfunction
+
+  // RwD headers leave the ingress in arrival order, each with an RwD credit on crd_ or, when dropped, a drop record. The
+  // first credits after enable are the pool.
+  function automatic void note_rwd_dequeues(int credits, bit dropped);
+    int events;
+    events = dropped ? 1 : 0;
+    if (credits > rwd_pool_left) begin
+      events += credits - rwd_pool_left;
+      rwd_pool_left = 0;
+    end else begin
+      rwd_pool_left -= credits;
+    end
+    repeat (events) begin
+      if (rwd_dequeue_order.size() > 0) begin
+        rwd_dequeue_order.pop_front().dequeue_edge = edge_number;
       end
     end
   endfunction
@@ -1113,11 +1147,13 @@ module m2s_tb;
       end
     end else begin
       outstanding = dn_rwd_received[k] - dn_rwd_returned_before[k];
-      if (outstanding >= rwd_limit_check[k]) begin
+      if (outstanding >= rwd_limit_check[k] && !dn_rwd_always[k]) begin
         fail($sformatf("port %0d: RwD sent with %0d credits outstanding, limit %0d", k, outstanding, rwd_limit_check[k]));
       end
       dn_rwd_received[k]++;
-      dn_rwd_return_ready[k].push_back(edge_number + longint'(random_range(dn_delay_min, dn_delay_max)));
+      if (!dn_rwd_always[k]) begin
+        dn_rwd_return_ready[k].push_back(edge_number + longint'(random_range(dn_delay_min, dn_delay_max)));
+      end
       dn_last_rwd_position[k] = dn_position[k];
       dn_last_rwd_flit_position[k] = dn_slot_position;
       dn_last_rwd_after_req_flit[k] = dn_previous_flit_req_first[k];
@@ -1179,15 +1215,79 @@ module m2s_tb;
     end
   endfunction
 
+  // An RwD counts as ready at port k from the earliest edge at which its header and its last data slot can be in the
+  // egress, while its class has a credit and the data owed to earlier RwDs are within the arbiter's bound (eight, or
+  // four after an RwD grant, counted in the beat before). A header is sent no sooner than four edges after its credit
+  // shows on crd_, and an RwD no sooner than 14 edges after its last data slot was on the link (the shortest seen in
+  // every run). Both are taken one edge early, and credit returns count as they are driven, so that the count here is
+  // never below the arbiter's own.
+  localparam int RWD_HEADER_EDGES = 3;
+  localparam int RWD_DATA_EDGES = 13;
+  localparam int RWD_WAIT_LIMIT = 16;
+
+  function automatic bit rwd_ready_seen(int k);
+    m2s_message message;
+    if (expected_queue[2 * k + 1].size() == 0) begin
+      return 0;
+    end
+    message = expected_queue[2 * k + 1][0];
+    if (message.dequeue_edge < 0 || message.data_sent < 4) begin
+      return 0;
+    end
+    if (message.dequeue_edge + RWD_HEADER_EDGES > edge_number) begin
+      return 0;
+    end
+    if (message.data_done_edge + RWD_DATA_EDGES > edge_number) begin
+      return 0;
+    end
+    if (!rwd_owed_ok[k]) begin
+      return 0;
+    end
+    return dn_rwd_always[k] || dn_rwd_received[k] - dn_rwd_returned[k] < rwd_limit_check[k];
+  endfunction
+
+  function automatic int data_slots_owed(int k);
+    int slots;
+    slots = 0;
+    foreach (dn_pending[k][i]) begin
+      slots += 4 - dn_pending[k][i].data_received;
+    end
+    return slots;
+  endfunction
+
+  // Counted as the late change counts: a flit in which an RwD was ready in some beat and none was granted
+  function automatic void note_rwd_wait(int k, bit ready, bit granted, bit flit_end);
+    if (granted) begin
+      rwd_wait_flits[k] = 0;
+      rwd_wait_passed[k] = 0;
+    end else if (flit_end) begin
+      if (rwd_wait_passed[k] || ready) begin
+        rwd_wait_flits[k]++;
+        if (rwd_wait_flits[k] > rwd_wait_longest[k]) begin
+          rwd_wait_longest[k] = rwd_wait_flits[k];
+        end
+        if (rwd_wait_flits[k] > RWD_WAIT_LIMIT) begin
+          fail($sformatf("port %0d: a ready RwD passed over in %0d flits", k, rwd_wait_flits[k]));
+        end
+      end
+      rwd_wait_passed[k] = 0;
+    end else if (ready) begin
+      rwd_wait_passed[k] = 1;
+    end
+  endfunction
+
   function automatic void sample_port(int k);
     int beats;
     int req_headers;
     int rwd_headers;
+    bit rwd_ready;
+    int owed_before;
     dn_mode[k] = model.flit_mode[k];
     if (measure_out[k]) begin
       measured_out_cycles[k]++;
     end
     if (!dn_valid[k]) begin
+      rwd_owed_ok[k] = 1;
       if (dn_in_flit[k]) begin
         fail($sformatf("port %0d: flit broken off after %0d beats", k, dn_beat[k]));
         dn_in_flit[k] = 0;
@@ -1218,6 +1318,8 @@ module m2s_tb;
     end
     req_headers = 0;
     rwd_headers = 0;
+    rwd_ready = rwd_ready_seen(k);
+    owed_before = data_slots_owed(k);
     for (int i = 0; i < 2; i++) begin
       int position;
       logic [1:0] slot_type;
@@ -1287,6 +1389,8 @@ module m2s_tb;
     if (req_headers > 1 || rwd_headers > 1) begin
       fail($sformatf("port %0d: two headers of one class in one beat", k));
     end
+    note_rwd_wait(k, rwd_ready, rwd_headers > 0, dn_beat[k] == beats - 1);
+    rwd_owed_ok[k] = owed_before <= (rwd_headers > 0 ? 4 : 8);
     dn_beat[k]++;
     if (dn_beat[k] == beats) begin
       dn_in_flit[k] = 0;
@@ -1492,6 +1596,8 @@ module m2s_tb;
     packer_ready.delete();
     packer_class.delete();
     pending_source.delete();
+    rwd_dequeue_order.delete();
+    rwd_pool_left = 0;
     data_owed.delete();
     traffic_on = 0;
     hold_headers = 0;
@@ -1514,6 +1620,9 @@ module m2s_tb;
       dn_rwd_return_ready[k].delete();
       req_limit_check[k] = 0;
       rwd_limit_check[k] = 0;
+      rwd_wait_flits[k] = 0;
+      rwd_wait_passed[k] = 0;
+      rwd_owed_ok[k] = 1;
     end
     enable_seen = 0;
   endfunction
@@ -1592,6 +1701,7 @@ module m2s_tb;
     for (int k = 0; k < PORTS; k++) begin
       dn_hold[k] = 0;
       dn_req_always[k] = 0;
+      dn_rwd_always[k] = 0;
       dn_flit_req_first[k] = 0;
       dn_previous_flit_req_first[k] = 0;
       dn_last_rwd_flit_position[k] = 0;
@@ -2383,6 +2493,89 @@ module m2s_tb;
     check_registers_at_rest();
   endtask
 
+  // The reported case: Req offered every cycle while Req and RwD credits come back in the same cycles, every cycle or in
+  // bursts. Each egress flit mode, both limits at 1 and at 63, and RwD data ahead of their headers at the egress (RwD
+  // queued behind each other) or behind them (data late on the link). Six RwD in a row leave data owed near its bound,
+  // and the 48 Req behind them take the header slots while those data drain and for longer than 16 flits after.
+  task automatic run_rwd_wait();
+    int longest;
+    int longest_case;
+    int case_number;
+    case_number = 0;
+    longest = 0;
+    longest_case = -1;
+    for (int mode = 0; mode < 2; mode++) begin
+      core_reset_begin();
+      wait_cycles(10);
+      core_reset_end();
+      wait_cycles(8);
+      configure_ports(0, mode == 1 ? 4'b0001 : 4'b0000, 63, 63);
+      set_window(0, 24'h0E0, 24'd4, 24'h000, window_ctrl(1, 0, 0, 0, 0, 0, 0));
+      enable_port();
+      traffic_kind = TRAFFIC_LIST;
+      data_first_percent = 100;
+      dn_delay_min = 1;
+      dn_delay_max = 1;
+      for (int returns = 0; returns < 2; returns++) begin
+        for (int data_late = 0; data_late < 2; data_late++) begin
+          for (int limits = 0; limits < 4; limits++) begin
+            int req_limit;
+            int rwd_limit;
+            req_limit = limits % 2 == 0 ? 1 : 63;
+            rwd_limit = limits < 2 ? 1 : 63;
+            reg_write(req_limit_addr(0), 32'(req_limit));
+            reg_write(rwd_limit_addr(0), 32'(rwd_limit));
+            rwd_wait_longest[0] = 0;
+            data_lag_min = data_late ? 24 : 0;
+            data_lag_max = data_lag_min;
+            dn_req_always[0] = returns == 0;
+            dn_rwd_always[0] = returns == 0;
+            traffic_on = 1;
+            for (int group = 0; group < 2; group++) begin
+              for (int i = 0; i < 6; i++) begin
+                queue_message(CLASS_RWD, address_in_window(0, 0));
+              end
+              for (int i = 0; i < 48; i++) begin
+                queue_message(CLASS_REQ, address_in_window(0, 0));
+              end
+            end
+            if (returns == 1) begin
+              for (int burst = 0; burst < 8; burst++) begin
+                dn_hold[0] = 1;
+                wait_cycles(12);
+                dn_hold[0] = 0;
+                wait_cycles(4);
+              end
+            end
+            drain(800);
+            wait_cycles(10);
+            dn_req_always[0] = 0;
+            dn_rwd_always[0] = 0;
+            dn_req_returned[0] = dn_req_received[0];
+            dn_rwd_returned[0] = dn_rwd_received[0];
+            reg_check(req_out_addr(0));
+            reg_check(rwd_out_addr(0));
+            $display("case %0d: %0d-byte flits, limits Req %0d RwD %0d, credits returned %s, RwD data %s: longest RwD wait %0d flits",
+                     case_number, mode == 1 ? 256 : 68, req_limit, rwd_limit, returns == 0 ? "every cycle" : "in bursts",
+                     data_late ? "behind the header" : "ahead of the header", rwd_wait_longest[0]);
+            if (rwd_wait_longest[0] > longest) begin
+              longest = rwd_wait_longest[0];
+              longest_case = case_number;
+            end
+            case_number++;
+          end
+        end
+      end
+    end
+    $display("longest RwD wait %0d flits, case %0d", longest, longest_case);
+    if (longest < 2) begin
+      fail("no case left an RwD waiting behind owed data");
+    end
+    data_lag_min = 0;
+    data_lag_max = 0;
+    check_registers_at_rest();
+  endtask
+
   task automatic run_random();
     axi_transaction transaction;
     configure_ports(1'(random_below(2)), 4'(random_below(16)), random_range(1, 32), random_range(1, 32));
@@ -2504,6 +2697,7 @@ module m2s_tb;
       dn_flits[k] = 0;
       dn_max_req_outstanding[k] = 0;
       dn_max_rwd_outstanding[k] = 0;
+      rwd_wait_longest[k] = 0;
     end
     reset_credit_noise = 0;
     spurious_returns = 0;
@@ -2558,14 +2752,16 @@ module m2s_tb;
       "resets": run_resets();
       "registers": run_registers();
       "arbitration": run_arbitration();
+      "rwd_wait": run_rwd_wait();
       "random": run_random();
       default: fail({"unknown test ", test_name});
     endcase
 
     wait_cycles(20);
     for (int k = 0; k < PORTS; k++) begin
-      $display("port %0d: %0d flits, %0d Req, %0d RwD, most outstanding %0d Req %0d RwD", k, dn_flits[k],
-               dn_req_received[k], dn_rwd_received[k], dn_max_req_outstanding[k], dn_max_rwd_outstanding[k]);
+      $display("port %0d: %0d flits, %0d Req, %0d RwD, most outstanding %0d Req %0d RwD, longest RwD wait %0d flits", k,
+               dn_flits[k], dn_req_received[k], dn_rwd_received[k], dn_max_req_outstanding[k], dn_max_rwd_outstanding[k],
+               rwd_wait_longest[k]);
     end
     $display("run %s: %0d headers sent, %0d of them open to either window decode, %0d errors", test_name, headers_sent,
              ambiguous_headers, errors);

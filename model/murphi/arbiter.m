@@ -1,27 +1,45 @@
 -- The ingress scheduler and one egress arbiter, cycle by cycle. Each cycle the scheduler reads at
 -- most one Req and one RwD header, sends data as aligned pairs of one line and fills four lanes, with
 -- at most two slots for a port and only against that port's egress credits. The arbiter at port 0
--- fills the two positions of each 68-byte flit beat from its queues and data buffer against
--- downstream credits. Port 1 is a sink that frees its entries at any time.
+-- fills the two positions of each flit beat from its queues and data buffer against downstream
+-- credits, by the RTL's rules: an RwD may be granted in the header slot while earlier data are owed,
+-- up to its bound. Port 1 is a sink that frees its entries at any time.
 -- The model is cut down to finish in minutes. It has one ingress entry per class, two egress Req
 -- entries (three in the order and starvation runs, enough for a Req every cycle), one egress RwD
--- entry with its two data pairs, limits of two Req and one RwD, and one register stage for the lane
--- register, crossbar station and egress input register. Data are always complete at the ingress, there is no 256-byte mode, and drops, resets and
--- limit writes are left to the credit model. Order marks and traffic to port 1 are checked in
--- separate runs, because together they take too long.
+-- entry, and one register stage for the lane register, crossbar station and egress input register.
+-- Data are always complete at the ingress, and drops, resets and limit writes are left to the credit
+-- model. Order marks and traffic to port 1 are checked in separate runs, because together they take
+-- too long. The wait runs take the egress alone, fed at any time with headers and data pairs up to
+-- three entries a class, so that data of earlier RwDs can stand owed at their bound.
+-- An RwD's data count as ready as soon as its slots are in the egress. The data window's SRAM reads
+-- and their two cycles of latency are left out, and so are the registered Req and credit flags.
 
 const
   QUEUE_DEPTH: 1;
   REQ_DEPTH: 2;
   RWD_DEPTH: 1;
-  PAIRS: 2;
+  PAIRS: 4;
   LANES: 4;
 
   -- The architecture's single grant a cycle against the interface's one header of each class.
   ONE_HEADER_A_CYCLE: false;
 
-  -- Flits that a ready RwD may be passed over before it counts as starved; 0 leaves it unchecked.
+  -- Flits in which a ready RwD may be passed over since the last RwD grant; 0 leaves it unchecked.
   WAIT_BOUND: 0;
+
+  -- The late change: after 16 such flits the RwD takes the next header position ahead of Req.
+  LATE_CHANGE: false;
+  WAIT_LIMIT: 16;
+
+  -- Egress flit mode, downstream limits, and the egress alone with its inputs free
+  FLIT_256: false;
+  REQ_LIMIT: 2;
+  RWD_LIMIT: 1;
+  EGRESS_ALONE: false;
+
+  -- Data slots that may stand owed to earlier RwDs when an RwD is granted
+  OWED_LIMIT: 8;
+  OWED_MAX: 12;
 
   -- Traffic to port 1 and order marks at port 0
   PORT1_TRAFFIC: true;
@@ -90,11 +108,12 @@ var
   -- Egress at port 0
   egress_queue: array [ClassType] of MarkQueue;
   pairs: PairQueue;
-  in_flit: boolean;
-  second_beat: boolean;
-  owed: 0..4;
-  limit: array [ClassType] of 1..2;
-  outstanding: array [ClassType] of 0..2;
+  beat: 0..7;
+  owed: 0..OWED_MAX;
+  data_ready: boolean;
+  arrival_half: 0..1;
+  limit: array [ClassType] of 1..REQ_LIMIT + RWD_LIMIT;
+  outstanding: array [ClassType] of 0..REQ_LIMIT + RWD_LIMIT;
 
   -- Sink at port 1
   held: array [ClassType] of 0..REQ_DEPTH;
@@ -104,9 +123,10 @@ var
   marked_out: boolean;
   ahead: 0..REQ_DEPTH + 2;
   marked_class: ClassType;
-  downstream_mark: Mark;
-  downstream_due: 0..4;
-  wait_flits: 0..16;
+  downstream_lines: array [0..2] of Line;
+  downstream_left: array [0..2] of 0..4;
+  downstream_count: 0..3;
+  wait_flits: 0..WAIT_LIMIT + 1;
   passed_over: boolean;
 
 -- Order marks
@@ -288,126 +308,192 @@ begin
   end;
 end;
 
+-- Egress alone: a header of each class against the ingress's egress credits, and a data pair for
+-- an RwD already queued or granted, at any cycle
+
+procedure egress_alone_input(req: boolean; rwd: boolean; pair: boolean);
+begin
+  if pair & 2 * pairs.count - owed % 2 + 2 <= owed + 4 * egress_queue[RWD].count then
+    if pairs.count = PAIRS then
+      error "egress data buffer overflow";
+    end;
+    pairs.entry[pairs.count].mark := PLAIN;
+    pairs.entry[pairs.count].first := 2 * arrival_half;
+    pairs.count := pairs.count + 1;
+    arrival_half := 1 - arrival_half;
+  end;
+  if req & egress_credit[0][REQ] > 0 then
+    egress_credit[0][REQ] := egress_credit[0][REQ] - 1;
+    push_egress(REQ, PLAIN);
+  end;
+  if rwd & egress_credit[0][RWD] > 0 then
+    egress_credit[0][RWD] := egress_credit[0][RWD] - 1;
+    push_egress(RWD, PLAIN);
+  end;
+end;
+
 -- Egress arbiter: one flit beat of two positions
 
-procedure send_downstream(position: 0..3; slot_type: SlotType; mark: Mark; index: DataIndex);
+procedure send_downstream(position: 0..15; slot_type: SlotType; mark: Mark; index: DataIndex);
 begin
   switch slot_type
   case REQ_HEADER:
     receive(REQ, mark);
   case RWD_HEADER:
-    if downstream_due != 0 then
-      error "RwD header sent before the previous RwD's data";
+    if downstream_count = 3 then
+      error "RwD header sent with the data of three RwDs owed";
     end;
     receive(RWD, mark);
-    downstream_mark := mark;
-    downstream_due := 4;
+    downstream_lines[downstream_count].mark := mark;
+    downstream_lines[downstream_count].next_pair := 0;
+    downstream_left[downstream_count] := 4;
+    downstream_count := downstream_count + 1;
   case DATA:
-    if position = 0 then
+    if !FLIT_256 & position = 0 then
       error "data slot in the header slot";
     end;
-    if downstream_due = 0 then
+    if downstream_count = 0 then
       error "data slot with no RwD header before it";
     end;
-    if mark != downstream_mark | index != 4 - downstream_due then
+    if mark != downstream_lines[0].mark | index != 4 - downstream_left[0] then
       error "data slot out of order or with another header";
     end;
-    downstream_due := downstream_due - 1;
-    if downstream_due = 0 then
-      undefine downstream_mark;
+    downstream_left[0] := downstream_left[0] - 1;
+    if downstream_left[0] = 0 then
+      for i: 0..1 do
+        downstream_lines[i] := downstream_lines[i + 1];
+        downstream_left[i] := downstream_left[i + 1];
+      end;
+      downstream_count := downstream_count - 1;
+      undefine downstream_lines[2];
+      downstream_left[2] := 0;
     end;
   end;
 end;
 
+procedure send_data(position: 0..15);
+begin
+  -- An even count owed starts a pair
+  send_downstream(position, DATA, pairs.entry[0].mark, pairs.entry[0].first + (owed % 2 = 0 ? 0 : 1));
+  if owed % 2 = 1 then
+    pop_pair();
+  end;
+  owed := owed - 1;
+end;
+
+procedure grant_header(class: ClassType; position: 0..15);
+begin
+  send_downstream(position, (class = REQ ? REQ_HEADER : RWD_HEADER), egress_queue[class].entry[0], 0);
+  pop_egress(class);
+  outstanding[class] := outstanding[class] + 1;
+end;
+
+-- One beat of two positions, as the RTL's arbiter fills it. A flit also starts for data still owed,
+-- or the last data slots of an RwD whose data run into the next flit would wait for the next header.
 procedure egress_arbiter(var granted: array [ClassType] of boolean);
 var
-  position: 0..3;
-  headers: 0..2;
-  req_ok: boolean;
-  rwd_ok: boolean;
-  index: DataIndex;
+  req_ready: boolean;
+  rwd_ready: boolean;
+  rwd_first: boolean;
+  header_slot: boolean;
+  last_empty: boolean;
+  early_open: boolean;
+  early_data: boolean;
+  data_left: boolean;
+  late_open: boolean;
+  early_req: boolean;
+  early_rwd: boolean;
+  late_req: boolean;
+  late_rwd: boolean;
+  late_data: boolean;
+  flit_end: boolean;
+  owed_before: 0..OWED_MAX;
 begin
   granted[REQ] := false;
   granted[RWD] := false;
-  headers := 0;
 
-  -- A flit also starts for data still owed. Otherwise the last data slots of an RwD whose data
-  -- run into the next flit would wait for the next header to arrive.
-  if !in_flit then
-    req_ok := egress_queue[REQ].count > 0 & outstanding[REQ] < limit[REQ];
-    rwd_ok := egress_queue[RWD].count > 0 & pairs.count >= 2 & outstanding[RWD] < limit[RWD] & owed = 0;
-    if req_ok | rwd_ok | owed > 0 then
-      in_flit := true;
-      second_beat := false;
-    end;
-  end;
-
-  if in_flit then
-    for step: 0..1 do
-      position := (second_beat ? 2 : 0) + step;
-      -- An RwD is granted only with no data owed, so its data take the next four generic positions.
-      if position != 0 & owed > 0 then
-
-        -- Data of the granted RwD
-        index := 4 - owed;
-        send_downstream(position, DATA, pairs.entry[0].mark, pairs.entry[0].first + index % 2);
-        owed := owed - 1;
-        if index % 2 = 1 then
-          pop_pair();
-        end;
-
-      else
-
-        -- Header grant, Req first
-        req_ok := egress_queue[REQ].count > 0 & !granted[REQ]
-                  & outstanding[REQ] < limit[REQ]
-                  & !(ONE_HEADER_A_CYCLE & headers > 0);
-        rwd_ok := egress_queue[RWD].count > 0 & !granted[RWD] & pairs.count >= 2 & owed = 0
-                  & outstanding[RWD] < limit[RWD]
-                  & !(ONE_HEADER_A_CYCLE & headers > 0);
-        if req_ok then
-          send_downstream(position, REQ_HEADER, egress_queue[REQ].entry[0], 0);
-          pop_egress(REQ);
-          outstanding[REQ] := outstanding[REQ] + 1;
-          granted[REQ] := true;
-          headers := headers + 1;
-          if rwd_ok then
-            passed_over := true;
-          end;
-        elsif rwd_ok then
-          send_downstream(position, RWD_HEADER, egress_queue[RWD].entry[0], 0);
-          pop_egress(RWD);
-          outstanding[RWD] := outstanding[RWD] + 1;
-          granted[RWD] := true;
-          headers := headers + 1;
-          owed := 4;
-          wait_flits := 0;
-          passed_over := false;
-        end;
-
-      end;
-    end;
-
-    -- Flit end
-    if second_beat then
-      in_flit := false;
-      if WAIT_BOUND > 0 then
-        if passed_over & !granted[RWD] then
-          if wait_flits < 16 then
-            wait_flits := wait_flits + 1;
-          end;
-        elsif !granted[RWD] then
-          wait_flits := 0;
-        end;
-      end;
+  req_ready := egress_queue[REQ].count > 0 & outstanding[REQ] < limit[REQ];
+  rwd_ready := egress_queue[RWD].count > 0 & outstanding[RWD] < limit[RWD] & data_ready;
+  if !(beat != 0 | owed != 0 | req_ready | rwd_ready) then
+    data_ready := true;
+    if WAIT_BOUND = 0 then
       passed_over := false;
     end;
-    second_beat := !second_beat;
+    return;
   end;
 
+  -- Positions of this beat
+  header_slot := !FLIT_256 & beat = 0;
+  last_empty := FLIT_256 & beat = 7;
+  early_open := header_slot | owed = 0;
+  early_data := !header_slot & owed != 0;
+  data_left := (header_slot ? owed != 0 : owed > 1);
+  late_open := !last_empty & !data_left;
+
+  -- Req first, unless the RwD has waited its limit
+  rwd_first := LATE_CHANGE & rwd_ready & wait_flits >= WAIT_LIMIT;
+  early_req := early_open & req_ready & !rwd_first;
+  early_rwd := early_open & rwd_ready & (!req_ready | rwd_first);
+  late_req := late_open & req_ready & !early_req & !rwd_first
+              & !(ONE_HEADER_A_CYCLE & early_rwd);
+  late_rwd := late_open & rwd_ready & !early_rwd & !late_req
+              & !(ONE_HEADER_A_CYCLE & early_req);
+  late_data := !last_empty & (data_left | early_rwd);
+
+  -- Early position
+  owed_before := owed;
+  if early_req then
+    grant_header(REQ, 2 * beat);
+  elsif early_rwd then
+    grant_header(RWD, 2 * beat);
+  elsif early_data then
+    send_data(2 * beat);
+  end;
+  if early_rwd then
+    owed := owed + 4;
+  end;
+
+  -- Late position
+  if late_req then
+    grant_header(REQ, 2 * beat + 1);
+  elsif late_rwd then
+    grant_header(RWD, 2 * beat + 1);
+    owed := owed + 4;
+  elsif late_data then
+    send_data(2 * beat + 1);
+  end;
+
+  granted[REQ] := early_req | late_req;
+  granted[RWD] := early_rwd | late_rwd;
+
+  -- Readiness of the next RwD's data, from the owed count before this beat
+  data_ready := (granted[RWD] ? owed_before <= OWED_LIMIT - 4 : owed_before <= OWED_LIMIT);
+
+  -- Wait, counted as the late change counts it
+  flit_end := beat = (FLIT_256 ? 7 : 1);
+  if granted[RWD] then
+    wait_flits := 0;
+    passed_over := false;
+  elsif flit_end then
+    if (passed_over | rwd_ready) & wait_flits <= WAIT_LIMIT then
+      wait_flits := wait_flits + 1;
+    end;
+    passed_over := false;
+  elsif rwd_ready then
+    passed_over := true;
+  end;
+
+  beat := (flit_end ? 0 : beat + 1);
   if WAIT_BOUND = 0 then
+    wait_flits := 0;
     passed_over := false;
   end;
+end;
+
+-- Data of the RwD at the queue head, after this cycle's writes, beyond those owed
+function head_data_present(): boolean;
+begin
+  return 2 * pairs.count >= owed + 4 + (owed % 2 = 1 ? 1 : 0);
 end;
 
 -- Ingress scheduler: data pairs first, then the RwD head, then the Req head. Pairs go first because
@@ -501,18 +587,22 @@ begin
   for p: Port do
     lines[p].count := 0;
   end;
-  limit[REQ] := 2;
-  limit[RWD] := 1;
+  limit[REQ] := REQ_LIMIT;
+  limit[RWD] := RWD_LIMIT;
   pairs.count := 0;
-  in_flit := false;
-  second_beat := false;
+  beat := 0;
   owed := 0;
+  data_ready := false;
+  arrival_half := 0;
   sink_pairs_due := 0;
   marked_out := false;
   ahead := 0;
   undefine marked_class;
-  undefine downstream_mark;
-  downstream_due := 0;
+  undefine downstream_lines;
+  for i: 0..2 do
+    downstream_left[i] := 0;
+  end;
+  downstream_count := 0;
   wait_flits := 0;
   passed_over := false;
 end;
@@ -522,11 +612,12 @@ end;
 -- come, so only port 0 is checked for order. The downstream device at port 0 and the sink at port 1
 -- may each return one credit of each class.
 
-ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
+ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2; pair_arrival: boolean;
         downstream_req: boolean; downstream_rwd: boolean; sink_frees: boolean do
   rule "clock"
     (marked = 0 | (ORDER_MARKS & ((marked = 1 & req_arrival = 1) | (marked = 2 & rwd_arrival = 1))))
     & (PORT1_TRAFFIC | (req_arrival != 2 & rwd_arrival != 2 & !sink_frees))
+    & (EGRESS_ALONE | !pair_arrival)
     & (!downstream_req | outstanding[REQ] > 0)
     & (!downstream_rwd | outstanding[RWD] > 0)
     & (!sink_frees | held[REQ] > 0 | held[RWD] > 0)
@@ -551,7 +642,12 @@ ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
     for c: ClassType do
       credit_return[0][c] := granted[c];
     end;
-    egress_input();
+    if EGRESS_ALONE then
+      egress_alone_input(req_arrival = 1, rwd_arrival = 1, pair_arrival);
+    else
+      egress_input();
+    end;
+    data_ready := data_ready & head_data_present();
 
     -- Downstream credit returns at port 0
     if downstream_req then
@@ -574,11 +670,13 @@ ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
     end;
 
     -- Scheduler fills the lane register
-    schedule(next_lane);
-    lane := next_lane;
+    if !EGRESS_ALONE then
+      schedule(next_lane);
+      lane := next_lane;
+    end;
 
     -- Arrivals from the unpacker, held off while the queue is full
-    if req_arrival != 0 & ingress_queue[REQ].count < QUEUE_DEPTH then
+    if !EGRESS_ALONE & req_arrival != 0 & ingress_queue[REQ].count < QUEUE_DEPTH then
       new_header.port := req_arrival - 1;
       new_header.mark := PLAIN;
       if marked = 1 then
@@ -587,7 +685,7 @@ ruleset req_arrival: 0..2; rwd_arrival: 0..2; marked: 0..2;
       ingress_queue[REQ].entry[ingress_queue[REQ].count] := new_header;
       ingress_queue[REQ].count := ingress_queue[REQ].count + 1;
     end;
-    if rwd_arrival != 0 & ingress_queue[RWD].count < QUEUE_DEPTH then
+    if !EGRESS_ALONE & rwd_arrival != 0 & ingress_queue[RWD].count < QUEUE_DEPTH then
       new_header.port := rwd_arrival - 1;
       new_header.mark := PLAIN;
       if marked = 2 then
@@ -650,8 +748,12 @@ invariant "egress credits at port 1: ingress + lanes + sink + returning = depth"
   end;
 
 invariant "data pairs for port 0 match the RwD headers that own them"
-  line_pairs(0) + lane_slots(0, DATA) / 2 + pairs.count
-  = 2 * (lane_slots(0, RWD_HEADER) + egress_queue[RWD].count) + (owed + 1) / 2;
+  EGRESS_ALONE
+  | line_pairs(0) + lane_slots(0, DATA) / 2 + pairs.count
+    = 2 * (lane_slots(0, RWD_HEADER) + egress_queue[RWD].count) + (owed + 1) / 2;
+
+invariant "data owed downstream equal the data owed by the arbiter"
+  downstream_left[0] + downstream_left[1] + downstream_left[2] = owed;
 
 invariant "at most two lanes a port and one header of each class a cycle"
   lane_slots(0, REQ_HEADER) + lane_slots(0, RWD_HEADER) + lane_slots(0, DATA) <= 2
@@ -660,7 +762,7 @@ invariant "at most two lanes a port and one header of each class a cycle"
   & lane_slots(0, RWD_HEADER) + lane_slots(1, RWD_HEADER) <= 1;
 
 invariant "a ready RwD is granted within the bound"
-  WAIT_BOUND = 0 | wait_flits < WAIT_BOUND;
+  WAIT_BOUND = 0 | wait_flits <= WAIT_BOUND;
 
 liveness "every message can leave"
   ingress_queue[REQ].count = 0 & ingress_queue[RWD].count = 0
