@@ -335,7 +335,7 @@ edge, AXI4-Lite on the south, and the egresses stack along the east edge, each w
      - 4 wide
    * - ``u_ingress``
      - 4 to 80.03
-     - 20 to 287.57
+     - 21.59 to 289.16
      - 76.03 x 267.57
    * - spine
      - 80.03 to 92.03
@@ -354,7 +354,9 @@ edge, AXI4-Lite on the south, and the egresses stack along the east edge, each w
      - 20 to 289.44
      - 4 wide
 
-The die is 1.53 times as tall as wide and covers 54,632 um2. The figures come from the partitions' outlines and the
+The die is 1.53 times as tall as wide and covers 54,632 um2. The ingress, 1.6 um shorter than the egress stack, is
+aligned with the stack's top, since a strip of top rows under 1 um tall above its halo could not be joined to the power
+grid. The figures come from the partitions' outlines and the
 strips around them (flow/m2s_port/outline.tcl), and the floorplan refuses partition views of any other size.
 The spine is 12 um, the most that the specification allows between partitions, because at 10 um the top's global
 route did not converge: about 550 nets cross each egress's height there, and over the partitions the top has only M7, a
@@ -609,30 +611,39 @@ failing test, and the late arbitration change is made as an ECO on the frozen eg
 Late change
 -----------
 
-The late change makes sure that an RwD that can be granted waits at most 16 flits behind Req. It is made on the frozen
-egress: the RTL change is a patch in ``eco/``, which ``make eco-rtl`` applies to a copy of ``rtl/``, so the frozen RTL,
-scripts and databases still rebuild as they are. ``make eco-bench`` runs every bench run on that copy.
+The late change makes sure that an RwD that can be granted is passed over in at most 15 flits in a row, so that it is
+granted at least once every 16 flits. It is made on the frozen egress: the RTL change is a patch in ``eco/``, which
+``make eco-rtl`` applies to a copy of ``rtl/``, so the frozen RTL, scripts and databases still rebuild as they are.
+``make eco-bench`` runs every bench run on that copy.
 
-The arbiter counts flits since its last RwD grant. A flit counts when, in one of its beats, the RwD at the head of its
-queue is ready (it has a credit, its four data slots are in the egress and the data owed to earlier RwDs are within
-their bound) and no RwD is granted in the flit. Each RwD grant clears the count, and a flit in which no RwD is ready
-leaves it as it is. At a count of 16 the ready RwD takes the next position that may carry a header ahead of Req. Only a
-ready RwD is counted and forced, so the forced grant never debits a credit that is not there. The change adds a 5-bit
-count, one flag for the flit in progress and two terms in the class priority, all inside ``egress_arbiter``, and leaves
-the egress's ports as they are.
+The arbiter counts the flits in which a ready RwD is passed over. An RwD is ready when it has a credit, its four data
+slots are in the egress, at least four data slots stand in the read window or are on their way into it, and at most
+eight data slots are still owed to earlier RwDs. A flit counts when the RwD at the head of its queue is ready in one of
+its beats and no RwD is granted in the flit. Each RwD grant clears the count, and a flit in which no RwD is ready leaves
+it as it is. When the count reaches 15 a flag is set, and while it is set a ready RwD takes the next position that may
+carry a header ahead of Req. Only a ready RwD is counted and forced, so the forced grant never debits a credit or sends
+data that are not there. The class priority reads the flag and not the count, so the grant path to the slot mux and the
+credit debit gains one gate and no compare. The change adds seven flops (the 4-bit count, which stops at 15, the flag,
+one bit for an RwD passed over and one for an RwD granted in the flit in progress) and two terms in the class priority,
+all inside ``egress_arbiter``, and leaves the egress's ports as they are.
 
-In this arbiter the forced grant is never reached. A ready RwD is passed over only when Req takes a position and no later
-position of that beat may carry a header. In 68-byte flits this happens while data owed to earlier RwDs fill the generic
-positions and Req takes each header slot. No data are added until the RwD is granted, so the owed data drain and the
-RwD is passed over in three flits at most. For example, with eight slots owed at the start of a flit and a Req at every
-header slot, the generic positions carry owed data for three flits (the last slot leaves in the third flit's second
-beat, whose other position goes to the Req), and the RwD takes position 1 of the fourth. In 256-byte flits the only such
-position is the empty last one, so the RwD takes the first header position of the next flit. When the change was
-planned we expected a count of at most 1, which holds for 256-byte flits only.
+In this arbiter the forced grant is never reached. A ready RwD is passed over in a beat when a Req takes the last
+position of the beat that may carry a header, or when data owed to earlier RwDs fill both positions. Owed data grow only
+with an RwD grant, which clears the count, so while an RwD waits they drain at up to two slots a beat. In 68-byte flits
+a ready RwD finds at most six slots owed at a flit's first beat and seven at its second. From seven at the second beat,
+with a Req at every header slot, the owed data fill that beat and the generic positions of the next flit, and the last
+slot leaves at position 2 of the flit after, whose position 3 goes to a Req. The RwD is passed over in three flits and
+takes position 1 of the fourth. In 256-byte flits every position but the last may carry a header, and the owed data
+drain within a few beats. A Req can still win the position after the last owed slot, also in the next flit. For example,
+with a Req in every cycle, a Req at position 10 and an RwD A at position 11, and RwD B ready from the next beat, A's
+data take positions 12 to 14 and position 0 of the next flit, a Req takes position 1 and B takes position 3, after one
+flit counted. When the change was planned we expected a count of at most 1, which holds for 256-byte flits only.
 
-The arbiter model shows this. For these runs it takes the egress alone, fed in any cycle with headers of either class
-(three entries a class) and data pairs, and returns downstream credits in any cycle. The wait is a ghost count kept as
-the change keeps it.
+The arbiter model shows these bounds. For these runs it takes the egress alone, fed in any cycle with headers of either
+class (three entries a class) and data pairs, and returns downstream credits in any cycle. The wait is a ghost count kept
+as the change kept it before its review, with a limit of 16 and with a flit in which an RwD was granted counted when a
+later RwD was passed over in it. That count is never below the one defined above, so the frozen arbiter's bounds of 3
+and 1 hold for it too. The runs with the change model that earlier version and were not repeated for the limit of 15.
 
 .. list-table:: Arbiter model runs of the RwD wait
    :header-rows: 1
@@ -685,7 +696,57 @@ bound allows, where the RTL also waits for the window's SRAM reads, so the windo
 is not checked. It also leaves out the ingress, the registered flags of the header queues and credit counters, limit
 writes and resets. A limit of 3 is the model's largest.
 
-The bench measures the same count at every port in every run and fails the run when it exceeds 16. It sees only the
+Since no bench run reaches the forced grant, a unit test of ``egress_arbiter`` alone runs on the patched copy
+(``make -f scripts/eco_unit.mk eco-arbiter-unit``, Verilator). Its bench feeds the arbiter headers of both classes, data
+slots and credits, sets the count from the bench in a chosen beat and then makes an RwD ready. It checks the forced RwD's
+position, that each beat returns one credit of a class for each header of that class it carries, that every RwD's four
+data slots take the next generic positions in order and all leave, that the count clears with the grant and where the
+next Req goes.
+
+.. list-table:: Unit test of the forced grant
+   :header-rows: 1
+
+   * - case
+     - count set to
+     - RwD without the limit
+     - RwD at the limit
+   * - 68-byte, first beat, nothing owed, Req ready
+     - 15
+     - position 1
+     - position 0, its data at 1 to 3 and at position 1 of the next flit
+   * - 68-byte, first beat, two slots owed to RwD A
+     - 15
+     - position 1 of the next flit
+     - position 0, ahead of the Req, its data after A's
+   * - 68-byte, A granted, B passed over in the next flit
+     - 14 or 13, after A's grant
+     - position 1 of the third flit (from 13)
+     - position 0 of the third flit (from 14)
+   * - 256-byte, fourth beat, nothing owed
+     - 15
+     - position 7
+     - position 6
+   * - 256-byte, last beat, nothing owed
+     - 15
+     - position 1 of the next flit
+     - position 14, position 15 empty, data in the next flit
+   * - 256-byte, first beat, one slot owed to A
+     - 15
+     - position 3
+     - position 1
+   * - 68-byte, RwD limit 1, two RwDs
+     - 15
+     - position 1
+     - position 0, the second RwD held with no credit
+   * - 68-byte, no RwD credit
+     - 15
+     - not granted
+     - not granted, a Req at every beat, count held at 15
+
+``make -f scripts/eco_unit.mk test-eco-arbiter-unit`` applies a patch that lets a Req take the position after a forced
+RwD's header, where its first data slot belongs, and expects the unit test to report the misplaced header.
+
+The bench measures the same count at every port in every run and fails the run when it exceeds 15. It sees only the
 ports, so it takes an RwD as ready from the earliest edge at which its header and data could be in the egress (from its
 RwD credit on ``crd_`` and its last data slot on the link), with its downstream credit counted as soon as it is
 returned, and with the owed bound read off the data still due at the port. Its count is therefore never below the

@@ -4,18 +4,19 @@ m2s_egress,bench_cycles,5127
 m2s_egress,bench_egress_slot_rate,2
 m2s_egress,bench_ingress_slot_rate,4
 m2s_egress,bench_read_latency_cycles,13
-m2s_egress,cell_area_um2,1905.2
-m2s_egress,core_area_um2,5178.99
-m2s_egress,die_area_um2,5504.53
+m2s_egress,bench_rwd_wait_flits,6
+m2s_egress,cell_area_um2,1913.87
+m2s_egress,core_area_um2,5354.69
+m2s_egress,die_area_um2,5682.69
 m2s_egress,excepted_endpoints,0
 m2s_egress,exceptions,1
-m2s_egress,hold_slack_ns,0.007914
+m2s_egress,hold_slack_ns,0.003756
 m2s_egress,period_ns,1
-m2s_egress,power_mw,30.8312
-m2s_egress,setup_slack_ns,0.105916
+m2s_egress,power_mw,30.8496
+m2s_egress,setup_slack_ns,0.120305
 m2s_egress,synth_cells,8595
 m2s_egress,timed_endpoints,13439
-m2s_egress,wire_length_um,106694
+m2s_egress,wire_length_um,106670
 m2s_ingress,bench_credit_latency_cycles,2
 m2s_ingress,bench_cycles,5127
 m2s_ingress,bench_egress_slot_rate,2

@@ -4,9 +4,6 @@ source $repository/flow/common/placement_grid.tcl
 
 load_stage 5_stitch {slow fast}
 set block [ord::get_db_block]
-# Clock nets are estimated at M5's resistance and routed on M4 to M6 to match. Routed on M2 to M6, 61% of the
-# ingress's clock wire went onto M2 and M3, at about twice M5's resistance a micron, and its latency rose by 62 to 97
-# ps between the tree and the route.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # SRAM clock pins off the tree
@@ -31,9 +28,14 @@ repair_clock_inverters
 # Leaves are bounded to 20 sinks within 30 um. The builder splits a region's sinks with at most 60% to one side by
 # default, so a register in two groups (the decoder's compare register, 54 flops 100 um from 34) put two flops of one
 # group into a leaf of the other, 136 um tall, and the leaf's far pins saw 285 ps of clock slew.
+set clock_tree_options {}
+set clock_wire_length 30
+if {[file exists $level_flow/clock.tcl]} {
+    source $level_flow/clock.tcl
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
     -sink_clustering_size 20 -sink_clustering_max_diameter 30 -clustering_unbalance_ratio 0.8 \
-    -balance_levels -repair_clock_nets
+    -balance_levels -repair_clock_nets {*}$clock_tree_options
 
 # Leaf nets under a clock net, through the tree's buffers but not through clock gates
 proc clock_leaves {net} {
@@ -113,6 +115,14 @@ dict for {name entries} $sram_pins {
     }
     puts "cts: $name on [$parent getName] through [$buffer getName]"
     incr index
+}
+
+# Long clock wires
+# Clock wires are cut at 30 um unless the level says otherwise. The builder's own repair works to Liberty's 320 ps, and
+# in the egress a leaf that reached four output registers 39 um from its buffer gave them 65 ps of clock slew at TT,
+# where the specification allows 60.
+if {$clock_wire_length > 0} {
+    repair_clock_nets -max_wire_length $clock_wire_length
 }
 detailed_placement
 

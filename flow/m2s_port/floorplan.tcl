@@ -60,8 +60,11 @@ source $platform/openRoad/make_tracks.tcl
 puts "die $die_width x $die_height um"
 
 # Partitions at their rectangles, u_egress0 at the south
+# The ingress, 1.6 um shorter than the egress stack, is aligned with the stack's top. Aligned with its foot, it left a
+# strip of top rows 0.87 um tall above its halo, which the power grid could not join (PDN-0179).
 set egress_x [expr {$port_strip + $ingress_width + $spine_width}]
-place_macro -macro_name u_ingress -orientation R0 -location "$port_strip $south_strip"
+set ingress_y [expr {$south_strip + max(0.0, $stack_height - $ingress_height)}]
+place_macro -macro_name u_ingress -orientation R0 -location "$port_strip $ingress_y"
 foreach inst $egresses {
     regexp {(\d+)$} [$inst getName] -> index
     set y [expr {$south_strip + $index * ($egress_height + $egress_channel)}]
