@@ -29,6 +29,7 @@ include flow/m2s_port/m2s_port.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/eco.mk
+include scripts/eco_unit.mk
 include scripts/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -57,6 +58,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) fourstate test-fourstate
 	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan test-check-utilization check-bumps test-check-bumps
+	$(MAKE) eco-arbiter-unit test-eco-arbiter-unit
 
 # Legality of the placed partitions: placement, supplies and constraints
 check-place-%: place-%

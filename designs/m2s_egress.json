@@ -63,6 +63,7 @@
       "+test=resets",
       "+test=registers",
       "+test=arbitration",
+      "+test=rwd_wait",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=5"

@@ -183,3 +183,52 @@ outline and the late change, the locked limits and the measured figures of the f
        less in 68-byte flits and 1 in 256-byte flits (the review's count of 1 held only for 256-byte flits), and a
        variant granting one header a cycle shows the bound of 16.
      - ``make model``; the bench's bound assertion in every run of both configurations
+
+Review of the late change
+-------------------------
+
+The late change was reviewed on its patch, the frozen arbiter and the plan's and interface's text on it, with no runs.
+No fault breaks a protocol rule, since the forced grant takes only a ready RwD and only positions that a normal RwD grant
+can take. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - No bench run can reach the forced grant, because owed data grow only with an RwD grant, which clears the count. So
+       a fault in the new terms passes every bench run. Removing the block on Req from the position after a forced
+       RwD's header loses that RwD's first data slot (68-byte, first beat, nothing owed, Req ready).
+     - serious
+     - A unit test of ``egress_arbiter`` on the patched copy sets the count at its limit and replays the 68-byte and
+       256-byte cases with and without owed data.
+     - ``eco-arbiter-unit``; ``test-eco-arbiter-unit`` shows it failing on that fault
+   * - ECO-2
+     - The count of 16 was reached at the end of the 16th flit passed over, so an RwD was granted once every 17 flits where
+       the requirement asks for once every 16.
+     - minor
+     - A 4-bit count that stops at 15. The RwD takes the next position that may carry a header after 15 flits passed over.
+     - ``eco-arbiter-unit``, cases from counts of 13 and 14
+   * - ECO-3
+     - A flit in which an RwD was granted still counted when the next RwD was passed over later in it, so the arbiter's
+       count ran one flit ahead of the interface's.
+     - minor
+     - A flag set by an RwD grant and cleared at the flit's end keeps that flit from counting.
+     - ``eco-arbiter-unit``, case from a count of 14, set after the first RwD's grant
+   * - ECO-4
+     - The plan's reasons were wrong in places, though its bounds hold. In 256-byte flits a Req can also win the position
+       after the last owed slot, the 68-byte example started from eight owed slots, which a ready RwD never faces, beats
+       filled with owed data were left out, and the definition of ready left out the data window.
+     - minor
+     - The plan's late change section and the interface's arbitration text corrected.
+     - the arbiter model's runs of the frozen arbiter (wait at most 3 and 1 flits)
+   * - ECO-5
+     - The class priority compared the 5-bit count with 16 on the one-cycle path from grant to slot mux and credit debit.
+     - minor
+     - The priority reads a flag that is registered when the count reaches 15.
+     - ``eco-lint`` and ``eco-arbiter-unit``; the patched egress's timing is still to be run

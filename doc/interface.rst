@@ -311,16 +311,19 @@ where nothing can be granted.
 
 **Arbitration.** A Req can be granted when the port is enabled, a Req header is waiting and the Req credits outstanding at
 the port are fewer than ``REQ_LIMIT``. An RwD can be granted under the same conditions for RwD, and only once its four data
-slots are in the egress. When both classes can be granted for one position, Req wins. At most one header of each class is
-granted a cycle, so an RwD that loses a position to a Req takes the next position of that cycle that may carry a header.
-A grant debits one credit of its class in the same cycle.
+slots are in the egress, at least four data slots stand in the egress's read window or are on their way into it, and at
+most eight data slots are still owed to earlier RwDs. When both classes can be granted for one position, Req wins. At
+most one header of each class is granted a cycle, so an RwD that loses a position to a Req takes the next position of that
+cycle that may carry a header. A grant debits one credit of its class in the same cycle.
 
-An RwD that can be granted is never passed over in more than 16 flits. The flits are counted from the last RwD grant at
-the port, and a flit counts when in one of its beats the RwD at the head of its queue could be granted and no RwD was
-granted in it. A flit in which no RwD could be granted leaves the count as it is. In 68-byte flits an RwD can still be
-passed over for a few flits when the data owed to earlier RwDs fill the generic positions while Req take the header
-slots. With the late change, an RwD whose count has reached 16 takes the next position that may carry a header ahead of
-Req. Without it, the priority above keeps the count at 3 or less in 68-byte flits and at 1 or less in 256-byte flits.
+An RwD that can be granted is passed over in at most 15 flits in a row, so it is granted at least once every 16 flits.
+The flits are counted from the last RwD grant at the port, and a flit counts when in one of its beats the RwD at the head
+of its queue could be granted and no RwD was granted in the flit. A flit in which no RwD could be granted leaves the count
+as it is. A beat whose positions all carry data owed to earlier RwDs passes the RwD over just as a Req does. In 68-byte
+flits an RwD can therefore be passed over for a few flits while owed data fill the generic positions and Req take the
+header slots. With the late change, an RwD whose count has reached 15 takes the next position that may carry a header
+ahead of Req. Without it, the priority above keeps the count at 3 or less in 68-byte flits and at 1 or less in 256-byte
+flits.
 
 **Downstream credits.** ``dnK_crd_req`` and ``dnK_crd_rwd`` each return one credit. The egress counts the credits outstanding
 per class. A grant and a return in one cycle leave the count unchanged, except that a return is ignored when the count
@@ -437,8 +440,8 @@ Where requests meet
 - **Read and write waiting together on AXI4-Lite.** The write is taken first.
 - **RwD and Req both grantable at an egress.** Req wins the position. Since only one Req is granted a cycle, the RwD takes
   the next position in that cycle that may carry a header, if there is one (in 68-byte mode, position 1 of a flit's first
-  beat when no data are owed). An RwD passed over in 16 flits wins the next such position instead (see
-  `Downstream interface`_).
+  beat when no data are owed). With the late change, an RwD passed over in 15 flits wins the next such position instead
+  (see `Downstream interface`_).
 
 Resets
 ------

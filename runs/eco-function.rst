@@ -15,7 +15,9 @@ arbiter's. The arbiter's column comes from a probe bound into ``egress_arbiter``
 repository, which counts as the change does. The model's column is the bound that its runs prove for that mode and
 those limits, with 3 standing for 63. The table is from a version of ``rwd_wait`` with twelve Req after each of three
 groups of six RwDs. The final version (two groups, 48 Req each) passes on both configurations, run by hand, with a bench
-count of at most 6 flits and an arbiter count of at most 2, the same per case on both (10,915 cycles, 0.2 s).
+count of at most 6 flits and an arbiter count of at most 2, the same per case on both (10,915 cycles, 0.2 s). Each mode
+now ends with one more case, described under the wait check below. There the frozen arbiter's longest wait is 1 flit in
+68-byte flits and 0 in 256-byte flits, and the whole run takes 11,881 cycles.
 
 .. list-table:: Longest wait of a ready RwD, in flits, frozen design
    :header-rows: 1
@@ -133,7 +135,9 @@ and 1), a bound of 1 holds in 256-byte flits, a bound of 3 holds at limits 4 and
 cycle and the change a bound of 15 fails while 16 holds. The arbiter with the change has the same states as the frozen
 one, since its count never reaches 16.
 
-**Bench runs.** The bench now counts the wait at each port in every run and fails above 16 flits.
+**Bench runs.** The bench now counts the wait at each port in every run and fails above 16 flits. The run ``rwd_wait``
+prints ``FIGURE rwd_wait_flits``, the longest count over every port in that run, which signoff reads as
+``bench_rwd_wait_flits``.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +157,75 @@ one, since its count never reaches 16.
      - bench 15 of 15
      - the same four
      - 5, every run as on the frozen RTL
+   * - frozen RTL, with ``rwd_wait``
+     - ``signoff run signoff/m2s_port.toml --only lock,design,bench --out build/signoff/bench-wait-frozen -j 3``
+     - bench 16 of 16
+     - the same four, and rwd_wait_flits 6
+     - 6 (``rwd_wait``), 5 (``arbitration``)
+   * - with the change, with ``rwd_wait``
+     - ``make -f scripts/eco.mk eco-bench ECO_SIGNOFF_OUT=build/signoff/bench-wait-eco``
+     - bench 16 of 16
+     - the same five
+     - the same, every run as on the frozen RTL
 
-``rwd_wait`` is not yet in ``design.json``, so signoff did not run it. Run by hand (Verilator, the bench with the probe)
-it passes and its per-case results are the same on both configurations.
+The first two rows are from before ``rwd_wait`` was in ``design.json``. It is now one of its twelve runs, and of those of
+``designs/m2s_egress.json``.
+
+**The wait check on a bad arbiter.** ``make -f scripts/eco.mk test-rwd-wait`` applies
+``tests/cases/egress_arbiter_one_header.patch`` to a copy of the RTL and expects the bench's wait check to fail. Its
+first version changed only the arbiter, to one that grants one header a cycle. The check did not fail. The
+``arbitration`` run stopped first on its own check of RwD position 0, and ``rwd_wait`` reached only 8 flits.
+
+We first added a case at the end of each mode of ``rwd_wait``: limits of 4 Req and 1 RwD, both classes held at their
+limits, then an RwD with its data and 200 Req queued behind, and both classes' credits returned every cycle from one
+edge. On that arbiter it reached only 5 flits in 68-byte flits. A probe bound into a copy of the bench showed the cause,
+which is in the design and not in the stimulus. A port's Req credit loop, from an egress grant through the credit
+return to the scheduler's grant and on to the egress queue, is 11 edges, and the queue has 10 entries. After the release
+the egress drained its 10 Req in 10 cycles and the next one arrived a cycle later. From then on the scheduler ran out of
+credit once in every 11 cycles, so port 0 took 10 Req in 11 cycles and the arbiter granted the RwD in the gap. Whatever
+the stimulus, one port takes at most 10 Req in any 11 cycles. The specification's section on sizing notes that a depth
+of 10 keeps one Req a cycle for a loop of up to 10 edges. The loop measured here is one edge longer.
+
+The bad input therefore also makes the egress header queues 12 deep, so that one port can take a Req every cycle, as in
+the model's counterexample. ``test-rwd-wait`` now runs only ``rwd_wait``, once as it stands and once with ``+flits=256``
+(256-byte mode alone), because the first run stops in its 68-byte sweep. The new case checks that Req fill at least 85%
+of the beats of its stream. It prints the longest run of beats with a Req, which is 10 on the frozen and patched RTL.
+
+.. list-table:: Longest wait of a ready RwD in ``rwd_wait``, bench count in flits
+   :header-rows: 1
+
+   * - RTL
+     - 68-byte sweep
+     - 68-byte Req stream
+     - 256-byte sweep
+     - 256-byte Req stream
+     - result
+   * - frozen, and with the change
+     - 6
+     - 1
+     - 1
+     - 0
+     - pass, Req in 200 of 223 and 200 of 224 beats, at most 10 in a row
+   * - one header a cycle, queues of 10
+     - 8
+     - 5
+     - 2
+     - 1
+     - pass
+   * - one header a cycle, queues of 12
+     - 17 (case 1, edge 576)
+     - 17 (by hand, edge 508)
+     - 9
+     - 17 (edge 5596)
+     - fails as expected
+
+The last row's stream cases were run by hand on a copy of the bench without the sweeps. ``test-rwd-wait`` (signoff
+folder ``build/signoff/test-rwd-wait``) gives::
+
+    FAIL  bench        0 of 2 items passed, 102 s
+            fail run/test=rwd_wait: %Error: m2s_tb.sv:175: Assertion failed in m2s_tb.fail: edge 576: port 0: a ready RwD passed over in 17 flits
+            fail run/test=rwd_wait,flits=256: %Error: m2s_tb.sv:175: Assertion failed in m2s_tb.fail: edge 5596: port 0: a ready RwD passed over in 17 flits
+    test-rwd-wait: the starved RwD is reported in both flit modes
 
 **Mutants.** ``signoff run signoff/m2s_port.toml --only lock,design,bench,mutants --out build/signoff/eco-fn-mut`` on the
 frozen RTL left two survivors. Survivor 17 sticks bit 0 of ``owed_now + 5'd4`` at 1 in ``ingress_unpacker``. After an
@@ -167,10 +237,102 @@ next is not ready, so it delays a data read and changes no order or content. No 
 covers the data path (its fixed latencies are the Req's dequeue, its read latency bound and the credit bound), so no
 cycle-exact check was added for it, and it stays a survivor.
 
-**What failed or was not run.** ``make test-rwd-wait`` applies ``tests/cases/egress_arbiter_one_header.patch`` (one
-header a cycle) and expects the bench's wait check to fail. It does not: the ``arbitration`` run fails first on its own
-position check, and ``rwd_wait`` on that arbiter reaches only 8 flits, because the Req stream at the egress has gaps.
-The wait check has therefore not yet been seen to fail. Coverage, gate-level runs and the egress's own configuration
-(``signoff/m2s_egress.toml``) were not run on either configuration. The change's size was not measured on the netlist.
-A generic Yosys synthesis of ``egress_arbiter`` alone goes from 1,469 to 1,636 cells with six more flops. That is the
-whole module re-mapped, not the cells that the change needs on the routed database.
+**What failed or was not run.** The wait check has been seen to fail only on an arbiter that grants one header a cycle
+with egress queues of 12. With the frozen queues of 10, that arbiter waits at most 8 flits in the bench. Coverage,
+gate-level runs and the egress's own configuration (``signoff/m2s_egress.toml``) were not run on either configuration.
+The change's size was not measured on the netlist. A generic Yosys synthesis of ``egress_arbiter`` alone goes from 1,469
+to 1,636 cells with six more flops. That is the whole module re-mapped, not the cells that the change needs on the
+routed database.
+
+**After the review of the change.** A review of the patch and its text found five faults, listed in the design review
+under "Review of the late change". The patch now keeps a 4-bit count that stops at 15, so that a ready RwD is passed
+over in at most 15 flits in a row. A flag set by an RwD grant and cleared at the flit's end keeps that flit from
+counting, and the class priority reads a flop set when the count reaches 15 instead of comparing the count. The patch
+adds 44 lines and removes 5, with seven flops where the reviewed patch had six. A generic Yosys synthesis of
+``egress_arbiter`` alone (Yosys 0.69, ``synth -flatten``, the same command for all three) gives 1,460 cells and 281
+flops for the frozen module, 1,629 and 287 with the reviewed patch and 1,499 and 288 with the revised one. These are
+whole-module counts, not ASAP7 cells. ``make eco-rtl eco-lint`` is clean. ``make -f scripts/eco.mk eco-bench
+ECO_SIGNOFF_OUT=build/signoff/eco-review-bench`` passes design and bench 15 of 15 with the same four figures as before,
+and the bench's longest wait count over its runs is 5 flits, as on the frozen RTL.
+
+No bench run can reach the forced grant, so a unit test of ``egress_arbiter`` alone now runs on the patched copy (``make
+-f scripts/eco_unit.mk eco-arbiter-unit``, Verilator, an 8 s build and a run of well under a second). Each case writes
+the count from the bench and then makes an RwD ready. The column "RwD, unforced" comes from the same bench with the write of
+the limit taken out, run by hand, and shows that each forced case moves the RwD.
+
+.. list-table:: Unit test of the forced grant, revised patch
+   :header-rows: 1
+
+   * - case
+     - count
+     - RwD, unforced
+     - RwD, at the limit
+     - next Req, positions after the RwD
+     - result
+   * - 68-byte, first beat, nothing owed, Req ready
+     - 15
+     - position 1
+     - position 0
+     - 4
+     - pass
+   * - 68-byte, first beat, two slots owed
+     - 15
+     - next flit, position 1
+     - position 0
+     - 4
+     - pass
+   * - 68-byte, set after the first RwD's grant
+     - 13 / 14
+     - position 1 of the third flit
+     - 14: position 0 of the third flit
+     - 3 / 4
+     - pass
+   * - 256-byte, fourth beat, nothing owed
+     - 15
+     - position 7
+     - position 6
+     - 5
+     - pass
+   * - 256-byte, last beat, nothing owed
+     - 15
+     - next flit, position 1
+     - position 14
+     - 6
+     - pass
+   * - 256-byte, first beat, one slot owed
+     - 15
+     - position 3
+     - position 1
+     - 5
+     - pass
+   * - 68-byte, RwD limit 1
+     - 15
+     - position 1
+     - position 0, the second RwD held
+     - 4
+     - pass
+   * - 68-byte, no RwD credit
+     - 15
+     - not granted
+     - not granted, 20 Req in 20 cycles
+     - every beat
+     - pass
+
+``make -f scripts/eco_unit.mk test-eco-arbiter-unit`` applies ``tests/cases/eco_arbiter_late_req_no_force.patch``, which
+lets a Req take the position after a forced RwD's header, and the unit test fails as it should. Five of its nine cases
+fail, the first with a Req header at position 1 while the forced RwD's four data slots are owed, after which one slot
+never leaves. Three more faults were tried by hand and not kept: without the grant flag the cases from 13 and 14 fail,
+with the flag set one flit late the case from 14 fails, and with the force not waiting for a ready RwD the case with no
+RwD credit fails because Req stops.
+
+``rwd_wait`` was then not yet in ``design.json``. Run by hand from the bench binaries of
+``build/signoff/eco-review-frozen`` (frozen RTL) and ``build/signoff/eco-review-bench2`` (revised patch), it passes on
+both with ``FIGURE rwd_wait_flits 6`` and the same result in each case. A run from the earlier binary of
+``eco-review-bench`` stopped at the bench's own check of the Req stream in its case 16, which that build of the bench had
+not yet settled.
+
+**Not run after the review.** The arbiter model was not changed or run again, so its runs with the change still model
+the limit of 16 and a flit with an RwD grant counted. The unit test stands outside sign-off and outside the top
+Makefile, so coverage and mutants of the new flag and count come from it alone, and neither was measured. Its data side
+is a model of the window with no SRAM reads. Timing of the revised patch, gate-level runs and the egress's own
+configuration were not run.

@@ -36,7 +36,9 @@ eco-lint: eco-rtl
 eco-bench: eco-rtl
 	signoff run $(ECO_BUILD)/m2s_port_eco.toml --only design,bench --out $(ECO_SIGNOFF_OUT)
 
-# The bench's RwD wait check must fail on an arbiter that grants one header a cycle, where Req starves RwD
+# The bench's RwD wait check must fail on an arbiter that grants one header a cycle, where Req starves RwD. The 256-byte
+# run covers the other egress flit mode, since the first run stops in 68-byte mode.
+# Only rwd_wait runs, because on this arbiter the arbitration run stops first on its own check of RwD position 0.
 WAIT_CASE_BUILD ?= build/checks/rwd_wait_one_header
 WAIT_CASE_OUT ?= build/signoff/test-rwd-wait
 
@@ -49,13 +51,14 @@ test-rwd-wait:
 	python3 -c "import json; \
 	  design = json.load(open('design.json')); \
 	  design['files'] = [('$(WAIT_CASE_BUILD)/' + f) if f.startswith('rtl/') else f for f in design['files']]; \
-	  design['bench']['plusargs'] = ['+test=arbitration', '+test=rwd_wait']; \
+	  design['bench']['plusargs'] = ['+test=rwd_wait', '+test=rwd_wait +flits=256']; \
 	  json.dump(design, open('$(WAIT_CASE_BUILD)/design.json', 'w'), indent=2)"
 	sed -e 's|^design = "design.json"|design = "$(WAIT_CASE_BUILD)/design.json"|' signoff/m2s_port.toml > $(WAIT_CASE_BUILD)/m2s_port.toml
 	@signoff run $(WAIT_CASE_BUILD)/m2s_port.toml --only design,bench --out $(WAIT_CASE_OUT) > $(WAIT_CASE_BUILD)/signoff.log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -rq "a ready RwD passed over in 17 flits" $(WAIT_CASE_OUT)/bench; then \
-	  echo "test-rwd-wait: the starved RwD is reported"; \
+	if [ $$status -ne 0 ] && grep -q "a ready RwD passed over in 16 flits" "$(WAIT_CASE_OUT)/bench/run.test=rwd_wait.log" && \
+	  grep -q "a ready RwD passed over in 16 flits" "$(WAIT_CASE_OUT)/bench/run.test=rwd_wait,flits=256.log"; then \
+	  echo "test-rwd-wait: the starved RwD is reported in both flit modes"; \
 	else \
 	  echo "test-rwd-wait: FAIL, exit $$status, see $(WAIT_CASE_BUILD)/signoff.log"; exit 1; \
 	fi

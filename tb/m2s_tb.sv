@@ -267,6 +267,7 @@ module m2s_tb;
   int rwd_wait_flits[PORTS];
   bit rwd_wait_passed[PORTS];
   int rwd_wait_longest[PORTS];
+  int rwd_wait_run_longest;
   bit rwd_owed_ok[PORTS];
 
   // Measurements
@@ -1223,7 +1224,8 @@ module m2s_tb;
   // never below the arbiter's own.
   localparam int RWD_HEADER_EDGES = 3;
   localparam int RWD_DATA_EDGES = 13;
-  localparam int RWD_WAIT_LIMIT = 16;
+  // Granted at least once every 16 flits: passed over in at most 15 in a row
+  localparam int RWD_WAIT_LIMIT = 15;
 
   function automatic bit rwd_ready_seen(int k);
     m2s_message message;
@@ -1265,6 +1267,9 @@ module m2s_tb;
         rwd_wait_flits[k]++;
         if (rwd_wait_flits[k] > rwd_wait_longest[k]) begin
           rwd_wait_longest[k] = rwd_wait_flits[k];
+        end
+        if (rwd_wait_flits[k] > rwd_wait_run_longest) begin
+          rwd_wait_run_longest = rwd_wait_flits[k];
         end
         if (rwd_wait_flits[k] > RWD_WAIT_LIMIT) begin
           fail($sformatf("port %0d: a ready RwD passed over in %0d flits", k, rwd_wait_flits[k]));
@@ -2493,18 +2498,110 @@ module m2s_tb;
     check_registers_at_rest();
   endtask
 
+  // A backlog of Req at port 0 and an RwD with its data behind a held credit, released with both classes' credits
+  // returned every cycle from the same edge. The 200 Req that follow last more than 16 flits in either mode, so an
+  // arbiter that grants one header a cycle starves the RwD if Req reach it every cycle. In this design they can't for
+  // long, because a port's Req credit loop from the egress to the scheduler and back is 11 edges for 10 queue entries.
+  // A port then takes at most 10 Req in any 11 cycles, and we check that the stream keeps close to that rate.
+  localparam int STREAM_REQ = 200;
+
+  task automatic run_req_stream(output int stream_beats);
+    int req_before;
+    int rwd_before;
+    int received_before;
+    int stream_end;
+    int streak;
+    int req_beats;
+    int window;
+    reg_write(req_limit_addr(0), 32'd4);
+    reg_write(rwd_limit_addr(0), 32'd1);
+    data_lag_min = 0;
+    data_lag_max = 0;
+    rwd_wait_longest[0] = 0;
+
+    // Both classes at their limits, credits held
+    req_before = dn_req_received[0];
+    rwd_before = dn_rwd_received[0];
+    dn_hold[0] = 1;
+    traffic_on = 1;
+    for (int i = 0; i < 4; i++) begin
+      queue_message(CLASS_REQ, address_in_window(0, 0));
+    end
+    queue_message(CLASS_RWD, address_in_window(0, 0));
+    wait_cycles(60);
+    if (dn_req_received[0] - req_before != 4 || dn_rwd_received[0] - rwd_before != 1) begin
+      fail("port 0 did not take its four Req and one RwD");
+    end
+
+    // Backlog in the egress and ingress queues
+    queue_message(CLASS_RWD, address_in_window(0, 0));
+    for (int i = 0; i < STREAM_REQ; i++) begin
+      queue_message(CLASS_REQ, address_in_window(0, 0));
+    end
+    wait_cycles(150);
+
+    // Release
+    dn_req_return_ready[0].delete();
+    dn_rwd_return_ready[0].delete();
+    dn_req_always[0] = 1;
+    dn_rwd_always[0] = 1;
+    dn_hold[0] = 0;
+    streak = 0;
+    stream_beats = 0;
+    req_beats = 0;
+    window = 0;
+    received_before = dn_req_received[0];
+    stream_end = received_before + STREAM_REQ;
+    while (dn_req_received[0] < stream_end && window < 2 * STREAM_REQ) begin
+      wait_cycles(1);
+      window++;
+      if (dn_req_received[0] != received_before) begin
+        req_beats++;
+        streak++;
+      end else begin
+        streak = 0;
+      end
+      if (streak > stream_beats) begin
+        stream_beats = streak;
+      end
+      received_before = dn_req_received[0];
+    end
+    $display("Req stream at port 0: Req in %0d of %0d beats, at most %0d in a row", req_beats, window, stream_beats);
+    if (req_beats * 100 < window * 85) begin
+      fail($sformatf("port 0: Req in only %0d of %0d beats of the stream", req_beats, window));
+    end
+
+    drain(400);
+    wait_cycles(10);
+    dn_req_always[0] = 0;
+    dn_rwd_always[0] = 0;
+    dn_req_returned[0] = dn_req_received[0];
+    dn_rwd_returned[0] = dn_rwd_received[0];
+    reg_check(req_out_addr(0));
+    reg_check(rwd_out_addr(0));
+  endtask
+
   // The reported case: Req offered every cycle while Req and RwD credits come back in the same cycles, every cycle or in
   // bursts. Each egress flit mode, both limits at 1 and at 63, and RwD data ahead of their headers at the egress (RwD
   // queued behind each other) or behind them (data late on the link). Six RwD in a row leave data owed near its bound,
-  // and the 48 Req behind them take the header slots while those data drain and for longer than 16 flits after.
+  // and the 48 Req behind them take the header slots while those data drain. Each mode ends with the longer Req stream
+  // of run_req_stream. +flits=68 or +flits=256 runs one egress flit mode only.
   task automatic run_rwd_wait();
     int longest;
     int longest_case;
     int case_number;
+    int stream_beats;
+    int flits_only;
+    if (!$value$plusargs("flits=%d", flits_only)) begin
+      flits_only = 0;
+    end
     case_number = 0;
     longest = 0;
     longest_case = -1;
     for (int mode = 0; mode < 2; mode++) begin
+      if (flits_only != 0 && flits_only != (mode == 1 ? 256 : 68)) begin
+        continue;
+      end
       core_reset_begin();
       wait_cycles(10);
       core_reset_end();
@@ -2566,14 +2663,24 @@ module m2s_tb;
           end
         end
       end
+
+      run_req_stream(stream_beats);
+      $display("case %0d: %0d-byte flits, limits Req 4 RwD 1, a Req backlog released with both credits: at most %0d Req in a row, longest RwD wait %0d flits",
+               case_number, mode == 1 ? 256 : 68, stream_beats, rwd_wait_longest[0]);
+      if (rwd_wait_longest[0] > longest) begin
+        longest = rwd_wait_longest[0];
+        longest_case = case_number;
+      end
+      case_number++;
     end
     $display("longest RwD wait %0d flits, case %0d", longest, longest_case);
-    if (longest < 2) begin
+    if (longest < 2 && flits_only != 256) begin
       fail("no case left an RwD waiting behind owed data");
     end
     data_lag_min = 0;
     data_lag_max = 0;
     check_registers_at_rest();
+    $display("FIGURE rwd_wait_flits %0d", rwd_wait_run_longest);
   endtask
 
   task automatic run_random();
@@ -2699,6 +2806,7 @@ module m2s_tb;
       dn_max_rwd_outstanding[k] = 0;
       rwd_wait_longest[k] = 0;
     end
+    rwd_wait_run_longest = 0;
     reset_credit_noise = 0;
     spurious_returns = 0;
     write_state = AXI_IDLE;
