@@ -184,6 +184,55 @@ outline and the late change, the locked limits and the measured figures of the f
        variant granting one header a cycle shows the bound of 16.
      - ``make model``; the bench's bound assertion in every run of both configurations
 
+Findings from the first full pass
+---------------------------------
+
+The first full pass (every level routed to GDS, sign-off runs S3 to S7, flat timing F1 and F2) was read against the
+limits. These findings changed the design or its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The die was 1.41 times as tall as wide, with the east port strip 9.61 um wide to reach a whole M7 period.
+     - serious
+     - Partitions taller at their ceilings, the egress 92.72 um wide, a 4 um east strip with one extra strap of each net.
+       The bump list is generated from the outline.
+     - the top's floorplan check (T13); ``make check-bumps``
+   * - C-2
+     - The top's drop was 4.65% against 2%, two thirds of it in the M8 and M9 mesh and a third in the partitions' M6 pins
+       as the check feeds them.
+     - serious
+     - Mesh of 2 um straps every 6 um; five M7 straps of each partition's own in every period; an extra pair in the spine.
+     - ir check on T12's layout with the new grid (trial, ``runs/top-grid.rst``)
+   * - C-3
+     - A via name defined by the top and by the partitions with different M5 pads was joined in the GDS merge, and V6
+       cuts stood 34 nm apart.
+     - serious
+     - A 0.078 um cut pitch on the M2 to M7 stacks, and the top's via names prefixed before streaming.
+     - kit deck on six windows (``runs/top-grid.rst``); the top's DRC check
+   * - C-4
+     - A clock leaf 136 um tall in the ingress (285 ps of clock slew) and 39 um across in the reshaped egress (65 ps).
+     - serious
+     - Leaves of 20 sinks within 30 um, unbalance ratio 0.8; clock wires cut at 30 um in the egress.
+     - S9 (clocks); the ingress's sign-off, not yet run
+   * - C-5
+     - Scan and lane copy wires of 125 to 200 um on one buffer broke the slew limit and scan ports' setup in ``func``.
+     - serious
+     - Every repair cuts wires at 100 um; each partition buffers its scan ports at the pins.
+     - S9; the top's and the ingress's sign-off, not yet run
+   * - C-6
+     - Utilization was judged after the tree, not on the routed partition.
+     - minor
+     - The floorplan check judges the database it is given, at most the target once rounded, with the other stages beside it.
+     - ``make check-floorplan-m2s_egress CHECK_STAGE=8_final``; ``make test-check-utilization``
+
 Review of the late change
 -------------------------
 

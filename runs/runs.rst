@@ -448,6 +448,127 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      -
      -
      - `top-signoff`_
+   * - E6
+     - ``m2s_egress``
+     - GDS, 92.72 x 61.29 um, leaf bounds, wire cut at 100 um, scan port buffers
+     - +116.7 (final)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 9,984, 743 hold buffers
+     - 54.2%
+     - `closure`_
+   * - S8
+     - ``m2s_egress``
+     - ``signoff run`` on E6, FAIL in clocks (slew 65.0 ps at TT) and record
+     - +115.9
+     - 
+     - +5.4
+     - 
+     - 0
+     - 9,984
+     - 54.2%
+     - `closure`_
+   * - E7
+     - ``m2s_egress``
+     - GDS, as E6 with clock wires cut at 30 um
+     - +120.2 (final)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881, 637 hold buffers
+     - 54.0%
+     - `closure`_
+   * - S9
+     - ``m2s_egress``
+     - ``signoff run --record`` on E7, SIGNOFF PASS
+     - +120.3
+     - 
+     - +3.8
+     - 
+     - 0
+     - 9,881
+     - 54.0%
+     - `closure`_
+   * - I6
+     - ``m2s_ingress``
+     - global route, 76.03 x 267.57 um, clock on M4 to M6; stopped in overflow after 50 minutes
+     - +10.7 (tree)
+     - 0
+     - +4.9 (FF, tree)
+     - not resolved
+     - not run
+     - 49,549, 3,679 hold buffers
+     - 51.2% (tree)
+     - `closure`_
+   * - I7
+     - ``m2s_ingress``
+     - global route, clock estimated at the routed layer mix and cut at 30 um; stopped in overflow
+     - -62.2 (tree)
+     - -1,010
+     - +5.6 (FF, tree)
+     - not resolved
+     - not run
+     - 50,093, 3,832 hold buffers
+     - 51.6% (tree)
+     - `closure`_
+   * - I8
+     - ``m2s_ingress``
+     - tree, no wider root wires, clock wire cut at 30 um; stopped
+     - -61.8 (tree)
+     - -1,161
+     - +4.7 (FF, tree)
+     - not run
+     - not run
+     - 50,374, 4,126 hold buffers
+     - 51.7% (tree)
+     - `closure`_
+   * - I9
+     - ``m2s_ingress``
+     - global route, no clock wire cut, clock on M2 to M6
+     - +10.7 (tree)
+     - 0
+     - +4.9 (FF, tree)
+     - 2,469 gcells (M3, M5)
+     - not run
+     - 49,549
+     - 51.2% (tree)
+     - `closure`_
+   * - I10
+     - ``m2s_ingress``
+     - global route, region adjustment of the middle rows
+     - +10.7 (tree)
+     - 0
+     - +4.9 (FF, tree)
+     - 41,440 gcells
+     - not run
+     - 49,549
+     - 51.2% (tree)
+     - `closure`_
+   * - I11
+     - ``m2s_ingress``
+     - global route, M3 and M5 at 15% reserve; repaired at global route
+     - -36.6 (global route)
+     - -9,814
+     - -6.6 against a 10 ps margin (FF)
+     - 0
+     - running
+     - about 50,300
+     - 
+     - `closure`_
+   * - T13
+     - ``m2s_port``
+     - trial route on E6 and I7's tree-stage views, new grid, 188.75 x 289.44 um
+     - +10.9 (tree)
+     - 0
+     - +8.8 (FF, tree)
+     - 0
+     - 109 markers after 30 rounds, still routing
+     - 11,673 own, 467 hold buffers
+     - 20.2% of the rows
+     - `closure`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -460,3 +581,6 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: top-routing.rst
 .. include:: ingress-closure.rst
 .. include:: top-signoff.rst
+.. include:: top-grid.rst
+.. include:: closure.rst
+.. include:: eco-function.rst
