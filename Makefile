@@ -30,6 +30,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/eco.mk
 include scripts/eco_unit.mk
+include flow/eco.mk
 include scripts/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -58,7 +59,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) fourstate test-fourstate
 	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan test-check-utilization check-bumps test-check-bumps
-	$(MAKE) eco-arbiter-unit test-eco-arbiter-unit
+	$(MAKE) eco-arbiter-unit test-eco-arbiter-unit test-eco-share
 
 # Legality of the placed partitions: placement, supplies and constraints
 check-place-%: place-%
@@ -82,6 +83,7 @@ test-check-place: place-m2s_ingress
 # Every level is built from this checkout to GDS, the partitions first, since the top reads their views. signoff runs
 # on each partition and then on the top, whose levels check reads the partitions' runs. The project's own checks run
 # on the final databases whatever the verdicts, and the target fails at the end if any step failed.
+# The late change starts from the signed-off egress, so it follows the frozen levels' runs.
 signoff:
 	$(MAKE) partitions-final
 	$(MAKE) final-m2s_port
@@ -89,6 +91,7 @@ signoff:
 	for level in m2s_ingress m2s_egress m2s_port; do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
+	$(MAKE) eco-rtl && $(MAKE) eco-m2s_egress && signoff run signoff/m2s_egress_eco.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

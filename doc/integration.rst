@@ -36,8 +36,9 @@ the outline and every pin as built.
 Supply and IR drop
 ------------------
 
-The block is fed on M9. The top's mesh has straps of each net every 8 um on M8 and M9, 1.6 um wide, and the abstract
-gives the ``VDD`` and ``VSS`` pins with those straps among their shapes. M8 and M9 carry nothing else.
+The block is fed on M9. The top's mesh has straps of each net every 6 um on M8 and M9, 2 um wide, and the abstract
+gives the ``VDD`` and ``VSS`` pins with those straps among their shapes. M8 and M9 carry nothing else. (The views
+written so far come from T12, whose mesh had 1.6 um straps every 8 um.)
 
 The IR figures assume bumps on a 50 um grid from (25, 25) um, with ``VDD`` and ``VSS`` alternating like a chequerboard.
 Each bump is modelled as feed points spread over its 16 um pad, on every M9 strap of its net under the pad, at three
@@ -198,7 +199,8 @@ any net in the reserved bands.
      - full die height
 
 Each band is therefore the last 3.2 um of its period (6.4 to 9.6 um, 16.0 to 19.2 um and so on), and the number of
-bands follows from the die's width. The T12 die, 196.47 um wide, has 20 bands, the last from 188.8 to 192.0 um.
+bands follows from the die's width. The die of 188.75 um has 19 bands, the last from 179.2 to 182.4 um, and the east
+port strip from 184.75 um lies clear of them. (T12, 196.47 um wide, had 20.)
 ``m2s_port/m2s_port_reservation.def`` in the hand-off folder gives the bands as DEF blockages on M7 over the die area,
 as the top's floorplan wrote them. ``make handoff`` checks that file against the bands in the final database before it
 copies it.

@@ -1,0 +1,41 @@
+// Frozen side of the changed-share test: an 8-bit register with load and hold, 19 logic cells
+module eco_share_case (clk, load, hold, d, q);
+  input clk;
+  input load;
+  input hold;
+  input [7:0] d;
+  output [7:0] q;
+  wire load_n;
+  wire keep;
+  wire take;
+  wire next_0;
+  wire next_1;
+  wire next_2;
+  wire next_3;
+  wire next_4;
+  wire next_5;
+  wire next_6;
+  wire next_7;
+
+  INVx1_ASAP7_75t_L u_load_n (.A(load), .Y(load_n));
+  AND2x2_ASAP7_75t_L u_keep (.A(load_n), .B(hold), .Y(keep));
+  NOR2x1_ASAP7_75t_L u_take (.A(load_n), .B(hold), .Y(take));
+  AO22x1_ASAP7_75t_L u_next_0 (.A1(d[0]), .A2(take), .B1(q[0]), .B2(keep), .Y(next_0));
+  AO22x1_ASAP7_75t_L u_next_1 (.A1(d[1]), .A2(take), .B1(q[1]), .B2(keep), .Y(next_1));
+  AO22x1_ASAP7_75t_L u_next_2 (.A1(d[2]), .A2(take), .B1(q[2]), .B2(keep), .Y(next_2));
+  AO22x1_ASAP7_75t_L u_next_3 (.A1(d[3]), .A2(take), .B1(q[3]), .B2(keep), .Y(next_3));
+  AO22x1_ASAP7_75t_L u_next_4 (.A1(d[4]), .A2(take), .B1(q[4]), .B2(keep), .Y(next_4));
+  AO22x1_ASAP7_75t_L u_next_5 (.A1(d[5]), .A2(take), .B1(q[5]), .B2(keep), .Y(next_5));
+  AO22x1_ASAP7_75t_L u_next_6 (.A1(d[6]), .A2(take), .B1(q[6]), .B2(keep), .Y(next_6));
+  AO22x1_ASAP7_75t_L u_next_7 (.A1(d[7]), .A2(take), .B1(q[7]), .B2(keep), .Y(next_7));
+  DFFHQNx1_ASAP7_75t_L q_reg_0 (.CLK(clk), .D(next_0), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_L q_reg_1 (.CLK(clk), .D(next_1), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_L q_reg_2 (.CLK(clk), .D(next_2), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_L q_reg_3 (.CLK(clk), .D(next_3), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_L q_reg_4 (.CLK(clk), .D(next_4), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_L q_reg_5 (.CLK(clk), .D(next_5), .QN(q[5]));
+  DFFHQNx1_ASAP7_75t_L q_reg_6 (.CLK(clk), .D(next_6), .QN(q[6]));
+  DFFHQNx1_ASAP7_75t_L q_reg_7 (.CLK(clk), .D(next_7), .QN(q[7]));
+  TAPCELL_ASAP7_75t_L tap_0 ();
+  FILLER_ASAP7_75t_L fill_0 ();
+endmodule
