@@ -569,6 +569,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 11,673 own, 467 hold buffers
      - 20.2% of the rows
      - `closure`_
+   * - X1
+     - ``m2s_egress`` (late change)
+     - ECO stage on E7: 48 new cells (29 spares), 346 nets routed again; 60 of 9,885 instances changed (0.61%)
+     - +91.4 (final)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 9,900, 638 hold buffers
+     - 54.1%
+     - `eco-egress`_
+   * - S10
+     - ``m2s_egress`` (late change)
+     - ``signoff run`` on X1 with the [frozen] table and the share and wait goals, FAIL only in record
+     - +91.4
+     - 
+     - +4.8
+     - 
+     - 0
+     - 9,900
+     - 54.1%
+     - `eco-egress`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -584,3 +606,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: top-grid.rst
 .. include:: closure.rst
 .. include:: eco-function.rst
+.. include:: eco-egress.rst

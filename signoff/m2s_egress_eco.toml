@@ -28,10 +28,10 @@ figure = "eco_cell_share_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
 
-# Longest wait of a ready RwD, in flits, over every bench run
+# Longest wait of a ready RwD, in flits passed over, over every bench run: granted at least once every 16 flits
 [[goal]]
 figure = "bench_max_rwd_wait_flits"
-max = 16
+max = 15
 
 # Modes: the SDC reads the mode's name and holds scan_en and test_mode by it
 [[mode]]

@@ -6,36 +6,42 @@ decodes each address against eight windows, translates it and queues it by class
 to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
 edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
 
-![The top level routed with the partitions in place (T12)](runs/images/m2s_port_route.png)
+![The top level on the reshaped outline after its clock tree, with the M7 bands over the partitions (T13, a trial on the ingress's tree-stage views)](runs/images/m2s_port_cts.png)
 
-The RTL is frozen at commit d72e303 (see below). Figures are from the runs recorded in `runs/`, made with the flow of the
-commit that carries this README, with two exceptions: the ingress is I4, which predates the stitching stage's scan hop
-buffers, and the top's sign-off runs (S6 on T11, S7 on T12) read the bump list of the first outline, which the
-configuration has since widened to the whole die (the IR figure below comes from a run of that check alone). The design is not signed
-off: the egress passes sign-off, and the ingress and the top fail it on the items listed in `signoff/pending`.
+The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
+outline was reshaped to the ceilings that the limits now hold (188.75 x 289.44 um, 1.53 times as tall as wide), so every
+level has been rebuilt since the first full pass. Figures below name their run; the flow is that of the commit that carries
+this README, except where a run record says which setting a run predates. **The design is not signed off.** The egress
+passes sign-off on the new outline (S9). The ingress on the new outline has routed globally without overflow (I11) but has
+had no sign-off run yet, and the top has been routed only as a trial on the ingress's tree-stage views (T13), so the top's
+and the ingress's sign-off figures below are still those of the first full pass (S5, S7 on the old outline), and are marked.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +105.9 ps, ingress -55.4 ps (78 endpoints), top -11.0 ps on a scan port in `func` | S3, S4, S7 |
-| hold | 8 ps uncertainty | sign-off hold WNS: egress +7.9 ps, ingress +2.5 ps, top -1.0 ps (FF, one scan input) | S3, S4, S7 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +120.3 ps; ingress -43.2 ps (old outline, S5; the reshaped I11 reads -36.6 ps at global route, not signed off); top -11.0 ps on a scan port in `func` (old outline, S7) | S9, S5, I11, S7 |
+| hold | 8 ps uncertainty | sign-off hold WNS: egress +3.8 ps at FF; ingress +2.5 ps (S5); top -1.0 ps at FF on one scan input (S7) | S9, S5, S7 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
-| sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` (B3) |
-| sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` (B3) |
-| SLVT share | at most 28% of cells | egress 16.8%, ingress 19.5%, top 15.4% (routed) | E5, I4, T12 |
-| utilization | 52% ingress, 54% egress | ingress 49.0% placed, 52.3% after the tree, 53.1% routed; egress 51.8% placed, 55.7% routed | I4, E5 |
+| sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
+| sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
+| longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, `make model` |
+| SLVT share | at most 28% of cells | egress 17.0% routed; ingress 17.5% after the tree; top 24.2% after the tree | E7, I11, T13 |
+| utilization | 52% ingress, 54% egress, routed | egress 54.0% routed; ingress 47.4% placed, 51.2% after the tree, routed figure not yet measured | E7, I11 |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | floorplan |
+| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T13 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
-| outline | about 1.5 times as tall as wide | 196.47 x 276.48 um (1.41) | T12 |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| cells (estimates) | ingress 21,000, egress 19,000, top 13,000 | routed: ingress 48,783, egress 10,029, top 13,167 | I4, E5, T12 |
-| scan | chains of at most 800 flops, balanced within 10% | ingress 12 of 779-780, egress 6 of 509-510, top 4 of 327-328; all flushed in the shift simulation on the routed databases (T12 for the top) | `make scan-shift` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress and ingress pass sign-off's ir check at 1% (estimates: SRAM power as stated); top 4.65% VDD, 4.48% VSS | S3, S4, ir check on T12 |
-| power | | egress 30.8 mW, ingress 108.9 mW, top with all partitions 238.6 mW (estimates, TT, bench workload) | S3, S4, S6 |
-| flat timing | no negative slack | setup -189.0 ps at SS on scan inputs in `func`, -44.6 ps inside the ingress; hold -15.5 ps at FF into an egress | F2 |
-| sign-off | SIGNOFF PASS at every level | egress PASS; ingress FAIL (slack, clock slew and port skew, slew, one port buffer); top FAIL (DRC, IR drop, slack, clock slew, slew, levels) | S3, S4, S7 |
+| hold buffers | as few as skew allows | egress 637 routed (835 at freeze); ingress 3,679 after the tree (2,477 in I4); top 467 after the tree (1,906 in T12) | E7, I11, T13 |
+| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, flushed on E7; ingress 12 of 779-780 and top 4 of 327-328, flushed on the old outline | `make scan-shift` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88% (estimate: SRAM power as stated); ingress 0.85% (S5, old outline); top 1.89% VDD and 2.02% VSS with the new grid on T12 (trial), 4.65% and 4.48% before | S9, S5, `runs/top-grid.rst` |
+| power | | egress 30.8 mW (estimate, TT, bench workload) | S9 |
+| flat timing | no negative slack | not yet run on the reshaped levels; on the old outline -189.0 ps setup on scan inputs in `func` and -15.5 ps hold at FF | F2 |
+| late change | at most 3% of the egress's instances | 60 of 9,885 instances (0.61%): 27 added, 8 removed, 25 rewired; setup +91.4 ps, hold +4.8 ps at FF after it, no route marker | ECO on E7 (`runs/eco-egress.rst`) |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S9); changed egress passes every check but `record` before its figures were recorded (S10, S11 records them); ingress and top not yet run on the new outline (FAIL on the old one, S5 and S7) | S9, S10, S5, S7 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
-estimate.
+estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
+for a 32x46).
 
 ## RTL freeze
 
@@ -50,32 +56,37 @@ failing test. Coverage (100% of lines, 99.5% of branches) runs in CI from here o
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the two protocol models, the full-size RTL of all three levels
-with 28 SRAMs, the self-checking bench (eleven runs, every output checked against a reference model), the four bench
-figures at their goals, coverage and mutants in signoff and coverage in CI. Every level is routed to GDS: the egress
-(signed off, `runs/egress-signoff.rst`), the ingress with no detailed-route violation (`runs/ingress-routing.rst`), and
-the top with none in T12 (`runs/top-routing.rst`). Every level has had a sign-off run, and flat timing has run on the
-routed databases (`runs/top-signoff.rst`). The scan shift simulation flushes every chain of every level. `make signoff`
-rebuilds every level and runs the command and the project's checks.
+Closed: the specification and interface, the review tables (the plan's, the outline's at RTL freeze and the late
+change's), the protocol models with the late change's arbiter runs, the full-size RTL of all three levels with 28
+SRAMs, the self-checking bench (twelve runs, every output checked against a reference model, the RwD wait bound asserted
+in every run), the bench figures at their goals, coverage and mutants in sign-off and CI. The outline meets its
+ceilings and its ratio. The egress on the new outline signs off (S9, `runs/closure.rst`). The late change is a patch in
+`eco/` with a unit test of its forced grant, and the hand-off target writes every level's views.
 
-Open:
-- The ingress misses setup by 55.4 ps at SS on 78 endpoints with its extracted parasitics, its clock slew reaches 285 ps
-  at TT on seven pins, its port registers are up to 69 ps apart, and 18 pins exceed the slew limit at SS. A trial (I5,
-  `runs/ingress-closure.rst`) closed its output miss and its missing scan port buffer through the stitching stage,
-  which the flow now has, while its other changes made setup, clock slew and port skew worse and were left out. An ECO
-  round on the routed database did not run through (`runs/ingress-routing.rst`).
-- At the top, the supply stacks from M2 to M7 break two DRC rules (M5 may not bend, V6 spacing) 10,892 times, and the
-  static drop reaches 4.7% inside the northern egresses, against 2%. Its clock slew (184 ps at TT) and 60 slews at SS,
-  mostly on the long scan wires to the northern egress, miss. Its setup misses are scan ports in `func`; flat timing
-  adds the ingress's own misses and 15.5 ps of hold at FF into one egress.
-- The ingress is more than twice its cell estimate, and both partitions end above their utilization targets once hold
-  buffers and repairs are in. The outline is 1.41 times as tall as wide.
+Open, each in `signoff/pending` with its figure:
+- The ingress on the new outline (I11) routed globally without overflow once M3 and M5 kept 15% of their tracks in
+  reserve, after four runs that did not (`runs/closure.rst`). It reads -36.6 ps of setup at global route on the register
+  read path, whose capture registers are clocked about 160 ps before the ports' mean. Its detailed route, final stage and
+  sign-off have not run in this state of the repository.
+- The top has been routed only as a trial (T13) on the ingress's tree-stage views; its sign-off figures are still those of
+  the old outline (S7). Its new grid brings the static drop to 1.89% on VDD and 2.02% on VSS on T12's layout (trial),
+  against 2%, and the cut pitch and via names that caused its DRC misses are in the flow but not yet checked on a
+  whole-die run.
+- Flat timing and the shift simulation of the ingress and the top have not run on the new outline.
+- The late change has run as an ECO on the signed-off egress (E7). Its sign-off configuration holds the same limits,
+  the frozen boundary and its two goals, and passes every check but `record` (S10). The project's shift simulation
+  finds one of its six chains broken and another 7 flops longer than its report (`runs/eco-egress.rst`). The top has
+  not been rebuilt on the changed egress, and flat timing has not run on either configuration, so no release is made.
+- The ingress is more than twice its cell estimate, and its hold buffers rose from 2,477 to 3,679 with the bounded clock
+  leaves.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the pipeline, rates, memories, clocks and resets, and the floorplan.
 - `doc/interface.rst`: ports, message formats, registers, and what happens where requests meet.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/integration.rst`: notes for switch integration: placement, supply and bumps, clocks, resets, budgets, the M7
+  reservation, scan, and which figures are estimates.
 - `runs/`: the run table, a record of each run that decided something, and layout pictures.
 
 ## Tools
@@ -92,13 +103,17 @@ as signed off. The protocol models need Debian's `rumur`.
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | signoff's lock, design and bench checks on the top |
 | `make function` | the same with mutants and coverage |
-| `make model` | the two Murphi protocol models (outside CI, about four minutes) |
+| `make model` | the Murphi protocol models, with the late change's arbiter runs (outside CI, about six minutes) |
 | `make partitions` | both partitions through placement |
 | `make partitions-final` | both partitions to their final databases, netlists and GDS |
 | `make place-m2s_port`, `make final-m2s_port` | the top through placement, or to its final database and merged GDS, on the partitions' views |
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
 | `make signoff` | every level from this checkout to GDS, `signoff run` on each, then the project's own checks (hours) |
-| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share` | the project's own checks |
+| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps` | the project's own checks |
+| `make bumps` | the top's bump list for sign-off, from its outline |
+| `make eco-rtl`, `make eco-bench`, `make eco-arbiter-unit` | the late change's patched RTL, its bench run and the unit test of its forced grant |
+| `make -f flow/eco.mk eco-m2s_egress` | the late change as an ECO on the routed, signed-off egress |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level, the partition port table and the M7 reservation, in `build/handoff/` |
 
 Built files go to `build/`, which may be a link to a cache folder.
