@@ -228,3 +228,7 @@ Chain 1 carries the 7 new flops, and the stage writes no new chain report, so it
 the report. Chain 2 is broken, and its cause has not been traced yet. The new registers were taken from spare scan
 flops, which the stitching stage had put on the chains, so those links are the first place to look. Sign-off does not
 trace chains, so neither miss shows there. Both stay open.
+
+A run with ``--record`` (S11) then gave SIGNOFF PASS on the changed egress: 29 checks passed, frozen among them with the
+ports, pins, pin order and outline of the start, and both goals (the share of added, removed and resized cells 0.35%,
+the longest RwD wait 6 passed-over flits against 15).

@@ -591,6 +591,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 9,900
      - 54.1%
      - `eco-egress`_
+   * - S11
+     - ``m2s_egress`` (late change)
+     - ``signoff run --record`` on X1, SIGNOFF PASS
+     - +91.4
+     -
+     - +4.8
+     -
+     - 0
+     - 9,900
+     - 54.1%
+     - `eco-egress`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

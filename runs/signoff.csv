@@ -17,6 +17,25 @@ m2s_egress,setup_slack_ns,0.120305
 m2s_egress,synth_cells,8595
 m2s_egress,timed_endpoints,13439
 m2s_egress,wire_length_um,106670
+m2s_egress_eco,bench_credit_latency_cycles,2
+m2s_egress_eco,bench_cycles,5127
+m2s_egress_eco,bench_egress_slot_rate,2
+m2s_egress_eco,bench_ingress_slot_rate,4
+m2s_egress_eco,bench_read_latency_cycles,13
+m2s_egress_eco,bench_rwd_wait_flits,6
+m2s_egress_eco,cell_area_um2,1916.02
+m2s_egress_eco,core_area_um2,5354.69
+m2s_egress_eco,die_area_um2,5682.69
+m2s_egress_eco,eco_cell_share_pct,0.354215
+m2s_egress_eco,excepted_endpoints,0
+m2s_egress_eco,exceptions,1
+m2s_egress_eco,hold_slack_ns,0.004809
+m2s_egress_eco,period_ns,1
+m2s_egress_eco,power_mw,30.8736
+m2s_egress_eco,setup_slack_ns,0.091405
+m2s_egress_eco,synth_cells,8347
+m2s_egress_eco,timed_endpoints,13453
+m2s_egress_eco,wire_length_um,108087
 m2s_ingress,bench_credit_latency_cycles,2
 m2s_ingress,bench_cycles,5127
 m2s_ingress,bench_egress_slot_rate,2

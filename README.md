@@ -12,7 +12,7 @@ The RTL is frozen at commit d72e303, and the late arbitration change is a patch 
 outline was reshaped to the ceilings that the limits now hold (188.75 x 289.44 um, 1.53 times as tall as wide), so every
 level has been rebuilt since the first full pass. Figures below name their run; the flow is that of the commit that carries
 this README, except where a run record says which setting a run predates. **The design is not signed off.** The egress
-passes sign-off on the new outline (S9). The ingress on the new outline has routed globally without overflow (I11) but has
+passes sign-off on the new outline (S9), and so does the changed egress of the late change (S11). The ingress on the new outline has routed globally without overflow (I11) but has
 had no sign-off run yet, and the top has been routed only as a trial on the ingress's tree-stage views (T13), so the top's
 and the ingress's sign-off figures below are still those of the first full pass (S5, S7 on the old outline), and are marked.
 
@@ -37,7 +37,7 @@ and the ingress's sign-off figures below are still those of the first full pass 
 | power | | egress 30.8 mW (estimate, TT, bench workload) | S9 |
 | flat timing | no negative slack | not yet run on the reshaped levels; on the old outline -189.0 ps setup on scan inputs in `func` and -15.5 ps hold at FF | F2 |
 | late change | at most 3% of the egress's instances | 60 of 9,885 instances (0.61%): 27 added, 8 removed, 25 rewired; setup +91.4 ps, hold +4.8 ps at FF after it, no route marker | ECO on E7 (`runs/eco-egress.rst`) |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S9); changed egress passes every check but `record` before its figures were recorded (S10, S11 records them); ingress and top not yet run on the new outline (FAIL on the old one, S5 and S7) | S9, S10, S5, S7 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S9); changed egress PASS (S11, with the [frozen] boundary and its share and wait goals); ingress and top not yet run on the new outline (FAIL on the old one, S5 and S7) | S9, S11, S5, S7 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -74,7 +74,7 @@ Open, each in `signoff/pending` with its figure:
   whole-die run.
 - Flat timing and the shift simulation of the ingress and the top have not run on the new outline.
 - The late change has run as an ECO on the signed-off egress (E7). Its sign-off configuration holds the same limits,
-  the frozen boundary and its two goals, and passes every check but `record` (S10). The project's shift simulation
+  the frozen boundary and its two goals, and gives SIGNOFF PASS (S11). The project's shift simulation
   finds one of its six chains broken and another 7 flops longer than its report (`runs/eco-egress.rst`). The top has
   not been rebuilt on the changed egress, and flat timing has not run on either configuration, so no release is made.
 - The ingress is more than twice its cell estimate, and its hold buffers rose from 2,477 to 3,679 with the bounded clock
