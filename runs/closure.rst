@@ -185,3 +185,18 @@ against Liberty's 320, a leaf that the 30 um wire cut, which the top does not ye
 Detailed routing went from 6,402 markers in the first round to 31 after round 20, and rerouting the nets in those markers
 (the station at door 0) took it back to 272, falling again to 109 after ten more rounds, where this record was written
 with the run still going. The top's stream step and its sign-off need the partitions' GDS, so neither ran on T13.
+
+I11 then routed with no detailed-route marker (round 9). Its route-stage reports, on extracted parasitics::
+
+   utilization 53.3%
+   hold buffers 5742
+   mode func, slow corner: setup WNS -77.6 ps, TNS -8659.9 ps; hold WNS -23.5 ps, TNS -423.4 ps
+   mode func, fast corner: setup WNS 105.1 ps, TNS 0.0 ps; hold WNS -21.1 ps, TNS -194.7 ps
+
+The worst paths are a window's control register into the request decoder (-77.6 ps), the register read path from
+``csr_addr`` (-61.3 ps) and a lane register to ``door3_lane_data`` (-63.6 ps). The clock root buffer's input sees 381 ps
+of slew. Between the tree and the route the hold buffers went from 3,679 to 5,742, and the route stage's line
+"10080 places with overflow" is read from a congestion report left by I10, since a global route without overflow
+writes none. So the reshaped ingress routes, but its tree still moves too much in routing, and the three misses that
+the first full pass had (setup, clock slew, port skew) stand after three different attempts at the tree (leaf bounds,
+an estimate from the routed layer mix, wire cuts). Its final stage and sign-off had not run when this was written.
