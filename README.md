@@ -8,30 +8,31 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 ![The top level on the reshaped outline after its clock tree, with the M7 bands over the partitions (T13, a trial on the ingress's tree-stage views)](runs/images/m2s_port_cts.png)
 
-The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
-outline was reshaped to the ceilings that the limits now hold (188.75 x 289.44 um, 1.53 times as tall as wide), so every
-level has been rebuilt since the first full pass. Figures below name their run; the flow is that of the commit that carries
+The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The outline
+was reshaped to the ceilings that the limits now hold (188.75 x 289.44 um, 1.53 times as tall as wide), so every level
+has been rebuilt since the first full pass. Figures below name their run; the flow is that of the commit that carries
 this README, except where a run record says which setting a run predates. **The design is not signed off.** The egress
-passes sign-off on the new outline (S9), and so does the changed egress of the late change (S11). The ingress on the new outline has routed globally without overflow (I11) but has
-had no sign-off run yet, and the top has been routed only as a trial on the ingress's tree-stage views (T13), so the top's
-and the ingress's sign-off figures below are still those of the first full pass (S5, S7 on the old outline), and are marked.
+passes sign-off on the new outline (S9), and so does the changed egress of the late change (S11). The ingress on the new
+outline has routed with no marker (I11) but misses timing and has had no sign-off run yet, and the top has been routed
+only as a trial on the ingress's tree-stage views (T13), so the top's and the ingress's sign-off figures below are still
+those of the first full pass (S5, S7 on the old outline), and are marked.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +120.3 ps; ingress -43.2 ps (old outline, S5; the reshaped I11 reads -36.6 ps at global route, not signed off); top -11.0 ps on a scan port in `func` (old outline, S7) | S9, S5, I11, S7 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | sign-off setup WNS at SS: egress +120.3 ps; ingress -43.2 ps (old outline, S5; the reshaped I11 reads -77.6 ps on its extracted route, not signed off); top -11.0 ps on a scan port in `func` (old outline, S7) | S9, S5, I11, S7 |
 | hold | 8 ps uncertainty | sign-off hold WNS: egress +3.8 ps at FF; ingress +2.5 ps (S5); top -1.0 ps at FF on one scan input (S7) | S9, S5, S7 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
 | longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, `make model` |
-| SLVT share | at most 28% of cells | egress 17.0% routed; ingress 17.5% after the tree; top 24.2% after the tree | E7, I11, T13 |
-| utilization | 52% ingress, 54% egress, routed | egress 54.0% routed; ingress 47.4% placed, 51.2% after the tree, routed figure not yet measured | E7, I11 |
+| SLVT share | at most 28% of cells | egress 17.0% routed; ingress 18.8% routed; top 24.2% after the tree | E7, I11, T13 |
+| utilization | 52% ingress, 54% egress, routed | egress 54.0% routed; ingress 47.4% placed, 51.2% after the tree, 53.3% routed | E7, I11 |
 | die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | floorplan |
 | outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T13 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637 routed (835 at freeze); ingress 3,679 after the tree (2,477 in I4); top 467 after the tree (1,906 in T12) | E7, I11, T13 |
+| hold buffers | as few as skew allows | egress 637 routed (835 at freeze); ingress 5,742 routed (3,489 in I4); top 467 after the tree (1,906 in T12) | E7, I11, T13 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, flushed on E7; ingress 12 of 779-780 and top 4 of 327-328, flushed on the old outline | `make scan-shift` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88% (estimate: SRAM power as stated); ingress 0.85% (S5, old outline); top 1.89% VDD and 2.02% VSS with the new grid on T12 (trial), 4.65% and 4.48% before | S9, S5, `runs/top-grid.rst` |
 | power | | egress 30.8 mW (estimate, TT, bench workload) | S9 |
@@ -64,10 +65,10 @@ ceilings and its ratio. The egress on the new outline signs off (S9, `runs/closu
 `eco/` with a unit test of its forced grant, and the hand-off target writes every level's views.
 
 Open, each in `signoff/pending` with its figure:
-- The ingress on the new outline (I11) routed globally without overflow once M3 and M5 kept 15% of their tracks in
-  reserve, after four runs that did not (`runs/closure.rst`). It reads -36.6 ps of setup at global route on the register
-  read path, whose capture registers are clocked about 160 ps before the ports' mean. Its detailed route, final stage and
-  sign-off have not run in this state of the repository.
+- The ingress on the new outline (I11) routed without overflow or marker once M3 and M5 kept 15% of their tracks in
+  reserve, after four runs that did not (`runs/closure.rst`). On its extracted route it misses setup by 77.6 ps and hold
+  by 23.5 ps, with 5,742 hold buffers and 53.3% utilization, because its clock tree still moves in routing. Its final
+  stage and sign-off have not run.
 - The top has been routed only as a trial (T13) on the ingress's tree-stage views; its sign-off figures are still those of
   the old outline (S7). Its new grid brings the static drop to 1.89% on VDD and 2.02% on VSS on T12's layout (trial),
   against 2%, and the cut pitch and via names that caused its DRC misses are in the flow but not yet checked on a
@@ -77,8 +78,7 @@ Open, each in `signoff/pending` with its figure:
   the frozen boundary and its two goals, and gives SIGNOFF PASS (S11). The project's shift simulation
   finds one of its six chains broken and another 7 flops longer than its report (`runs/eco-egress.rst`). The top has
   not been rebuilt on the changed egress, and flat timing has not run on either configuration, so no release is made.
-- The ingress is more than twice its cell estimate, and its hold buffers rose from 2,477 to 3,679 with the bounded clock
-  leaves.
+- The ingress is more than twice its cell estimate, and its hold buffers rose from 3,489 (I4) to 5,742 (I11).
 
 ## Documents
 
