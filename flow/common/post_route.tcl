@@ -191,6 +191,14 @@ proc swap_failing_paths {rounds} {
                 set master [[$db_inst getMaster] getName]
                 if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master] || [$db_inst isDoNotTouch] ||
                     [string match clk* [$db_inst getName]]} continue
+                # The expanded path starts at the clock port, and a faster launch clock costs hold elsewhere
+                set clock_cell 0
+                foreach iterm [$db_inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set clock_cell 1
+                    }
+                }
+                if {$clock_cell} continue
                 set twin [flavour_twin $master SL]
                 if {$twin eq "NULL"} continue
                 $db_inst swapMaster $twin

@@ -103,3 +103,15 @@ proc before_clock_tree {} {
     global_connect
     detailed_placement
 }
+
+# Wide leaves split once the tree is built
+# The builder bounds its clusters to 30 um, yet it spread the drop address registers' leaf over 85 um (I14), and the
+# leaf's far pins saw 125.7 ps of clock slew at TT against 60. Once the tree is built, each leaf whose sinks span more
+# than 50 um (width plus height) is cut into groups, each on a copy of the leaf buffer fed from the buffer's input.
+# The same split after routing removed the miss on I12 (I13c). The stage's detailed placement then legalizes the copies.
+source $repository/flow/common/post_route.tcl
+rename clock_tree_synthesis build_clock_tree
+proc clock_tree_synthesis {args} {
+    build_clock_tree {*}$args
+    split_wide_leaves 50
+}

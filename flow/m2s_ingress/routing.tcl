@@ -12,3 +12,9 @@ set_global_routing_layer_adjustment M5 0.15
 # had reached its 9,000 flops (I4). With the reshaped outline and the bounded clock leaves, 1,067 clock nets held on
 # M4 to M6 kept global routing in overflow for over 50 minutes (I6), so global routing may use every layer for them.
 set_routing_layers -signal M2-M6 -clock M2-M6
+
+# Slew limit for the stage's repair
+# Extracted, a select net of the RwD skid (49 loads over 50 um, BUFx10) read 432 ps at SS, where the estimates had
+# kept it under the repair's 272 ps (I14). The stage repairs to 250 ps, 212 ps with its margin, which took in 140 pins
+# of I14 by placement estimates. Sign-off holds the library's 320 ps.
+set_max_transition 250 [current_design]
