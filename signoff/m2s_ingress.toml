@@ -55,12 +55,17 @@ name = ["rst_sync_n", "port_enable"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 
-# Scan ports carry no traffic in func and are timed at clk there, half a cycle each side as at the top
+# Scan ports carry no traffic in func and are timed at clk there, as at the top. The scan outputs face the top's
+# ports, so they take the top's budget plus 60 ps for its port buffer and wire.
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
 
 # Every port, scan shift
 [[timing.port]]

@@ -86,6 +86,8 @@ if {$mode eq "shift"} {
     }
     set_input_delay {*}$outside -max 500 [get_ports scan_in*]
     set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-    set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+    # The scan outputs go straight to the top's ports on the south edge, so the top's port buffer and wire come on
+    # top of its 500 ps. At 500 ps here, with no room for them, scan_out[15] missed by 34 ps at the top (S26).
+    set_output_delay {*}$outside -max 560 [get_ports scan_out*]
     set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }

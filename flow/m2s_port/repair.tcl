@@ -236,6 +236,78 @@ repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
 swap_failing_paths 10
+
+# Repeaters on long output wires
+# The scan outputs of the ingress and the northern egresses run 200 um and more down the spine to the south edge on
+# three buffers, and stayed 30 ps short of their 500 ps budget after sizing and swaps (S24, S26). The partition pin
+# drove 74 um of the top's wire, which took its output slew to 104 ps and its clock-to-output to 504 ps in the
+# egress's view. A failing output's path gets a repeater 2 um from each partition pin that drives it, and each of its
+# wires longer than 60 um is cut into pieces of at most 50 um. Repeaters stand along the wire's L, first along the
+# driver's column, then along the load's row.
+proc pin_point {pin} {
+    if {[$pin is_top_level_port]} {
+        set box [[sta::sta_to_db_port [$pin port]] getBBox]
+        return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    lassign [pin_xy [sta::sta_to_db_pin $pin]] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc point_along {from to distance} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set rise [expr {abs($y1 - $y0)}]
+    if {$distance <= $rise} {
+        return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+    }
+    set run [expr {$distance - $rise}]
+    return [list [expr {$x0 + ($x1 > $x0 ? $run : -$run)}] $y1]
+}
+
+set repeaters 0
+set failing_outputs [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0.0 -to [all_outputs]]
+foreach path_end $failing_outputs {
+    set pins [lreverse [[$path_end path] pins]]
+    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+        set driver [lindex $pins $index]
+        set load [lindex $pins [expr {$index + 1}]]
+        if {[$driver is_top_level_port] || ![$driver is_driver] || ![$load is_load]} continue
+        set net [$driver net]
+        if {$net eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+            [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+            [llength [get_ports -quiet -of_objects $net]] != 1} continue
+        set from [pin_point $driver]
+        set to [pin_point $load]
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set cuts {}
+        if {[[[sta::sta_to_db_inst [$driver instance]] getMaster] getType] eq "BLOCK" && $length > 40.0} {
+            lappend cuts 2.0
+        }
+        if {$length > 60.0} {
+            set pieces [expr {int(ceil($length / 50.0))}]
+            for {set piece 1} {$piece < $pieces} {incr piece} {
+                lappend cuts [expr {$length * $piece / $pieces}]
+            }
+        }
+        if {![llength $cuts]} continue
+        set net_name [get_full_name $net]
+        set target [get_full_name $load]
+        foreach cut [lsort -real -decreasing $cuts] {
+            # The buffer and net names get a number appended
+            set inserted [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $target] \
+                -location [point_along $from $to $cut] -buffer_name output_repeater -net_name output_repeater]
+            set target [get_full_name $inserted]/A
+            incr repeaters
+        }
+        puts [format "repair: %.0f um from %s to %s, repeaters at %s um" $length [get_full_name $driver] \
+            [get_full_name $load] [join [lmap cut [lsort -real $cuts] {format %.0f $cut}] {, }]]
+    }
+}
+puts "repair: $repeaters repeaters on [llength $failing_outputs] failing outputs"
+report_corner_slacks "repeaters placed, estimated"
+
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 legalize_changed $before -max_displacement $legal_displacement
 global_connect
