@@ -92,7 +92,13 @@ if {[lindex [split $stage _] 0] >= 6} {
         }
     }
     puts $report "global route: overflow $overflow after repair"
-    puts $report "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $stage_dir/6_route.drc.rpt]] violations"
+    # The repair stage routes its changed nets again and writes the markers that are left
+    set drc_report $stage_dir/6_repair.drc.rpt
+    if {$stage eq "6_route"} {
+        set drc_report $stage_dir/6_route.drc.rpt
+    }
+    puts $report "detailed route: [regexp -all -line {^\s*violation type:} [exec cat $drc_report]] violations\
+        ([file tail $drc_report])"
 }
 close $report
 puts [exec cat $stage_dir/$stage.$mode.rpt]
