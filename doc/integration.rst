@@ -153,8 +153,9 @@ orders counted south to north on the west and east edges and west to east on the
      - in 460, out 610
    * - ``m2s_ingress``
      - east
-     - for each door K from the south: ``doorK_lane_type``, ``doorK_lane_hit``, ``doorK_lane_data`` (524 pins), then
-       ``egr_crd_req[K]`` and ``egr_crd_rwd[K]``
+     - for each door K from the south: ``doorK_lane_data`` bit by bit (lanes 0 to 3 of bit 0, then of bit 1, up to
+       bit 127), with ``doorK_lane_type`` and ``doorK_lane_hit`` between bits 63 and 64, then ``egr_crd_req[K]`` and
+       ``egr_crd_rwd[K]``
      - M4, M6
      - out 500, in 500
    * - ``m2s_ingress``
@@ -162,7 +163,7 @@ orders counted south to north on the west and east edges and west to east on the
      - ``deq_*`` and ``drop_*`` (29 pins) at the west end, ``clk``, ``rst_sync_n``, ``port_enable``, ``csr_*`` (77
        pins), ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - M5
-     - 500, ``rst_sync_n`` and ``port_enable`` 400
+     - 500, ``rst_sync_n`` and ``port_enable`` 400, ``scan_out`` 560
    * - ``m2s_egress``
      - west
      - ``rst_sync_n``, ``port_enable``, ``csr_*`` (73 pins), scan ports (14 pins), ``clk``, ``in_type``, ``in_data``

@@ -148,7 +148,12 @@ headers first and then each line as two pairs reached only 3.58 to 3.78 slots a 
 
 **Lanes.** The lane register drives four copies of its lanes, one out of the ingress's east edge opposite each egress door,
 on repeated wiring inside the ingress. The spine has no room for a vertical broadcast of 528 bits, so lanes cross it sideways
-only.
+only. At each door the lanes leave bit by bit: the four lanes' bit B stand side by side, in bit order from the door's
+foot, with the slot types and hits at the middle and the two credit returns at the top. The station's two multiplexers
+for bit B then sit beside those four pins, and only their outputs run along the spine, to the egress's ``in_data[B]`` on
+the lower half of its west edge and ``in_data[128+B]`` on the upper half, 21.5 um apart. Lane by lane, each lane taking
+a quarter of the door, every lane net spanned 20 um or more of the spine, and door 0, where the register bus and read
+data run as well, filled M3 and M5 to 82% and kept its routing markers.
 
 Top
 ---
@@ -535,7 +540,10 @@ The partitions' port budgets come from the top's. Where a partition port faces a
 wire across the 4 um port strip are added to the outside delay (34 to 53 ps measured at placement, taken as 60 ps). Where
 a partition port faces a register in the top (a crossbar station, the credit merge, the register hub), the cycle is split
 evenly, 500 ps on each side. One egress budget serves all four placements, because every egress sits the same distance from
-its station and its port strip.
+its station and its port strip. The scan ports are timed at ``clk`` in ``func`` too. The ingress's scan outputs face the
+top's ports on the south edge and follow the rule for such ports. The egress's keep the 500 ps of their signed-off
+constraints, and the top puts a repeater beside each egress scan output that fails, because those pins are 200 um and
+more from the south edge.
 
 .. list-table:: Partition budgets in ``func`` (max delay outside the partition, from the mean clock arrival)
    :header-rows: 1
@@ -567,6 +575,9 @@ its station and its port strip.
    * - reset, re-timed in the top
      - ``rst_sync_n``
      - 400
+   * - ``scan_out`` output 500 ps in ``func``
+     - ingress ``scan_out*``
+     - 560
    * - scan shift, 4 ns of 10 ns
      - every port in ``shift``
      - 4,000

@@ -28,3 +28,24 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# Mean clock arrival at the registers
+# The top balances each partition's branch to this figure. The view's min_clock_tree_path and max_clock_tree_path give
+# the earliest and the latest register, and most registers lie near the latest: tuned to the middle of the two, the
+# egresses' registers came 60 to 80 ps after the top's at SS (F7).
+worst_slack -max
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL"} {
+            lappend arrivals [expr {[$path arrival] * 1e12}]
+        }
+    }
+}
+if {![llength $arrivals]} {
+    error "views: no clock arrival at the registers of $level"
+}
+set channel [open $views/${level}_$corner.insertion w]
+puts $channel [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $channel

@@ -84,25 +84,14 @@ proc register_arrival {clock} {
     return [mean $arrivals]
 }
 
-# A partition's registers are clocked between min_clock_tree_path and max_clock_tree_path after its pin, so they
-# count at the middle of the two, rising edge, from the slow view.
+# A partition's registers count at their mean clock arrival after its pin, rising edge, from its slow view's session
 proc view_insertion {master} {
-    global views insertions
-    if {[dict exists $insertions $master]} {
-        return [dict get $insertions $master]
-    }
-    set text [exec cat $views/${master}_slow.lib]
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            error "cts: the view of $master has no $kind"
-        }
-        lappend values $value
-    }
-    dict set insertions $master [mean $values]
-    return [mean $values]
+    global views
+    set channel [open $views/${master}_slow.insertion]
+    set value [string trim [read $channel]]
+    close $channel
+    return $value
 }
-set insertions {}
 
 proc partition_arrival {} {
     global partitions

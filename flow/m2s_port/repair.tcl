@@ -42,15 +42,10 @@ proc mean_arrival {pins} {
 # buffers beside the port where it now comes early. A partition that now comes late is only reported.
 proc view_insertion {master} {
     global views
-    set text [exec cat $views/${master}_slow.lib]
-    set total 0.0
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            error "repair: the view of $master has no $kind"
-        }
-        set total [expr {$total + $value}]
-    }
-    return [expr {$total / 2}]
+    set channel [open $views/${master}_slow.insertion]
+    set value [string trim [read $channel]]
+    close $channel
+    return $value
 }
 
 proc partition_registers {partition} {
