@@ -32,9 +32,9 @@ if {$corner eq "slow"} {
 # Mean clock arrival at the registers
 # The top balances each partition's branch to this figure. The view's min_clock_tree_path and max_clock_tree_path give
 # the earliest and the latest register, and most registers lie near the latest: tuned to the middle of the two, the
-# egresses' registers came 60 to 80 ps after the top's at SS (F7). The top's branches reach the partitions' clock pins
-# at about 100 ps of slew at SS (110 ps at u_egress3 on T18), which adds about 30 ps to the first buffer inside.
-set_input_transition 100 [get_ports clk]
+# egresses' registers came 60 to 80 ps after the top's at SS (F7). The top drives each partition's clock pin from a
+# BUFx12 beside it, which gives an edge of about 15 ps at SS.
+set_input_transition 15 [get_ports clk]
 worst_slack -max
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {

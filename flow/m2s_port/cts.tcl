@@ -40,8 +40,11 @@ detailed_placement -max_displacement $legal_displacement
 # Each partition's clock pin gets a branch of its own from a buffer beside the clock port, buffered along its length.
 # A partition's registers are clocked after its pin by the insertion delay in its timing view, so each branch is
 # tuned below to the top's registers.
+# The branch ends in a buffer 1.5 um outside the partition's pin. Without it the last repeater stood up to 120 um
+# away and the egress's pin saw 110 ps of slew at SS (T18), against the sharp edge of the egress's own sign-off.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set step [ord::microns_to_dbu 1.5]
 foreach partition $partitions {
     set name [$partition getName]
     set branch_root [odb::dbInst_create $block $buffer_master clkbuf_$name]
@@ -51,7 +54,26 @@ foreach partition $partitions {
     set branch_net [odb::dbNet_create $block clk_$name]
     $branch_net setSigType CLOCK
     [$branch_root findITerm Y] connect $branch_net
-    [$partition findITerm clk] connect $branch_net
+
+    set pin [$partition findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$partition getBBox]
+    switch [lindex [lsort -real -index 1 [list [list west [expr {$pin_x - [$box xMin]}]] \
+        [list east [expr {[$box xMax] - $pin_x}]] [list south [expr {$pin_y - [$box yMin]}]] \
+        [list north [expr {[$box yMax] - $pin_y}]]]] 0 0] {
+        west { set pin_x [expr {[$box xMin] - $step}] }
+        east { set pin_x [expr {[$box xMax] + $step}] }
+        south { set pin_y [expr {[$box yMin] - $step}] }
+        north { set pin_y [expr {[$box yMax] + $step}] }
+    }
+    set pin_buffer [odb::dbInst_create $block $buffer_master clkpin_$name]
+    $pin_buffer setLocation $pin_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    [$pin_buffer findITerm A] connect $branch_net
+    set pin_net [odb::dbNet_create $block clkpin_$name]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm Y] connect $pin_net
+    $pin connect $pin_net
 }
 global_connect
 detailed_placement -max_displacement $legal_displacement
