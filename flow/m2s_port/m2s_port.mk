@@ -141,8 +141,11 @@ stitch-m2s_port: $(FLOW_TOP)/3_place.odb
 	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/stitch.tcl && $(call top_reports,4_stitch))
 
 # Clock trees for clk and aclk, balanced against the partitions' insertion delays, then timing repair
+# The views are written with the abstracts, so they exist once the top is placed.
+TOP_VIEW_FILES = $(foreach level,m2s_ingress m2s_egress,$(foreach corner,$(CORNERS),\
+	$(VIEWS)/$(level)_$(corner).lib $(VIEWS)/$(level)_$(corner).insertion))
 cts-m2s_port: stitch-m2s_port
-	$(call run_top_stage,5_cts,$(FLOW_TOP)/4_stitch.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/cts.tcl,\
+	$(call run_top_stage,5_cts,$(FLOW_TOP)/4_stitch.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_VIEW_FILES),\
 	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/cts.tcl && $(call top_reports,5_cts))
 
 # Global and detailed routing clear of the M7 reservation, fill and parasitics
@@ -155,7 +158,7 @@ route-m2s_port: cts-m2s_port
 TOP_REPAIR_AFTER ?= route-m2s_port
 repair-m2s_port: $(TOP_REPAIR_AFTER)
 	$(call run_top_stage,6_repair,$(FLOW_TOP)/6_route.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/repair.tcl \
-	  flow/common/post_route.tcl $(wildcard $(VIEWS)/*.lib),\
+	  flow/common/post_route.tcl $(TOP_VIEW_FILES),\
 	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/repair.tcl && $(call top_reports,6_repair))
 
 # Final database, netlists and the GDS with the partitions' layouts merged in
