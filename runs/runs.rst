@@ -1023,6 +1023,72 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `third-pass`_
+   * - I14s
+     - ``m2s_ingress``
+     - Vt swaps alone on I14's routed database, a trial of the route stage's last step
+     - -66.6 to -6.0 (flow's extraction)
+     - 
+     - +1.2 (FF), unchanged
+     - 
+     - 
+     - 293 cells to SLVT
+     - 
+     - `fourth-pass`_
+   * - I15
+     - ``m2s_ingress``
+     - routed with the door lanes bit by bit, leaves split after the tree, Vt swaps after routing
+     - -73.6 routed, -34.8 after 460 swaps
+     - -219.6
+     - -4.9 (FF)
+     - 0
+     - 0
+     - 49,869, 3,300 hold buffers, SLVT 19.0%
+     - 52.4%
+     - `fourth-pass`_
+   * - S28
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I15, SIGNOFF FAIL (hold has no pending row, two rows no longer fail)
+     - -34.8 (17 clock gate enables)
+     - -205.9
+     - -4.9 (FF, 6 scan paths)
+     - 
+     - 6 slew pins, no clock slew miss
+     - 
+     - 
+     - `fourth-pass`_
+   * - I16
+     - ``m2s_ingress``
+     - I15 with the route stage's repair step (56 cells resized, 22 buffers, 180 nets routed again)
+     - -19.1 (flow's extraction)
+     - -115.6
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 49,891, 3,320 hold buffers, SLVT 19.0%
+     - 52.4%
+     - `fourth-pass`_
+   * - S29
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I16, SIGNOFF FAIL (two pending rows no longer fail)
+     - -17.0 (13 register read paths)
+     - -90.3
+     - +3.4 (FF)
+     - 
+     - 2 slew pins
+     - 
+     - 
+     - `fourth-pass`_
+   * - T19
+     - ``m2s_port``
+     - placed and routed on I15's abstract, tree tuned to the views' mean arrivals
+     - -60.3 (flow, scan outputs)
+     - -220.6
+     - -4.5 (FF)
+     - 0
+     - 0
+     - 12,525 own, 1,273 hold buffers
+     - 20.7% of the rows
+     - `fourth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1041,3 +1107,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: eco-egress.rst
 .. include:: second-pass.rst
 .. include:: third-pass.rst
+.. include:: fourth-pass.rst

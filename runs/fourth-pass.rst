@@ -1,0 +1,268 @@
+fourth-pass
+-----------
+
+These runs change the ingress's door pin order for door 0's routing, swap the routed ingress's failing paths to SLVT in
+place, give the scan outputs room at the top, and tune the top's partition branches to the partitions' mean register
+arrival. The ingress (I15) and the top (T19) were placed and routed again with all of them.
+
+Door pin order
+~~~~~~~~~~~~~~
+
+Door 0's routing markers came from the lane nets running up and down the spine (``runs/third-pass.rst``). The ingress
+now brings each door's lanes out bit by bit: the four lanes' bit B side by side, in bit order from the door's foot, the
+types and hits at the middle and the credit returns at the top. The egress's pins stay as they are, so bit B's two
+station registers still drive pins 21.5 um apart, but the four lane nets of a bit no longer spread over 44 um of the
+door. Inside the ingress the order costs little: its placed wire length rose 0.7% (477,093 to 480,363 um, pin to pin),
+and its global route 1.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - I14 (lane by lane)
+     - I15 (bit by bit)
+   * - global route, M3 and M5 usage
+     - 68.1% and 55.4%
+     - 69.1% and 55.4%
+   * - global route wire length
+     - 773.6 mm
+     - 788.0 mm
+
+On the top, placed and routed on I15's abstract (T19), the spine's traffic fell and door 0 routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15 (lane by lane)
+     - T19 (bit by bit)
+   * - global route wire length
+     - 159.3 mm
+     - 129.7 mm
+   * - global route demand on M3, M5 and M7 (gcell tracks)
+     - 94,811, 53,318 and 16,495
+     - 74,713, 36,208 and 7,757
+   * - detailed route markers after the route stage
+     - 106, all at door 0
+     - 0
+
+Vt swaps on the routed ingress (I14s)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage repairs setup on global-route estimates, and the ingress lost 55 to 77 ps against them once its wires
+were extracted. The repair stage of the third pass sized and rebuffered too, and had to route the changed nets again,
+where the router stopped on a pin without access (DRT-1231). The route stage now ends with Vt swaps alone on the
+extracted wires (``flow/m2s_ingress/route_swaps.tcl``): an SLVT cell has the LVT cell's footprint and pins, so no wire
+changes. A swapped cell whose output then fails hold at FF goes back to LVT. On I14's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup at SS
+     - hold at FF
+     - cells swapped
+   * - I14 as routed
+     - -66.6 ps, 62 endpoints
+     - +1.2 ps
+     - 
+   * - swaps, clock cells included
+     - -18.9 ps, then -6.0 ps once one cell went back
+     - -3.3 ps, then +1.2 ps
+     - 367
+   * - swaps, clock cells left alone
+     - -6.0 ps, 3 endpoints
+     - +1.2 ps
+     - 293
+
+The first trial stuck at -18.9 ps for nine rounds. The path that the swap procedure reads starts at the clock port, so
+it swapped a buffer of the launching clock, which sped the capture of other paths as well: the cell that went back for
+hold was that buffer, and setup rose to -6.0 ps with it. The procedure now skips any cell that drives a clock net. The
+last 6.0 ps are the register read path from ``csr_addr`` into ``csr_rdata``, whose cells are all SLVT already.
+
+Clock leaves split after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf split of the third pass's repair stage now runs right after the tree is built, in the ingress's tree stage,
+before anything is routed. On I15 it cut 11 leaves and added 12 buffer copies.
+
+Scan outputs at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's scan outputs missed their 500 ps ``func`` budget by up to 34 ps (S26). Two causes were found in T18's reports:
+
+- The ingress's ``scan_out`` had the same 500 ps outside as the top's own output budget, so nothing was left for the
+  top's port buffer and wire. ``scan_out[15]`` left the ingress 832 ps after its clock pin. The ingress's scan outputs now
+  take 560 ps, as the plan's rule gives every partition port that faces a top port.
+- An egress's scan output pin drove 74 to 88 um of the top's wire to its first repeater, at 104 ps of slew, and its
+  clock-to-output in the egress's view was 504 ps. The egress is signed off and keeps its constraints. The top's repair
+  stage now puts a repeater 2 um from each partition pin that drives more than 40 um of a failing output's path, and
+  cuts each wire of the path over 60 um into pieces of at most 50 um.
+
+The repeaters were tried on T18's repaired database, timed with the new nets estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - T18
+     - with repeaters
+   * - ``scan_out[35]`` (``u_egress3``)
+     - -34.1 ps
+     - 0.0 ps
+   * - ``scan_out[39]`` (``u_egress3``)
+     - -16.0 ps
+     - +20.0 ps
+   * - ``scan_out[34]`` (``u_egress3``)
+     - -10.9 ps
+     - -7.7 ps
+   * - ``scan_out[28]``, ``[29]``, ``[32]`` (``u_egress2``)
+     - -2.1 to -6.7 ps
+     - over +3 ps
+   * - ``scan_out[15]``, ``[14]`` (``u_ingress``)
+     - -34.0 and -10.8 ps
+     - unchanged (12 um of top wire)
+
+Partition branches tuned to the mean register arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing F7 found the partitions' registers clocked after the top's at SS: the top's at 483 ps on average, the
+ingress's at 521 ps and the egresses' at 546 to 562 ps. The top's tree counted a partition's registers at the middle
+of its view's ``min_clock_tree_path`` and ``max_clock_tree_path``, but most registers lie near the latest. The flat
+check takes the reference register of the ``crd_`` outputs' budget from all levels, so that register was clocked 64 ps
+after the credit merge at FF and the outputs read -10.7 ps of hold, where the top's own sign-off read +38.4 ps. The
+views' session of each corner now also writes the mean clock arrival at the registers, with a 15 ps edge at the clock
+pin, and the top tunes each branch to it. Each branch now also ends in a buffer 1.5 um outside the partition's pin; on
+T18 the last repeater of ``u_egress3``'s branch stood 120 um away, and the pin saw 110 ps of slew at SS.
+
+.. list-table:: Partition insertion delay at SS, ps
+   :header-rows: 1
+
+   * - view
+     - middle of min and max
+     - mean register arrival
+   * - E7 (egress)
+     - 216.6
+     - 269.9 (266.2 with an ideal edge, 279.9 with 100 ps)
+   * - I14 (ingress)
+     - 376.4
+     - 396.1
+
+Views written from I15's tree stage, with wires estimated from placement, gave the ingress a mean arrival of 173.4 ps,
+against 396.1 ps from I14's extracted wires, so T19's tree was balanced on I14's routed views with I15's abstract (its
+pins are I15's). The repair stage balances the branches again on I15's routed views. At T19's tree stage the top's
+registers came at 504.1 ps and the partitions' at 493.4 to 516.1 ps, with 579 hold buffers against T15's 1,418.
+
+The ingress routed again (I15, S28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+I15 is the ingress placed and routed with the new pin order, the leaf split, the route stage's 250 ps slew target and
+the Vt swaps, and with its scan outputs at 560 ps. The swaps took 460 cells to SLVT and setup from -73.6 to -34.8 ps in
+the flow's extraction. S28 found the output and clock slew misses gone, and three left:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.004907 ns (at least 0), u_req_decoder/compare_header[57]$_DFF_P_/QN to
+        u_req_decoder/compare_header[55]$_DFF_P_/SI; 6 of 20129 endpoints miss
+    fail setup/func/SS: -0.034789 ns (at least 0), u_link_fifo/read_pointer[0]$_SDFFE_PN1P_/QN to
+        u_unpacker/u_req_skid/g_entry[0].u_entry_gate/u_cell_copy_6/ENA; 17 of 20129 endpoints miss
+    fail slew/func/SS: 6 pins over; worst u_dispatch/place6912/A 0.3826 ns (at most 0.32)
+
+The hold misses are scan paths between flops on two copies of one clock gate, 62 ps apart at FF. The setup misses are
+clock gate enables whose last cells drive long wires (100 ps each for a BUFx4f and an OAI22x1). All three had passed on
+the estimates. The remaining cells of the setup paths were SLVT already, so the swaps could do no more.
+
+Repairs after routing (I16, S29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage now ends with a repair step on the extracted wires (``flow/m2s_ingress/route_repair.tcl``): slew to the
+library's 320 ps, setup by sizing alone, hold with a 4 ps margin, the changed cells legalized with every other cell held,
+and their nets routed again in ten rounds. A trial with the hold buffers alone on I15 first routed clean in ten minutes
+with no pin without access, which the router had stopped on in the third pass. On I15 the step resized 56 cells and added
+22 buffers (71 cells changed, 180 nets routed again), and the router ended with no marker. The step ran on I15's
+routed database at the stage's eight threads, so its result is the stage's, and the stage's stamp was written for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - I14 (S23)
+     - I15 (S28)
+     - I16 (S29)
+   * - setup at SS
+     - -66.6 ps, 59 endpoints
+     - -34.8 ps, 17 endpoints
+     - -17.0 ps, 13 endpoints
+   * - output setup at SS
+     - -20.9 ps, 4 outputs
+     - passes
+     - passes
+   * - hold at FF
+     - +1.2 ps
+     - -4.9 ps, 6 endpoints
+     - +3.4 ps
+   * - clock slew at TT
+     - 125.7 ps, 24 pins
+     - passes
+     - passes
+   * - slew pins at SS
+     - 46
+     - 6
+     - 2
+   * - hold buffers
+     - 3,373
+     - 3,300
+     - 3,320
+   * - utilization (floorplan check)
+     - 51.6%
+     - 52.4%
+     - 52.4%
+
+S29 ends SIGNOFF FAIL only because two pending rows no longer fail (they are removed) and hold, which now passes, had
+none. What stays open is the register read path from ``csr_addr`` into ``csr_rdata`` (-17.0 ps): its capture registers
+hang on a branch of the tree 93 ps before the register that the input budget counts from. The slew pins are the clock
+root buffer's input, at the end of a long wire from the ``clk`` port (0.344 ns), and one repeater (0.341 ns). The
+floorplan check passes (52.4%, 12 chains of 779 to 780 flops).
+
+A bench of the ingress alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants of the ingress's run survived the top's bench. Each was traced by comparing every ingress port and every
+top port, once a cycle, in all twelve runs, on the design and on a mutated copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - ingress ports
+     - top ports
+     - outcome
+   * - 8, lane 1's gate test enable inverted
+     - differ in 11 of 12 runs
+     - identical
+     - an empty lane shows new data; nothing in the specification fixes an empty lane's payload
+   * - 11, lane 3's load held at 1
+     - differ in 10 of 12 runs
+     - identical
+     - as 8
+   * - 23, lane 3's type bit 1 held at 1
+     - differ in all 12 runs
+     - identical
+     - an empty lane 3 reads as an RwD header that no door claims; caught by the new bench
+   * - 108, rotating port priority held at port 0
+     - differ in 10 of 12 runs
+     - differ in 10 of 12 runs
+     - only where the specification leaves the order between ports free; the rates held on the design and the mutant
+   * - 110, port 3's third line never ready
+     - identical
+     - identical
+     - changes no output: an induction proof on the scheduler with free inputs shows that the case that reads the
+       signal never occurs after reset
+
+The top's bench sees the lanes only through the stations, which take a lane only when its hit bit is set.
+``tb/ingress_lanes_tb.sv`` drives the ingress alone with random 68-byte traffic and checks every cycle that the four door
+copies agree, that a lane that is not empty is claimed by exactly one door and an empty one by none, at most two lanes
+and one header of each class a port, and order per port. It is an extra bench of the ingress's sign-off. It fails on
+mutant 23 (``tests/cases/ingress_lane_type_stuck.patch``) at edge 10 and passes seeds 1 to 10 on the design. With it the
+ingress's mutant run catches 28 of 30 and 18 of 20 (``build/signoff/extra-bench-check``: lock, design, bench, gatesim and
+mutants pass). Survivors 8, 11, 108 and 110 stay without a better test, for the reasons in the table.
