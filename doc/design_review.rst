@@ -327,7 +327,7 @@ Findings from the third pass
 ----------------------------
 
 These came from reading the second pass's routed databases and sign-off reports (I12, T15, S18, S20, S21), and from
-the repair stage's first runs.
+the repair stage's first runs. C-20 to C-24 came from the third pass's reports (S23, S26, F7) and the fourth pass's runs.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +342,9 @@ the repair stage's first runs.
      - The ingress lost 77 ps of setup between its tree stage and its route (+12.9 to -64.2 ps on I12), since the
        route stage repairs on global-route estimates.
      - serious
-     - A repair stage after detailed routing, on the extracted wires, at the top. On the ingress it reached -19.0 ps
-       (I13c on I12), but on I14 the router stopped on a pin without access (DRT-1231), so the ingress is still
-       open here.
-     - the top's repair stage and its sign-off (S24); the ingress not covered
+     - A repair stage after detailed routing, on the extracted wires, at the top. The ingress's route stage ends with
+       Vt swaps in place, then sizing, slew and hold repairs whose nets are routed again.
+     - the top's repair stage and its sign-off (S24); the ingress's I15 and I16 (S28, S29: -66.6 to -17.0 ps)
    * - C-12
      - A post-route repair that sized, rebuffered and restructured, and routed the changed cells' neighbours again,
        left the ingress's worst path slower than before it (-64.2 to -122.9 ps, and -157.9 ps with sizing alone): a
@@ -377,9 +376,9 @@ the repair stage's first runs.
        both station multiplexers and the egress takes its two lanes on opposite halves of its pins. Global routing
        with 8% of the spine's M3 and M5 blocked did not converge.
      - serious
-     - Open. The ingress's door pins are to be ordered bit by bit at the height between the egress's two pins for
-       each bit, which needs the ingress and the top placed and routed again.
-     - not run
+     - The ingress's door pins leave bit by bit, the four lanes' bit B side by side in bit order, so that each
+       bit's station multiplexers stand beside its pins and only their outputs run along the spine.
+     - T19: 0 markers after the route and repair stages, global-route wire 159.3 to 129.7 mm
    * - C-17
      - The levels check of the late change's top looked for a run of ``m2s_egress`` that judged the changed egress's
        GDS, which is signed off under its own configuration's name (S21).
@@ -400,3 +399,37 @@ the repair stage's first runs.
      - serious
      - The credit merge's delay buffers are spread evenly from the port to the branch's root.
      - the IR check in the sign-off of T18 (S26)
+   * - C-20
+     - The ingress's scan outputs had 500 ps outside, as much as the top's own output budget, which left nothing for
+       the top's port buffer and wire (``scan_out[15]`` at -34 ps, S26).
+     - serious
+     - They take 560 ps, as every partition port that faces a top port. The egress keeps its signed-off 500 ps, and the
+       top's repair stage puts repeaters on a failing output's path.
+     - I15 (``scan_out[11]`` at +5.1 ps in the ingress) and the top's sign-off
+   * - C-21
+     - The top's tree counted a partition's registers at the middle of the view's earliest and latest clock paths,
+       but most registers lie near the latest: the egresses' registers came 60 to 80 ps after the top's (F7), and the
+       flat check's ``crd_`` outputs read -10.7 ps of hold against a reference register of another level.
+     - serious
+     - The views' sessions write the registers' mean clock arrival, which the tree and repair stages tune to. Each
+       partition's clock pin is driven from a buffer beside it.
+     - T19's tree stage (top at 529.6 ps, partitions at 518.8 to 534.5 ps, 579 against 1,418 hold buffers) and flat
+       timing
+   * - C-22
+     - Views written from a partition's tree stage, with wires estimated from placement, gave the ingress a mean
+       register arrival of 173.4 ps against 396.1 ps from routed wires.
+     - minor
+     - The top's tree is built on routed partitions' views only.
+     - T19
+   * - C-23
+     - The Vt swap procedure read paths from the clock port, and swapped a launching clock buffer: setup stuck at
+       -18.9 ps for nine rounds and hold at FF fell to -3.3 ps (I14s).
+     - minor
+     - Cells that drive a clock net are left alone.
+     - I14s, I15
+   * - C-24
+     - A lane's type and hit bits reach the top's ports only when a door takes the lane, so the top's bench could not
+       catch a lane type bit held at 1 (mutant 23 of the ingress's run).
+     - minor
+     - A bench of the ingress alone checks the lane rules at every door, every cycle.
+     - the ingress's mutant run with its extra bench (28 of 30)

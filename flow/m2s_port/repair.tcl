@@ -221,6 +221,14 @@ read_extracted_parasitics $stage_dir/6_route.spef
 puts [format "repair: delay buffers spread towards the credit merge, crd_ registers at %.1f ps" \
     [mean_arrival $merge_registers]]
 
+# Budgets read again
+# The SDC takes the register nearest the mean clock arrival as the port budgets' reference when it is read. Read on
+# the placement estimates, it took another register than sign-off does, and four scan outputs and a scan input that
+# passed here missed there by 11.9 and 1.1 ps (T19, S30). It is read again on the extracted wires and the retuned tree.
+read_sdc $::env(REPOSITORY)/flow/m2s_port/m2s_port.sdc
+set_propagated_clock [all_clocks]
+report_corner_slacks "budgets read again"
+
 # Clock leaves, slew, setup, hold
 split_wide_leaves 50
 read_extracted_parasitics $stage_dir/6_route.spef
