@@ -266,3 +266,37 @@ and one header of each class a port, and order per port. It is an extra bench of
 mutant 23 (``tests/cases/ingress_lane_type_stuck.patch``) at edge 10 and passes seeds 1 to 10 on the design. With it the
 ingress's mutant run catches 28 of 30 and 18 of 20 (``build/signoff/extra-bench-check``: lock, design, bench, gatesim and
 mutants pass). Survivors 8, 11, 108 and 110 stay without a better test, for the reasons in the table.
+
+The top on I16 (T19, S30) and flat timing (F9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T19's tree was built again on I16's views (its registers at 529.6 ps, the partitions' at 518.8 to 534.5 ps), routed
+without a marker, and repaired. Its repair stage added no repeater: the flow's own timing found no failing output once
+the cells were sized and swapped. S30 on T19 ends SIGNOFF FAIL with these lines:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.001102 ns (at least 0), scan_in[0] to u_axi_lite_slave/axi_bresp[1]$_SDFFE_PN0P_/SI;
+        16 of 4341 endpoints miss, by 0.004032 ns in all
+    fail output_setup/func/SS: -0.011911 ns (at least 0), u_egress3/scan_out[2] to scan_out[36]; 4 of 1165 endpoints miss
+    fail pending/*: nothing fails under the pending row m2s_port:routing:*: remove the row
+    fail pending/*: nothing fails under the pending row m2s_port:lvs:*: remove the row
+    fail pending/rule/*: nothing fails under the pending row m2s_port:drc:rule/*: remove the row
+    fail m2s_ingress: build/signoff/m2s_ingress/report.json says FAIL
+
+Door 0's routing markers, DRC markers and shorts are gone, and so is every routing, DRC and LVS miss of the top. Static
+drop is 1.62% on VDD and 1.82% on VSS, port skew 45.1 ps at SS and clock slew 38.5 ps at TT. The two timing misses
+passed in the repair stage itself: the SDC takes the register nearest the mean clock arrival as the budgets' reference
+when it is read, and the stage had read it on the placement estimates, so it judged the ports against another
+register than sign-off does. The repair stage now reads the SDC again once the extracted wires and the retuned tree
+are in (T20).
+
+F9 (flat timing on I16, E7 and T19) passes hold at FF (+4.2 ps, from -10.7 ps on F7), and the levels' mean register
+arrivals at SS lie within 32 ps (top 505.0 ps, egresses 508.3 to 537.5 ps, ingress 529.3 ps). Setup misses by 48.7 ps
+at SS on ``u_egress3``'s scan inputs: ``scan_in[35]`` reaches the egress through 230 ps of the top's ``BUFx2`` repeaters
+and then a hold buffer inside the egress (111 ps), which the top's sign-off passes on the egress's view. F7 had the
+same paths at -53.7 ps, behind the ingress's decoder path.
+
+The first run of the late change's top on T19 (Y5) stopped at the end of its repair stage with
+``Ambiguous command name "h"``: the repair script was edited while the run was reading it, and OpenROAD reads its
+script as it goes. The stage was run again (Y6) with the edited script.

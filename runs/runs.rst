@@ -1080,14 +1080,47 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - `fourth-pass`_
    * - T19
      - ``m2s_port``
-     - placed and routed on I15's abstract, tree tuned to the views' mean arrivals
-     - -60.3 (flow, scan outputs)
-     - -220.6
-     - -4.5 (FF)
+     - placed on I15's abstract, tree tuned to I16's mean arrivals, routed, repaired, final
+     - -11.9 (final report, scan outputs)
+     - -24.1
+     - -1.1 (FF)
      - 0
      - 0
-     - 12,525 own, 1,273 hold buffers
-     - 20.7% of the rows
+     - 12,652 own, 1,398 hold buffers, SLVT 15.2%
+     - 20.8% of the rows
+     - `fourth-pass`_
+   * - S30
+     - ``m2s_port``
+     - ``signoff run --record`` on T19, SIGNOFF FAIL (hold had no pending row; routing, DRC and LVS rows no longer fail)
+     - -11.9 (output, ``scan_out[36]``)
+     - 
+     - -1.1 (FF, 16 endpoints)
+     - 
+     - 0 markers, DRC and LVS pass
+     - 
+     - 
+     - `fourth-pass`_
+   * - F9
+     - all levels
+     - flat timing on I16, E7 and T19
+     - -48.7 (``u_egress3`` scan inputs)
+     - -143.0
+     - +4.2 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `fourth-pass`_
+   * - Y5
+     - ``m2s_port`` (late change)
+     - repair stage on T19's route with X3's views; stopped at its end (script edited during the run)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 
+     - 
      - `fourth-pass`_
 
 .. include:: first-placement.rst
