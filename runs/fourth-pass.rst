@@ -300,3 +300,13 @@ same paths at -53.7 ps, behind the ingress's decoder path.
 The first run of the late change's top on T19 (Y5) stopped at the end of its repair stage with
 ``Ambiguous command name "h"``: the repair script was edited while the run was reading it, and OpenROAD reads its
 script as it goes. The stage was run again (Y6) with the edited script.
+
+Runs cut off, and the rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T20 (T19's route with the repair stage of 228fd06) was in the repair stage's detailed routing (537 cells added, 1,059
+nets) when the machine stopped, and Y6 (the late change's top with the same stage) with it; neither finished, and the
+build folder was lost with them. Their only figures are from T20's log: setup -67.1 ps on the estimates once the budgets
+were read again, and after sizing and swaps +7.2 ps with hold repaired to +8.0 ps, both on the flow's estimates and not
+sign-off figures. CI passed on c19ae6c from a fresh clone. Both partitions were started again from a clean checkout with
+the committed flow (ingress at eight threads, egress at four).

@@ -10,40 +10,40 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
-level has been rebuilt on it. The figures below come from the runs that they name, made with the flow of commit
-dc160ce (E7 and X3 with that of 77f969c, unchanged since for the egress). **The design is not signed off.** The egress
-passes sign-off (S17), and so does the changed egress of the late change (S19). The ingress (I14) ends SIGNOFF OPEN
-(S23), every miss in `signoff/pending`: a decoder setup path, four lane outputs, one clock leaf and some slew pins. The
-top (T18), routed on the final partitions and repaired after routing, ends SIGNOFF OPEN (S26) with every miss pending:
-51 route markers, 14 DRC markers and 4 shorts in the spine at its first door, and its scan outputs 29.6 ps over their
-`func` budget. Its hold, port skew, clock slew, static drop, equivalence and wells pass. The top on the changed egress
-(Y4) ends the same way (S27). Flat timing misses on the ingress's decoder path (-62.4 ps) and on hold at the credit
-merge's outputs (F7, F8).
+level has been rebuilt on it. The figures below come from the runs that they name: the ingress I16 and the top T19
+with the flow of commit 0b18142 (T19's repair stage as it stood before 228fd06), the egress E7 and its late change X3
+with that of 77f969c, unchanged since for the egress. These figures were last brought up to date in the commit after c19ae6c.
+**The design is not signed off.** The egress passes sign-off (S17), and so does the changed egress of the late change
+(S19). The ingress (I16) ends SIGNOFF FAIL (S29) on a register read path (-17.0 ps) and two slew pins, both pending.
+The top (T19) routes without a marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30); it
+misses its scan outputs' `func` budget by 11.9 ps and hold at FF by 1.1 ps, because its repair stage read the port
+budgets on placement estimates (fixed in 228fd06, not yet run to sign-off). Flat timing passes hold and misses setup
+by 48.7 ps on one egress's scan inputs (F9). The late change's top was last signed off on T18's route (Y4, S27).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -66.6 ps on 59 endpoints; top met on registers, -29.6 ps on the output `scan_out[35]` in `func` | S17, S19, S23, S26 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +1.2 ps; top +2.2 ps | S17, S19, S23, S26 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -17.0 ps on 13 endpoints; top met on registers, -11.9 ps on the output `scan_out[36]` in `func` | S17, S19, S29, S30 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +3.4 ps; top -1.1 ps on 16 endpoints | S17, S19, S29, S30 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
 | longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, S19, `make model` |
 | late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X3, S19 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 17.0%; top 15.5% | E7, I14, T18 |
-| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 51.6% | E7, I14 |
-| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S17, S23, floorplan |
-| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T18 |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 19.0%; top 15.2% | E7, I16, T19 |
+| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E7, I16 |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S17, S29, floorplan |
+| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T19 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,373; top 1,965 | E7, I14, T18 |
-| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress met; ingress port skew met, clock slew 125.7 ps on 24 pins of one leaf; top clock slew met, port skew 44.6 ps | S17, S23, S26 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,320; top 1,398 | E7, I16, T19 |
+| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress met; ingress met; top clock slew 38.5 ps, port skew 45.1 ps | S17, S29, S30 |
+| slew | 320 ps at SS | egress met; ingress 2 pins (0.344 ns at the clock root buffer's input, 0.341 ns); top met | S17, S29, S30 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510 and ingress 12 of 779-780, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86% VDD, 0.79% VSS; top 1.62% VDD, 1.86% VSS (estimates: SRAM power as stated) | S17, S23, S26 |
-| power | | egress 30.8 mW, ingress 109.8 mW, whole block 239.8 mW (estimates, TT, bench workload) | S17, S23, S26 |
-| detailed route | no marker | egress and ingress none; top 51, all in the spine at its first door, with 14 DRC markers and 4 LVS shorts there; no untapped well | E7, I14, T18, S26 |
-| flat timing | no negative slack | -62.4 ps setup at SS (the ingress's decoder path) and -10.7 ps hold at FF at the credit merge's `crd_` outputs; on the changed egress -62.4 and -11.0 ps; skew across the levels 216.5 ps | F7, F8 |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S17); changed egress PASS (S19, with the [frozen] boundary and its share and wait goals); ingress OPEN, every miss pending (S23); top OPEN, every miss pending (S26); the top on the changed egress OPEN, with its levels check finding the changed egress's run (S27) | S17, S19, S23, S26, S27 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
+| detailed route | no marker | egress, ingress and top none; DRC and LVS of the top pass | E7, I16, T19, S30 |
+| flat timing | no negative slack | -48.7 ps setup at SS on `u_egress3`'s scan inputs; hold +4.2 ps at FF; the levels' mean register arrivals within 32 ps | F9 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S17); changed egress PASS (S19); ingress FAIL (S29); top FAIL (S30); the top on the changed egress OPEN on T18's route (S27) | S17, S19, S29, S30, S27 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -69,26 +69,24 @@ in every run), the bench figures at their goals, coverage and mutants in sign-of
 ceilings and its ratio. The egress on the new outline signs off (S9, `runs/closure.rst`). The late change is a patch in
 `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on their chains and traces its own
 chain report, and the changed egress signs off (S13, S19, `runs/eco-egress.rst`). The hand-off target writes every
-level's views. Since the third pass (`runs/third-pass.rst`), the ingress meets its utilization (51.6%), hold and port
-skew, the top's hold, port skew and static drop pass, its rows are filled under the supply stacks so that every n-well
-has a tap, and the late change's top finds the changed egress's sign-off run.
+level's views. Since the fourth pass (`runs/fourth-pass.rst`), the ingress meets its utilization (52.4%), hold,
+port skew, clock slew and output budgets, and the top, with the ingress's door pins in bit order, routes without a
+marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30). Flat timing passes hold (F9).
 
 Open, each in `signoff/pending` with its figure:
-- The ingress (I14) drives each gated group from a gate copy without a tree of its own, which brought its routed
-  utilization to 51.6% and its hold to +1.2 ps at FF (`runs/third-pass.rst`). It misses on the RwD decoder's window
-  select into its registers (-66.6 ps, about 940 ps of logic and wire in one cycle), four lane outputs (-20.9 ps), one
-  clock leaf that the builder spread over 85 um (125.7 ps of clock slew on 24 pins) and 46 slew pins. A repair stage
-  after routing reached -19.0 ps on the earlier I12 by Vt swaps, but on I14 the router stopped on a pin without access
-  point (DRT-1231), so the ingress goes to its final stage as routed.
-- The top (T18) has a repair stage after routing that closes its hold, the credit merge's port skew and the untapped
-  wells (S26). Its scan outputs miss their `func` budget by 29.6 ps. A first run of the stage (T17, S24) broke the
-  credit merge's clock gating and raised the drop beside the clock port to 2.07%; both faults are fixed.
-- The spine at door 0 is 82% full on M3 and M5: each lane bit of the ingress feeds both of the door's station
-  multiplexers, and the egress takes its two lanes on opposite halves of its pins. The fix identified is the ingress's
-  door pin order, which needs the ingress and the top placed and routed again; it was not run.
-- Flat timing (F7, F8) misses on the ingress's decoder path and on hold at the credit merge's outputs, which the top's
-  own sign-off passes.
-- The scheduler's mutant 103 and five mutants of the ingress's own run survive without a better test.
+- The ingress (I16): the register read path from `csr_addr` into `csr_rdata` (-17.0 ps at SS), whose capture
+  registers hang on a branch of the tree 93 ps before the register that the input budget counts from; the clock root
+  buffer's input at the end of a long wire from the `clk` port (0.344 ns) and one repeater (0.341 ns). Vt swaps and
+  repairs on the extracted wires after routing brought setup from -66.6 ps (I14) to -17.0 ps and slew pins from 46 to
+  2 (`runs/fourth-pass.rst`).
+- The top (T19): scan outputs 11.9 ps over their `func` budget and hold 1.1 ps short at FF on 16 scan inputs, both
+  from the repair stage reading the budgets on placement estimates. The stage now reads them again on the extracted
+  wires (228fd06); that run (T20) was cut off before its end and has not been repeated.
+- Flat timing (F9): -48.7 ps at SS on `u_egress3`'s scan inputs, which pass through 230 ps of the top's repeaters and
+  a hold buffer inside the egress; the top's own sign-off passes them on the egress's view.
+- The late change's top has not been rebuilt on T19 (Y5 stopped; Y6 was cut off), so its sign-off (S27) is on T18.
+- Ingress mutants 8, 11, 108 and 110 and the scheduler's mutant 103 survive without a better test, for the reasons
+  in `runs/fourth-pass.rst`.
 - The ingress is more than twice its cell estimate.
 
 ## Documents
