@@ -310,3 +310,17 @@ build folder was lost with them. Their only figures are from T20's log: setup -6
 were read again, and after sizing and swaps +7.2 ps with hold repaired to +8.0 ps, both on the flow's estimates and not
 sign-off figures. CI passed on c19ae6c from a fresh clone. Both partitions were started again from a clean checkout with
 the committed flow (ingress at eight threads, egress at four).
+
+The egress rebuilt from a clean checkout (E8) came out as E7: 9,881 cells, 637 hold buffers, 54.0%, +120.2 ps at SS
+in the flow, and S32 on it ends SIGNOFF PASS. The ingress rebuilt (I17) has 49,886 cells, 3,315 hold buffers, SLVT
+19.1% and 52.4%, and routes without a marker; its result differs slightly from I16, whose route stage's last step had
+been run by hand on I15's route. S31 on I17 ends SIGNOFF OPEN, every miss pending, with these lines:
+
+.. code-block:: text
+
+    fail slew/func/SS: 3 pins over; worst place6678/A 0.3425 ns (at most 0.32), clkbuf_0_clk/A 0.34 ns (at most 0.32)
+    fail setup/func/SS: -0.014468 ns (at least 0), csr_addr[3] to u_registers/csr_rdata[6]$_DFFE_PP_/D; 11 of 20129
+        endpoints miss, by 0.07089 ns in all
+
+Hold at FF is +3.7 ps, and IR, DRC, routing, gate-level simulation, power and mutants pass. The third slew pin is a
+repeater in the dispatch at 0.322 ns.

@@ -1122,6 +1122,50 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fourth-pass`_
+   * - E8
+     - ``m2s_egress``
+     - rebuilt from a clean checkout, four threads
+     - +120.2 (flow)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881, 637 hold buffers, SLVT 17.0%
+     - 54.0%
+     - `fourth-pass`_
+   * - S32
+     - ``m2s_egress``
+     - ``signoff run --record`` on E8, SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fourth-pass`_
+   * - I17
+     - ``m2s_ingress``
+     - rebuilt from a clean checkout, eight threads
+     - -16.2 (flow)
+     - -91.4
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 49,886, 3,315 hold buffers, SLVT 19.1%
+     - 52.4%
+     - `fourth-pass`_
+   * - S31
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I17, SIGNOFF OPEN (every miss pending)
+     - -14.5 (11 register read paths)
+     - -70.9
+     - +3.7 (FF)
+     - 
+     - 3 slew pins
+     - 
+     - 
+     - `fourth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
