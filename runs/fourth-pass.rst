@@ -324,3 +324,7 @@ been run by hand on I15's route. S31 on I17 ends SIGNOFF OPEN, every miss pendin
 
 Hold at FF is +3.7 ps, and IR, DRC, routing, gate-level simulation, power and mutants pass. The third slew pin is a
 repeater in the dispatch at 0.322 ns.
+
+The late change on the rebuilt egress (X4, ``make eco-m2s_egress`` on E8) came out as X3: 9,899 cells, 637 hold
+buffers, 54.1%, +103.8 ps at SS and +4.8 ps of hold at FF in the flow. S33 on X4 ends SIGNOFF PASS with the same
+figures as S19, the changed-instance share among them (0.344% by sign-off's count).

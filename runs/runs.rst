@@ -1166,6 +1166,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fourth-pass`_
+   * - X4
+     - ``m2s_egress`` (late change)
+     - ``make eco-m2s_egress`` on E8, four threads
+     - +103.8 (flow)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 9,899, 637 hold buffers, SLVT 17.0%
+     - 54.1%
+     - `fourth-pass`_
+   * - S33
+     - ``m2s_egress`` (late change)
+     - ``signoff run --record`` on X4, SIGNOFF PASS (changed-instance share 0.344%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fourth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
