@@ -328,3 +328,25 @@ repeater in the dispatch at 0.322 ns.
 The late change on the rebuilt egress (X4, ``make eco-m2s_egress`` on E8) came out as X3: 9,899 cells, 637 hold
 buffers, 54.1%, +103.8 ps at SS and +4.8 ps of hold at FF in the flow. S33 on X4 ends SIGNOFF PASS with the same
 figures as S19, the changed-instance share among them (0.344% by sign-off's count).
+
+The top rebuilt on I17 and E8 (T21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T21 is the top from a clean checkout with the repair stage of 228fd06, which reads the port budgets again on the
+extracted wires and the retuned tree. The stage read setup -77.5 ps and hold -46.1 ps at SS and -35.7 ps at FF once the
+budgets were read again, and left +6.7 ps of setup and +8.0 ps of hold at FF with its changed nets estimated (524 cells
+added, 1,033 nets routed again, 0 detailed-route violations). The final stage reads -16.3 ps at SS on one output and
++6.6 ps of hold at FF, with 12,968 own cells, 1,714 hold buffers and SLVT 14.8%. Sign-off's timing checks alone (S34,
+``--only timing``) give:
+
+.. code-block:: text
+
+    fail output_setup/func/SS: -0.016255 ns (at least 0), u_egress3/scan_out[4] to scan_out[38];
+        1 of 1165 endpoints miss, by 0.01625 ns in all
+    fail pending/hold/func/FF: nothing fails under the pending row m2s_port:slack:hold/func/FF: remove the row
+
+Hold at the top passes again (+6.6 ps at FF); T19's 16 scan inputs came from judging the budgets on placement
+estimates. One scan output stays 16.3 ps short: the stage judged it at +6.7 ps on estimated wires and added no
+repeater, and the routed nets took the rest. A repeater threshold with a margin for routing, or a repeater on every
+scan output over 150 um, is the next step. The full sign-off run on T21 (S35) was started and had not ended when
+this was written; the picture ``runs/images/m2s_port_route.png`` is T21's.

@@ -1188,6 +1188,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fourth-pass`_
+   * - T21
+     - ``m2s_port``
+     - rebuilt from a clean checkout on I17 and E8, repair stage of 228fd06, six threads
+     - -16.3 (final report, ``scan_out[38]``)
+     - -16.3
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 12,968 own, 1,714 hold buffers, SLVT 14.8%
+     - 21.1% of the rows
+     - `fourth-pass`_
+   * - S34
+     - ``m2s_port``
+     - ``signoff run --only timing`` on T21, SIGNOFF FAIL (hold row no longer fails)
+     - -16.3 (output, ``scan_out[38]``)
+     - 
+     - +6.6 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `fourth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -6,45 +6,45 @@ decodes each address against eight windows, translates it and queues it by class
 to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
 edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
 
-![The routed top level with the M7 bands over the partitions (T18)](runs/images/m2s_port_route.png)
+![The routed top level with the M7 bands over the partitions (T21)](runs/images/m2s_port_route.png)
 
 The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
 level has been rebuilt on it. The figures below come from the runs that they name: the ingress I17 and the egress E8,
-rebuilt from a clean checkout with the flow of commit c19ae6c, the top T19 with that of 0b18142 (its repair stage as
-it stood before 228fd06), and the late change X3 with that of 77f969c, unchanged since for the egress. These figures were last brought up to date in the commit after c19ae6c.
+rebuilt from a clean checkout with the flow of commit c19ae6c, the top T21 on them with that of 228fd06 (T19 with
+that of 0b18142), and the late change X4 on E8 with that of 77f969c, unchanged since for the egress. These figures were last brought up to date in the commit after c19ae6c.
 **The design is not signed off.** The egress passes sign-off (S32 on E8, as S17 on E7), and so does the changed egress of
 the late change (S19). The ingress (I17) ends SIGNOFF OPEN (S31), every miss pending: a register read path (-14.5 ps)
 and three slew pins.
-The top (T19) routes without a marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30); it
-misses its scan outputs' `func` budget by 11.9 ps and hold at FF by 1.1 ps, because its repair stage read the port
-budgets on placement estimates (fixed in 228fd06, not yet run to sign-off). Flat timing passes hold and misses setup
+The top (T19) routes without a marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30). Rebuilt
+with the repair stage reading the budgets on the extracted wires (T21), its hold passes again (+6.6 ps at FF) and one
+scan output misses its `func` budget by 16.3 ps (S34, sign-off's timing checks alone; the full run had not ended). Flat timing passes hold and misses setup
 by 48.7 ps on one egress's scan inputs (F9). The late change's top was last signed off on T18's route (Y4, S27).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -14.5 ps on 11 endpoints; top met on registers, -11.9 ps on the output `scan_out[36]` in `func` | S17, S19, S31, S30 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +3.7 ps; top -1.1 ps on 16 endpoints | S17, S19, S31, S30 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -14.5 ps on 11 endpoints; top met on registers, -16.3 ps on the output `scan_out[38]` in `func` | S17, S19, S31, S34 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +3.7 ps; top +6.6 ps | S17, S19, S31, S34 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
 | longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, S19, `make model` |
 | late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X3, S19 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 19.1%; top 15.2% | E8, I17, T19 |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 19.1%; top 14.8% | E8, I17, T21 |
 | utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E8, I17 |
 | die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S17, S29, floorplan |
 | outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T19 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,315; top 1,398 | E8, I17, T19 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,315; top 1,714 | E8, I17, T21 |
 | clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress met; ingress met; top clock slew 38.5 ps, port skew 45.1 ps | S17, S31, S30 |
 | slew | 320 ps at SS | egress met; ingress 3 pins (0.343 ns at a repeater, 0.340 ns at the clock root buffer's input, 0.322 ns); top met | S17, S31, S30 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510 and ingress 12 of 779-780, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
-| detailed route | no marker | egress, ingress and top none; DRC and LVS of the top pass | E8, I17, T19, S30 |
+| detailed route | no marker | egress, ingress and top none (T19 and T21); DRC and LVS of the top pass on T19 | E8, I17, T19, T21, S30 |
 | flat timing | no negative slack | -48.7 ps setup at SS on `u_egress3`'s scan inputs; hold +4.2 ps at FF; the levels' mean register arrivals within 32 ps | F9 |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S32); changed egress PASS (S19); ingress OPEN, every miss pending (S31); top FAIL (S30); the top on the changed egress OPEN on T18's route (S27) | S32, S19, S31, S30, S27 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S32); changed egress PASS (S19); ingress OPEN, every miss pending (S31); top FAIL (S30 on T19; S34, timing only, on T21); the top on the changed egress OPEN on T18's route (S27) | S32, S19, S31, S30, S27 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -80,9 +80,9 @@ Open, each in `signoff/pending` with its figure:
   I16); the clock root buffer's input at the end of a long wire from the `clk` port (0.340 ns) and two repeaters. Vt swaps and
   repairs on the extracted wires after routing brought setup from -66.6 ps (I14) to -17.0 ps and slew pins from 46 to
   3 (`runs/fourth-pass.rst`).
-- The top (T19): scan outputs 11.9 ps over their `func` budget and hold 1.1 ps short at FF on 16 scan inputs, both
-  from the repair stage reading the budgets on placement estimates. The stage now reads them again on the extracted
-  wires (228fd06); that run (T20) was cut off before its end and has not been repeated.
+- The top (T21): one scan output, `scan_out[38]` from `u_egress3`, 16.3 ps over its `func` budget: the repair stage
+  judged it at +6.7 ps on estimated wires and added no repeater. The full sign-off run on T21 has not ended; T19's
+  (S30) passed routing, DRC, LVS, drop, port skew and clock slew.
 - Flat timing (F9): -48.7 ps at SS on `u_egress3`'s scan inputs, which pass through 230 ps of the top's repeaters and
   a hold buffer inside the egress; the top's own sign-off passes them on the egress's view.
 - The late change's top has not been rebuilt on T19 (Y5 stopped; Y6 was cut off), so its sign-off (S27) is on T18.
