@@ -348,5 +348,8 @@ added, 1,033 nets routed again, 0 detailed-route violations). The final stage re
 Hold at the top passes again (+6.6 ps at FF); T19's 16 scan inputs came from judging the budgets on placement
 estimates. One scan output stays 16.3 ps short: the stage judged it at +6.7 ps on estimated wires and added no
 repeater, and the routed nets took the rest. A repeater threshold with a margin for routing, or a repeater on every
-scan output over 150 um, is the next step. The full sign-off run on T21 (S35) was started and had not ended when
-this was written; the picture ``runs/images/m2s_port_route.png`` is T21's.
+scan output over 150 um, is the next step. The full sign-off run on T21 (S35, ``--record``, started before the
+hold row was removed) ends SIGNOFF FAIL with 27 checks passed: the same two slack lines, and levels OPEN on the
+ingress's run (S31). Routing (0 markers), DRC, LVS, equivalence, static drop (1.82% worst), port skew, clock slew and
+the bench pass on T21. With the hold row removed, every remaining miss of the top is pending. The picture
+``runs/images/m2s_port_route.png`` is T21's.

@@ -1210,6 +1210,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fourth-pass`_
+   * - S35
+     - ``m2s_port``
+     - ``signoff run --record`` on T21, SIGNOFF FAIL (27 passed; the hold row no longer fails; levels OPEN)
+     - -16.3 (output, ``scan_out[38]``)
+     - 
+     - +6.6 (FF)
+     - 
+     - 0 markers, DRC and LVS pass, drop 1.82%
+     - 
+     - 
+     - `fourth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

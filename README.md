@@ -18,7 +18,7 @@ the late change (S19). The ingress (I17) ends SIGNOFF OPEN (S31), every miss pen
 and three slew pins.
 The top (T19) routes without a marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30). Rebuilt
 with the repair stage reading the budgets on the extracted wires (T21), its hold passes again (+6.6 ps at FF) and one
-scan output misses its `func` budget by 16.3 ps (S34, sign-off's timing checks alone; the full run had not ended). Flat timing passes hold and misses setup
+scan output misses its `func` budget by 16.3 ps, and routing, DRC, LVS, drop, port skew and clock slew pass again (S35). Flat timing passes hold and misses setup
 by 48.7 ps on one egress's scan inputs (F9). The late change's top was last signed off on T18's route (Y4, S27).
 
 | target | requirement | measured | run |
@@ -44,7 +44,7 @@ by 48.7 ps on one egress's scan inputs (F9). The late change's top was last sign
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
 | detailed route | no marker | egress, ingress and top none (T19 and T21); DRC and LVS of the top pass on T19 | E8, I17, T19, T21, S30 |
 | flat timing | no negative slack | -48.7 ps setup at SS on `u_egress3`'s scan inputs; hold +4.2 ps at FF; the levels' mean register arrivals within 32 ps | F9 |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S32); changed egress PASS (S19); ingress OPEN, every miss pending (S31); top FAIL (S30 on T19; S34, timing only, on T21); the top on the changed egress OPEN on T18's route (S27) | S32, S19, S31, S30, S27 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S32); changed egress PASS (S19); ingress OPEN, every miss pending (S31); top FAIL on T21 (S35: the output above, and the hold row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S32, S19, S31, S35, S27 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -81,8 +81,7 @@ Open, each in `signoff/pending` with its figure:
   repairs on the extracted wires after routing brought setup from -66.6 ps (I14) to -17.0 ps and slew pins from 46 to
   3 (`runs/fourth-pass.rst`).
 - The top (T21): one scan output, `scan_out[38]` from `u_egress3`, 16.3 ps over its `func` budget: the repair stage
-  judged it at +6.7 ps on estimated wires and added no repeater. The full sign-off run on T21 has not ended; T19's
-  (S30) passed routing, DRC, LVS, drop, port skew and clock slew.
+  judged it at +6.7 ps on estimated wires and added no repeater. Everything else of the top passes on T21 (S35).
 - Flat timing (F9): -48.7 ps at SS on `u_egress3`'s scan inputs, which pass through 230 ps of the top's repeaters and
   a hold buffer inside the egress; the top's own sign-off passes them on the egress's view.
 - The late change's top has not been rebuilt on T19 (Y5 stopped; Y6 was cut off), so its sign-off (S27) is on T18.
