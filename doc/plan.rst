@@ -479,6 +479,16 @@ point (DRT-1231), so the ingress goes to its final stage as routed. The egress h
 off as routed and the late change starts from that database.
 The kit's technology LEF has no antenna rules, so the antenna check is expected to be empty.
 
+The ingress's ``clk`` port is at the middle of its south edge, and the tree's root buffer stands about 140 um above it,
+at the centre of the tree's first level. The port's own driver left 340 ps of slew at the root's input at SS, so a
+``BUFx12`` beside the port drives that wire. Its delay is common to every register. The register read data registers
+(``u_registers/csr_rdata``) capture the read path from ``csr_addr``, whose input budget counts from the registers' mean
+clock arrival. When the tree reaches them well ahead of that mean, the path loses the difference, and on the routed
+ingress it was 93 ps. Their output budget counts from the same mean, so a later clock there costs the outputs nothing
+that their budget gave them. Each leaf that reaches them therefore gets one more ``BUFx4`` beside them, driving them
+alone, while their mean arrival lies more than 50 ps ahead of the level's, at most three stages. This is done once the
+tree is built, on estimated wires, and again in the ingress's repair after routing, on extracted wires.
+
 The top's clock tree is built for its own registers and gates, and each partition's clock pin gets a branch of its own
 from a buffer beside the clock port, delayed until the registers in the partition's timing view are clocked with the
 top's. The repair stage checks that balance again against the partitions' present views. It also gives the credit merge,
@@ -543,7 +553,8 @@ evenly, 500 ps on each side. One egress budget serves all four placements, becau
 its station and its port strip. The scan ports are timed at ``clk`` in ``func`` too. The ingress's scan outputs face the
 top's ports on the south edge and follow the rule for such ports. The egress's keep the 500 ps of their signed-off
 constraints, and the top puts a repeater beside each egress scan output that fails, because those pins are 200 um and
-more from the south edge.
+more from the south edge. The top's repair stage counts an output as failing within 30 ps of its budget, since it
+judges the outputs with its changed nets still estimated.
 
 .. list-table:: Partition budgets in ``func`` (max delay outside the partition, from the mean clock arrival)
    :header-rows: 1

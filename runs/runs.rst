@@ -1221,6 +1221,72 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fourth-pass`_
+   * - E9
+     - ``m2s_egress``
+     - rebuilt from a clean checkout, four threads
+     - +120.2 (flow)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881, 637 hold buffers, SLVT 17.0%
+     - 54.0%
+     - `fifth-pass`_
+   * - S36
+     - ``m2s_egress``
+     - ``signoff run --record`` on E9, SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fifth-pass`_
+   * - X5
+     - ``m2s_egress`` (late change)
+     - ``make eco-m2s_egress`` on E9, four threads, 0.59% changed (own count)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fifth-pass`_
+   * - S38
+     - ``m2s_egress`` (late change)
+     - ``signoff run --record`` on X5, SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `fifth-pass`_
+   * - I18
+     - ``m2s_ingress``
+     - rebuilt with the clock port buffer, the read data registers' branch (50 ps) and 15% slew margin after routing, eight threads
+     - +1.8 (flow)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 49,793, 3,275 hold buffers, SLVT 18.1%
+     - 52.4%
+     - `fifth-pass`_
+   * - S37
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I18, SIGNOFF FAIL (slew row no longer fails; setup open)
+     - -5.5 (``csr_addr[3]`` to ``csr_rdata[6]``)
+     - -10.8
+     - +4.2 (FF)
+     - 
+     - 0 slew pins
+     - 
+     - 
+     - `fifth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1240,3 +1306,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: second-pass.rst
 .. include:: third-pass.rst
 .. include:: fourth-pass.rst
+.. include:: fifth-pass.rst

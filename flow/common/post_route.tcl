@@ -297,3 +297,74 @@ proc route_changed {before drc_report {rounds 64}} {
     puts "repair: $markers violations after detailed route"
     return $markers
 }
+
+# Registers brought nearer the mean clock arrival
+# Registers whose names start with prefix get, on each leaf that reaches them, a buffer beside them that drives them
+# alone, one stage at a time until their mean clock arrival at the slow corner lies at most max_lag ps ahead of the mean
+# of all registers (a negative max_lag puts them after it), at most three stages. With estimate set, the new nets are estimated after each stage; after routing they
+# go without parasitics until they are routed and extracted.
+proc register_clock_lag {prefix estimate} {
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    set sum 0.0
+    set count 0
+    set group_sum 0.0
+    set group_count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set time [expr {[dict exists $corners slow] ? [dict get $corners slow] : [lindex [dict values $corners] 0]}]
+        set sum [expr {$sum + $time}]
+        incr count
+        if {[string first $prefix [get_full_name $pin]] == 0} {
+            set group_sum [expr {$group_sum + $time}]
+            incr group_count
+        }
+    }
+    if {!$group_count} {
+        error "no register named $prefix* on the clk tree"
+    }
+    return [expr {($sum / $count - $group_sum / $group_count) * 1e12}]
+}
+
+proc delay_register_clock {prefix max_lag estimate} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set base [string map {/ _ [ _ ] _} $prefix]_clock
+    for {set stage 1} {1} {incr stage} {
+        set lag [register_clock_lag $prefix $estimate]
+        puts [format "clock: %s* %.1f ps before the mean clock arrival" $prefix $lag]
+        if {$lag <= $max_lag || $stage > 3} break
+        set leaves [dict create]
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [$inst getName]] != 0} continue
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} continue
+            dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+        }
+        set index 0
+        dict for {leaf pins} $leaves {
+            set name ${base}_${stage}_$index
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach clock_pin $pins {
+                lassign [[$clock_pin getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $clock_pin disconnect
+                $clock_pin connect $net
+            }
+            [$buffer findITerm A] connect [$block findNet $leaf]
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        puts "clock: stage $stage, $index buffers"
+    }
+}

@@ -114,4 +114,36 @@ rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
     build_clock_tree {*}$args
     split_wide_leaves 50
+    buffer_clock_port
+    # The register read path runs from csr_addr, whose input budget counts from the registers' mean clock arrival,
+    # into the read data registers, which hung on branches 93 ps ahead of that mean on I16 and lost as much setup
+    # (-14.5 ps at SS on I17, S31). Their output budget counts from the same mean, so a later clock takes nothing from
+    # the csr_rdata outputs that their budget gave them. The route stage measures them again on extracted wires.
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    delay_register_clock u_registers/csr_rdata 50 1
 }
+
+# Buffer at the clk port
+# The root buffer stands at the centre of the tree's first level, about 140 um from the port at the foot, and the
+# port's driver alone left 340 ps of slew at its input at SS (S31 on I17, limit 320). A BUFx12 beside the port drives
+# that wire instead. It adds the same delay to every register.
+proc buffer_clock_port {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set box [$port getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_port_buffer]
+    set net [odb::dbNet_create $block clock_port_net]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 2]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$buffer getName] drives [llength [$net getITerms]] pins from the clk port"
+}
+

@@ -18,9 +18,23 @@ global_route -start_incremental
 read_extracted_parasitics $level_dir/7_route.spef
 report_corner_slacks "routed"
 
+# Read data registers after the mean clock arrival
+# The tree stage measured them on estimated wires (clock.tcl). Routed, I18 had them 17.6 ps ahead of the mean here,
+# which passed the tree stage's 50 ps, yet sign-off timed their path at -5.5 ps (S37): its input budget launches at
+# the reference register's late clock and the path captures on the early one, and 5% of each side of about 420 ps of
+# unshared tree is 42 ps on top of the skew. Here they are therefore moved until they lie at least 10 ps after the
+# mean.
+delay_register_clock u_registers/csr_rdata -10 0
+# The new clock nets leave the estimator with nets that it has not seen, which the repairs refuse (EST-0104), so the
+# wires are estimated once and the extracted ones read again over them.
+estimate_parasitics -placement
+read_extracted_parasitics $level_dir/7_route.spef
+
 # Repairs
 # Setup by sizing alone: buffers that the repair adds would take new wires, whose routes the estimates miss.
-repair_design -slew_margin 5
+# Slew keeps 15% in hand, because the changed nets are routed again after it. At 5%, two repeaters and the clock root
+# buffer came out at 322 to 343 ps on I17 (S31).
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
 repair_timing -hold -hold_margin 4 -max_buffer_percent 1

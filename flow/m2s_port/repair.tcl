@@ -268,10 +268,19 @@ proc point_along {from to distance} {
     return [list [expr {$x0 + ($x1 > $x0 ? $run : -$run)}] $y1]
 }
 
+# Outputs within 30 ps of their budget are taken as failing, since the changed nets are only estimated here. On T21,
+# scan_out[38] read +6.7 ps at this point and -16.3 ps routed (S34). Times are in ps, the library's unit.
 set repeaters 0
 set failing_outputs [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max 0.0 -to [all_outputs]]
-foreach path_end $failing_outputs {
+    -slack_max 30 -to [all_outputs]]
+# The scan inputs into the partitions take the same repeaters whatever their slack here. Flat timing read them 48.7 ps
+# short at u_egress3 (F9), through 230 ps of BUFx2 repeaters, where the top's timing on the egress's view passed them.
+set scan_inputs [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -to [get_pins -quiet u_*/scan_in*]]
+if {![llength $scan_inputs]} {
+    error "repair: no path into a partition's scan input"
+}
+foreach path_end [concat $failing_outputs $scan_inputs] {
     set pins [lreverse [[$path_end path] pins]]
     for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
         set driver [lindex $pins $index]
@@ -308,7 +317,7 @@ foreach path_end $failing_outputs {
             [get_full_name $load] [join [lmap cut [lsort -real $cuts] {format %.0f $cut}] {, }]]
     }
 }
-puts "repair: $repeaters repeaters on [llength $failing_outputs] failing outputs"
+puts "repair: $repeaters repeaters on [llength $failing_outputs] failing outputs and [llength $scan_inputs] scan inputs"
 report_corner_slacks "repeaters placed, estimated"
 
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10

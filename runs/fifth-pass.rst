@@ -1,0 +1,60 @@
+fifth-pass
+----------
+
+The build folder was lost again, so every level was built once more from a clean checkout. These runs add a clock
+buffer at the ingress's ``clk`` port, move the ingress's register read data registers to a later clock, keep more slew
+margin in the ingress's repair after routing, and give the top's repair stage a margin on its outputs and repeaters on
+the scan inputs into the partitions.
+
+Egress and its late change, rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E9 (``make final-m2s_egress THREADS=4``) came out as E7 and E8: 9,881 cells, 637 hold buffers, SLVT 17.0%, 54.0%,
++120.2 ps at SS and +3.8 ps of hold at FF in the flow, no route marker. S36 (``signoff run signoff/m2s_egress.toml
+--record``) ends ``SIGNOFF PASS m2s_egress: 28 passed``. The late change on it (X5, ``make eco-rtl && make
+eco-m2s_egress THREADS=4``) gives the same count as X3 and X4::
+
+   eco_share: 26 added, 8 removed, 0 resized, 24 rewired of 9885 frozen instances (fill and taps aside)
+   eco_share: PASS, 58 instances changed, 0.59% against the limit of 3.00%
+
+and S38 (``signoff run signoff/m2s_egress_eco.toml --record``) ends ``SIGNOFF PASS m2s_egress_eco: 29 passed``.
+
+Ingress clock root and read data registers (I18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S31 on I17 had two clock findings. The root buffer's input saw 340 ps of slew at SS, at the end of about 140 um of wire
+driven by the ``clk`` port's ``BUFx4`` alone, and the register read path from ``csr_addr`` into ``csr_rdata`` missed by
+14.5 ps. I18 adds three things to the committed flow:
+
+- a ``BUFx12`` beside the ``clk`` port, which drives the wire to the root (``flow/m2s_ingress/clock.tcl``);
+- once the tree is built, and again after routing on extracted wires, a ``BUFx4`` on each leaf that reaches the read
+  data registers, driving them alone, while they lie more than 50 ps ahead of the mean clock arrival
+  (``delay_register_clock`` in ``flow/common/post_route.tcl``);
+- a slew margin of 15% in place of 5% in the repair after routing, because the changed nets are routed again after it.
+
+On estimated wires the read data registers were 11.9 ps ahead of the mean, and on extracted wires 17.6 ps, so no
+buffer stage was added. I18 has 49,793 cells, 3,275 hold buffers, SLVT 18.1% and 52.4%, and routes without a marker.
+The flow read +1.8 ps at SS and +4.2 ps of hold at FF. S37 (``signoff run signoff/m2s_ingress.toml --record``):
+
+.. code-block:: text
+
+    fail pending/slew/*: nothing fails under the pending row m2s_ingress:electrical:slew/*: remove the row
+    fail setup/func/SS: -0.005467 ns (at least 0), csr_addr[3] to u_registers/csr_rdata[6]$_DFFE_PP_/D; 8 of 20129
+        endpoints miss, by 0.01081 ns in all
+    SIGNOFF FAIL m2s_ingress (not signed off): 26 passed; failed: electrical; open: slack
+
+Every slew pin is gone, and hold passes (+4.2 ps at FF). The read path improved from -14.5 to -5.5 ps. Its report
+shows why the 50 ps threshold did not act:
+
+.. code-block:: text
+
+     0.0306 ^ clock_port_buffer/Y (BUFx12_ASAP7_75t_L)
+     0.4506 ^ u_dispatch/g_lane[1].held[79]$_DFF_P_/CLK     reference register, late clock
+     0.5000    0.9506 v input external delay
+     ...
+     1.3796 ^ u_registers/csr_rdata[6]$_DFFE_PP_/CLK        capture, early clock
+
+The input budget launches at the reference register's late clock (450.6 ps) and the path captures on the early one
+(379.6 ps). The flow's own figures, which are the mean of early and late, put them at 422.6 and 404.5 ps. The 18 ps of
+skew carries 5% of derate on each side of about 420 ps of tree that the two do not share, so the path sees 71 ps. The
+threshold after routing is therefore set so that the read data registers lie at least 10 ps after the mean.
