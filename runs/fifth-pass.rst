@@ -58,3 +58,47 @@ The input budget launches at the reference register's late clock (450.6 ps) and 
 (379.6 ps). The flow's own figures, which are the mean of early and late, put them at 422.6 and 404.5 ps. The 18 ps of
 skew carries 5% of derate on each side of about 420 ps of tree that the two do not share, so the path sees 71 ps. The
 threshold after routing is therefore set so that the read data registers lie at least 10 ps after the mean.
+
+The read data registers after the mean (I19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+I19 is I18 with the repair after routing run again on I18's swapped route, with the read data registers moved until
+they lie at least 10 ps after the mean. Two stages of four buffers took them from 17.6 ps ahead of the mean to 33.9 ps
+after it (the first stage ended at 10.0 ps after it, a hair short of the threshold). The first attempt stopped with
+``[ERROR EST-0104] inconsistent parasitics state``: buffers added through the database after the extracted wires were
+read leave the estimator with nets that it has not seen, and the repairs refuse to start. The stage now estimates the
+wires once and reads the extracted ones again over them. The SPEF of that first attempt also gave each new buffer and
+its net one name, which SPEF reads as a pin of the buffer, so the nets now take a suffix.
+
+.. code-block:: text
+
+    clock: u_registers/csr_rdata* 17.6 ps before the mean clock arrival
+    clock: stage 1, 4 buffers
+    clock: u_registers/csr_rdata* -10.0 ps before the mean clock arrival
+    clock: stage 2, 4 buffers
+    clock: u_registers/csr_rdata* -33.9 ps before the mean clock arrival
+    repair: routed again, setup 6.8 ps (SS) 140.3 ps (FF), hold 16.3 ps (SS) -1.0 ps (FF)
+
+The flow's own hold at FF fell from +4.2 to -1.0 ps once the changed nets were routed, since the later clock at the
+read data registers takes hold margin from the paths into them. I19's final stage was still running when these records
+were written, and it has no sign-off run yet.
+
+Top repair: margin on outputs and repeated scan inputs (T22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T22 is the top on I18 and E9 (six threads). Its repair stage now takes an output as failing within 30 ps of its budget,
+since it judges the outputs with the changed nets still estimated (T21's ``scan_out[38]`` read +6.7 ps there and
+-16.3 ps routed), and it puts repeaters on every scan input into a partition, whose wires F9 found 48.7 ps short. The
+stage stopped twice with a segmentation fault in ``sta::Path::vertex``: the second search for paths freed the paths of
+the first, and the repeaters' netlist changes free them all. The stage now takes each path's pins as soon as its search
+returns. The third run placed the repeaters:
+
+.. code-block:: text
+
+    repair: budgets read again, setup -52.4 ps (SS) 137.4 ps (FF), hold -45.7 ps (SS) -35.4 ps (FF)
+    repair: 66 repeaters on 9 failing outputs and 36 scan inputs
+    repair: repaired, with the changed nets estimated, setup 8.8 ps (SS) 137.4 ps (FF), hold 29.0 ps (SS) 8.0 ps (FF)
+    repair: 327 cells added, 0 resized, 0 moved, 12 swapped in place, 624 nets routed again
+
+These are the flow's figures on estimated wires for the changed nets. T22's routing of the changed nets, its final
+stage, its sign-off, the late change's top on it and flat timing had not finished when these records were written.

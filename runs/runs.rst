@@ -1287,6 +1287,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fifth-pass`_
+   * - I19
+     - ``m2s_ingress``
+     - I18's repair after routing run again, read data registers at least 10 ps after the mean; final stage running at the time of this record
+     - +6.8 (flow)
+     - 
+     - -1.0 (FF, flow)
+     - 
+     - 0
+     - 
+     - 
+     - `fifth-pass`_
+   * - T22
+     - ``m2s_port``
+     - on I18 and E9, repair stage with the 30 ps output margin and scan input repeaters, six threads; two repair runs stopped (segmentation fault), the third in its routing at the time of this record
+     - +8.8 (flow, changed nets estimated)
+     - 
+     - +8.0 (FF, flow)
+     - 
+     - 
+     - 327 cells added in repair
+     - 
+     - `fifth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -347,8 +347,9 @@ proc delay_register_clock {prefix max_lag estimate} {
             while {[$block findInst $name] ne "NULL"} {
                 append name _
             }
+            # The net's name differs from the buffer's, since SPEF would read name:N as a pin of the buffer
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
             set sum_x 0
             set sum_y 0

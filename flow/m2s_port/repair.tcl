@@ -270,24 +270,32 @@ proc point_along {from to distance} {
 
 # Outputs within 30 ps of their budget are taken as failing, since the changed nets are only estimated here. On T21,
 # scan_out[38] read +6.7 ps at this point and -16.3 ps routed (S34). Times are in ps, the library's unit.
+# Each search frees the paths of the one before, and a netlist change frees them all, so the paths' pins are taken as
+# soon as each search returns.
 set repeaters 0
-set failing_outputs [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max 30 -to [all_outputs]]
+set path_pins {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 30 -to [all_outputs]] {
+    lappend path_pins [lreverse [[$path_end path] pins]]
+}
+set failing_outputs [llength $path_pins]
 # The scan inputs into the partitions take the same repeaters whatever their slack here. Flat timing read them 48.7 ps
 # short at u_egress3 (F9), through 230 ps of BUFx2 repeaters, where the top's timing on the egress's view passed them.
-set scan_inputs [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-    -to [get_pins -quiet u_*/scan_in*]]
-if {![llength $scan_inputs]} {
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -to [get_pins -quiet u_*/scan_in*]] {
+    lappend path_pins [lreverse [[$path_end path] pins]]
+}
+set scan_inputs [expr {[llength $path_pins] - $failing_outputs}]
+if {!$scan_inputs} {
     error "repair: no path into a partition's scan input"
 }
-foreach path_end [concat $failing_outputs $scan_inputs] {
-    set pins [lreverse [[$path_end path] pins]]
+foreach pins $path_pins {
     for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
         set driver [lindex $pins $index]
         set load [lindex $pins [expr {$index + 1}]]
         if {[$driver is_top_level_port] || ![$driver is_driver] || ![$load is_load]} continue
         set net [$driver net]
-        if {$net eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
+        if {$net eq "NULL" || [$load net] ne $net || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ||
             [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
             [llength [get_ports -quiet -of_objects $net]] != 1} continue
         set from [pin_point $driver]
@@ -317,7 +325,7 @@ foreach path_end [concat $failing_outputs $scan_inputs] {
             [get_full_name $load] [join [lmap cut [lsort -real $cuts] {format %.0f $cut}] {, }]]
     }
 }
-puts "repair: $repeaters repeaters on [llength $failing_outputs] failing outputs and [llength $scan_inputs] scan inputs"
+puts "repair: $repeaters repeaters on $failing_outputs failing outputs and $scan_inputs scan inputs"
 report_corner_slacks "repeaters placed, estimated"
 
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
