@@ -80,8 +80,22 @@ its net one name, which SPEF reads as a pin of the buffer, so the nets now take 
     repair: routed again, setup 6.8 ps (SS) 140.3 ps (FF), hold 16.3 ps (SS) -1.0 ps (FF)
 
 The flow's own hold at FF fell from +4.2 to -1.0 ps once the changed nets were routed, since the later clock at the
-read data registers takes hold margin from the paths into them. I19's final stage was still running when these records
-were written, and it has no sign-off run yet.
+read data registers takes hold margin from the paths into them. I19 has 49,821 cells, 3,295 hold buffers, SLVT 18.1%
+and 52.4%. Its final stage ran with ``make final-m2s_ingress`` in a folder of its own, on stamps written for I18's
+stages up to the route (their scripts differ from I18's only where no buffer was added). S40 is ``signoff run --only
+timing`` on I19 with a copy of the ingress's configuration that points at that folder:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.001012 ns (at least 0), u_registers/format_error_count[5]$_SDFF_PN0_/QN to
+        u_registers/csr_rdata[2]$_DFFE_PP_/SI; 1 of 20129 endpoints miss, by 0.001012 ns in all
+    fail hold/shift/FF: -0.001012 ns (at least 0), (the same path); 1 of 20128 endpoints miss
+    fail pending/setup/func/SS: nothing fails under the pending row m2s_ingress:slack:setup/func/SS: remove the row
+
+The register read path passes, and its row is removed. One scan path into a moved register misses hold by 1.0 ps at FF
+in both modes: the repair after routing repaired hold with 4 ps of margin on estimated wires, and routing them took the
+rest. The next step is a larger hold margin for the nets that the stage routes again. The top was built on I18, not
+I19, so the top's figures below rest on I18.
 
 Top repair: margin on outputs and repeated scan inputs (T22)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,5 +114,27 @@ returns. The third run placed the repeaters:
     repair: repaired, with the changed nets estimated, setup 8.8 ps (SS) 137.4 ps (FF), hold 29.0 ps (SS) 8.0 ps (FF)
     repair: 327 cells added, 0 resized, 0 moved, 12 swapped in place, 624 nets routed again
 
-These are the flow's figures on estimated wires for the changed nets. T22's routing of the changed nets, its final
-stage, its sign-off, the late change's top on it and flat timing had not finished when these records were written.
+Routed again, the stage read +30.5 ps at SS and +5.3 ps of hold at FF with no marker, and the final stage +8.5 ps and
++4.2 ps. T22 has 12,348 cells of its own, 1,027 hold buffers (T21 had 1,714) and SLVT 16.9%. S39 (``signoff run
+signoff/m2s_port.toml --record``) passes every slack item; its only slack line is the pending row that no longer
+fails, which is removed:
+
+.. code-block:: text
+
+    fail pending/output_setup/func/SS: nothing fails under the pending row m2s_port:slack:output_setup/func/SS:
+        remove the row
+
+Flat timing on I18, E9 and T22 (F10, ``make -j2 -f scripts/flat.mk flat-timing THREADS=2``) improved from -48.7 to
+-22.75 ps at SS on the same inputs, and hold passes:
+
+.. code-block:: text
+
+    session       setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+    func_slow        -22.75       -41.20      16.26         0.00         0.0%
+    func_fast        170.33         0.00       1.87         0.00         0.0%
+    shift_slow       462.10         0.00      16.26         0.00         0.0%
+    shift_fast       481.13         0.00       1.87         0.00         0.0%
+    u_egress3 input setup -22.75 scan_in[35] u_egress3/u_data_buffer/g_window[2].odd_stored[54]$_DFF_P_/SI
+
+The other egresses' scan inputs pass (+51.3 ps at ``u_egress2``, +126.0 and +200.3 ps further south), so what is left
+is the length of the run to ``u_egress3``, the northernmost.

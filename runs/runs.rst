@@ -1289,24 +1289,57 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - `fifth-pass`_
    * - I19
      - ``m2s_ingress``
-     - I18's repair after routing run again, read data registers at least 10 ps after the mean; final stage running at the time of this record
-     - +6.8 (flow)
-     - 
-     - -1.0 (FF, flow)
-     - 
+     - I18's repair after routing run again, read data registers at least 10 ps after the mean, then its final stage
+     - +7.7 (flow)
      - 0
+     - -1.0 (FF, flow)
+     - 0
+     - 0
+     - 49,821, 3,295 hold buffers, SLVT 18.1%
+     - 52.4%
+     - `fifth-pass`_
+   * - S40
+     - ``m2s_ingress``
+     - ``signoff run --only timing`` on I19, SIGNOFF FAIL (read path passes; setup row no longer fails)
+     - met
+     - 
+     - -1.0 (FF, one scan path)
+     - 
+     - 
      - 
      - 
      - `fifth-pass`_
    * - T22
      - ``m2s_port``
-     - on I18 and E9, repair stage with the 30 ps output margin and scan input repeaters, six threads; two repair runs stopped (segmentation fault), the third in its routing at the time of this record
-     - +8.8 (flow, changed nets estimated)
+     - on I18 and E9, repair stage with the 30 ps output margin and scan input repeaters, six threads; two earlier repair runs stopped (segmentation fault)
+     - +8.5 (final report)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 12,348 own, 1,027 hold buffers, SLVT 16.9%
+     - 20.7% of the rows
+     - `fifth-pass`_
+   * - S39
+     - ``m2s_port``
+     - ``signoff run --record`` on T22: every slack item passes (the output row no longer fails)
+     - met
      - 
-     - +8.0 (FF, flow)
+     - met
      - 
      - 
-     - 327 cells added in repair
+     - 
+     - 
+     - `fifth-pass`_
+   * - F10
+     - flat
+     - ``make flat-timing`` on I18, E9 and T22
+     - -22.75 (``u_egress3`` scan input)
+     - -41.2
+     - +1.9 (FF)
+     - 
+     - 
+     - 
      - 
      - `fifth-pass`_
 

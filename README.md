@@ -12,12 +12,13 @@ The RTL is frozen at commit d72e303, and the late arbitration change is a patch 
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
 level has been rebuilt on it. The figures below come from the runs that they name: the egress E9 and the late change X5
 on it, rebuilt from a clean checkout with the flow of commit cafdaf4 (unchanged for the egress since 77f969c), the
-ingress I18 with the flow of cafdaf4 except the read data registers' threshold after routing (50 ps then), and the top
-T21 on the earlier I17 and E8 with the flow of 228fd06. These figures were last brought up to date in the commit after
-cafdaf4.
+ingress I18 with the flow of cafdaf4 except the read data registers' threshold after routing (50 ps then), I19 with
+that of 614d697, the top T22 on I18 and E9 with the flow of 614d697, and flat timing F10 on those three. These figures
+were last brought up to date in the commit after 614d697.
 **The design is not signed off.** The egress passes sign-off (S36 on E9), and so does the changed egress of the late
 change (S38 on X5). The ingress (I18) has one miss left, the register read path (-5.5 ps, S37): its slew pins are
-gone, and S37 ends FAIL only because the slew row no longer fails and has been removed.
+gone, and S37 ends FAIL only because the slew row no longer fails and has been removed. With the committed flow (I19)
+the read path passes and one scan path misses hold at FF by 1.0 ps (S40, timing only).
 The top (T19) routes without a marker and passes routing, DRC, LVS, static drop, port skew and clock slew (S30). Rebuilt
 with the repair stage reading the budgets on the extracted wires (T21), its hold passes again (+6.6 ps at FF) and one
 scan output misses its `func` budget by 16.3 ps, and routing, DRC, LVS, drop, port skew and clock slew pass again (S35). Flat timing passes hold and misses setup
@@ -25,28 +26,28 @@ by 48.7 ps on one egress's scan inputs (F9). The late change's top was last sign
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -5.5 ps on 8 endpoints; top met on registers, -16.3 ps on the output `scan_out[38]` in `func` | S36, S38, S37, S34 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.2 ps; top +6.6 ps | S36, S38, S37, S34 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress -5.5 ps on 8 endpoints (I18), met (I19); top met, outputs included | S36, S38, S37, S40, S39 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.2 ps (I18), -1.0 ps on one scan path (I19); top met (+4.2 ps in the flow) | S36, S38, S37, S40, S39 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
 | longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, S19, `make model` |
 | late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X5, S19 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 14.8% | E9, I18, T21 |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 16.9% | E9, I18, T22 |
 | utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E9, I18 |
 | die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S17, S29, floorplan |
 | outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T19 |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,275; top 1,714 | E9, I18, T21 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,275; top 1,027 | E9, I18, T22 |
 | clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress met; ingress met; top clock slew 38.5 ps, port skew 45.1 ps | S36, S37, S30 |
 | slew | 320 ps at SS | egress met; ingress met; top met | S36, S37, S30 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510 and ingress 12 of 779-780, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
 | detailed route | no marker | egress, ingress and top none (T19 and T21); DRC and LVS of the top pass on T19 and T21 | E9, I18, T21, S30, S35 |
-| flat timing | no negative slack | -48.7 ps setup at SS on `u_egress3`'s scan inputs; hold +4.2 ps at FF; the levels' mean register arrivals within 32 ps | F9 |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S36); changed egress PASS (S38); ingress FAIL (S37: the read path above, and the slew row that no longer fails, now removed); top FAIL on T21 (S35: the output above, and the hold row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S36, S38, S37, S35, S27 |
+| flat timing | no negative slack | -22.75 ps setup at SS on `u_egress3`'s scan input `scan_in[35]`; hold +1.9 ps at FF | F10 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S36); changed egress PASS (S38); ingress FAIL (S37: the read path above, and the slew row that no longer fails, now removed); top: every slack item passes on T22 (S39, whose only slack line is the output row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S36, S38, S37, S35, S27 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -83,10 +84,10 @@ Open, each in `signoff/pending` with its figure:
   (`runs/fourth-pass.rst`), and a buffer at the `clk` port with a slew margin after routing took it to -5.5 ps and the
   slew pins from 3 to none (`runs/fifth-pass.rst`). The flow now moves the read data registers to at least 10 ps after
   the mean clock arrival after routing (I19).
-- The top (T21): one scan output, `scan_out[38]` from `u_egress3`, 16.3 ps over its `func` budget: the repair stage
-  judged it at +6.7 ps on estimated wires and added no repeater. Everything else of the top passes on T21 (S35).
-- Flat timing (F9): -48.7 ps at SS on `u_egress3`'s scan inputs, which pass through 230 ps of the top's repeaters and
-  a hold buffer inside the egress; the top's own sign-off passes them on the egress's view.
+- The top's timing closes on T22 (S39): its repair stage now counts outputs within 30 ps of their budget as failing and
+  repeats every scan input into a partition. The top is built on I18, so it must be built again on I19.
+- Flat timing (F10): -22.75 ps at SS on `u_egress3`'s scan input `scan_in[35]`, the longest run from the south edge
+  (-48.7 ps on F9 before the repeaters).
 - The late change's top has not been rebuilt on T19 (Y5 stopped; Y6 was cut off), so its sign-off (S27) is on T18.
 - Ingress mutants 8, 11, 108 and 110 and the scheduler's mutant 103 survive without a better test, for the reasons
   in `runs/fourth-pass.rst`.
