@@ -6,7 +6,7 @@ decodes each address against eight windows, translates it and queues it by class
 to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
 edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
 
-![The routed top level with the M7 bands over the partitions (T21)](runs/images/m2s_port_route.png)
+![The routed top level with the M7 bands over the partitions (T22)](runs/images/m2s_port_route.png)
 
 The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
