@@ -124,6 +124,10 @@ fails, which is removed:
     fail pending/output_setup/func/SS: nothing fails under the pending row m2s_port:slack:output_setup/func/SS:
         remove the row
 
+The rest of S39 passes too: routing, DRC and LVS, static drop 1.82% (estimate: SRAM power as stated), port skew
+45.5 ps and clock slew 35.4 ps. It ends ``SIGNOFF FAIL m2s_port (not signed off): 27 passed; failed: slack; open:
+levels``, the levels item being the ingress's own run (S37 on I18).
+
 Flat timing on I18, E9 and T22 (F10, ``make -j2 -f scripts/flat.mk flat-timing THREADS=2``) improved from -48.7 to
 -22.75 ps at SS on the same inputs, and hold passes:
 
@@ -138,3 +142,7 @@ Flat timing on I18, E9 and T22 (F10, ``make -j2 -f scripts/flat.mk flat-timing T
 
 The other egresses' scan inputs pass (+51.3 ps at ``u_egress2``, +126.0 and +200.3 ps further south), so what is left
 is the length of the run to ``u_egress3``, the northernmost.
+
+The late change's top on T22 (Y7, ``make eco-m2s_port THREADS=6``) reached its repair stage's routing (328 cells added,
+626 nets, +7.1 ps at SS on estimated wires) and was stopped at the end of the session to let S39 finish, so the late
+change's top has no run on T22 yet, and its pending rows still describe Y4 on T18.

@@ -1322,7 +1322,7 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - `fifth-pass`_
    * - S39
      - ``m2s_port``
-     - ``signoff run --record`` on T22: every slack item passes (the output row no longer fails)
+     - ``signoff run --record`` on T22, SIGNOFF FAIL (27 passed; the output row no longer fails; levels OPEN)
      - met
      - 
      - met

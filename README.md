@@ -47,7 +47,7 @@ by 48.7 ps on one egress's scan inputs (F9). The late change's top was last sign
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
 | detailed route | no marker | egress, ingress and top none (T19 and T21); DRC and LVS of the top pass on T19 and T21 | E9, I18, T21, S30, S35 |
 | flat timing | no negative slack | -22.75 ps setup at SS on `u_egress3`'s scan input `scan_in[35]`; hold +1.9 ps at FF | F10 |
-| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S36); changed egress PASS (S38); ingress FAIL (S37: the read path above, and the slew row that no longer fails, now removed); top: every slack item passes on T22 (S39, whose only slack line is the output row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S36, S38, S37, S35, S27 |
+| sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S36); changed egress PASS (S38); ingress FAIL (S37: the read path above, and the slew row that no longer fails, now removed); top FAIL on T22 (S39: every check but the ingress's level passes, and its only slack line is the output row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S36, S38, S37, S35, S27 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
