@@ -44,8 +44,8 @@ by 48.7 ps on one egress's scan inputs (F9). The late change's top was last sign
 | clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress met; ingress met; top clock slew 38.5 ps, port skew 45.1 ps | S36, S37, S30 |
 | slew | 320 ps at SS | egress met; ingress met; top met | S36, S37, S30 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510 and ingress 12 of 779-780, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.62% VDD, 1.82% VSS (estimates: SRAM power as stated) | S17, S30 |
-| detailed route | no marker | egress, ingress and top none (T19 and T21); DRC and LVS of the top pass on T19 and T21 | E9, I18, T21, S30, S35 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; top 1.82% worst rail (estimates: SRAM power as stated) | S17, S39 |
+| detailed route | no marker | egress, ingress and top none (T21 and T22); DRC and LVS of the top pass on T21 and T22 | E9, I18, T22, S35, S39 |
 | flat timing | no negative slack | -22.75 ps setup at SS on `u_egress3`'s scan input `scan_in[35]`; hold +1.9 ps at FF | F10 |
 | sign-off | SIGNOFF PASS at every level, both configurations | egress PASS (S36); changed egress PASS (S38); ingress FAIL (S37: the read path above, and the slew row that no longer fails, now removed); top FAIL on T22 (S39: every check but the ingress's level passes, and its only slack line is the output row that no longer fails, now removed); the top on the changed egress OPEN on T18's route (S27) | S36, S38, S37, S35, S27 |
 
