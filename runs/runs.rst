@@ -1342,6 +1342,39 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `fifth-pass`_
+   * - I20
+     - ``m2s_ingress``
+     - I18's repair after routing run again with 12 ps of hold margin into the moved read data registers, then its final stage
+     - +5.1 (flow)
+     - 0
+     - +4.2 (FF, flow)
+     - 0
+     - 0
+     - 49,833, 3,307 hold buffers, SLVT 18.1%
+     - 52.4%
+     - `sixth-pass`_
+   * - S41
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I20, stopped after its slack item (both hold rows no longer fail)
+     - met
+     - 
+     - met
+     - 
+     - 
+     - 
+     - 
+     - `sixth-pass`_
+   * - S44
+     - ``m2s_ingress``
+     - ``signoff run --record`` on I20, SIGNOFF PASS (28 passed)
+     - +5.1
+     - 0
+     - +4.2 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `sixth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1362,3 +1395,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: third-pass.rst
 .. include:: fourth-pass.rst
 .. include:: fifth-pass.rst
+.. include:: sixth-pass.rst

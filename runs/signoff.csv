@@ -41,18 +41,18 @@ m2s_ingress,bench_cycles,5127
 m2s_ingress,bench_egress_slot_rate,2
 m2s_ingress,bench_ingress_slot_rate,4
 m2s_ingress,bench_read_latency_cycles,13
-m2s_ingress,cell_area_um2,7888.68
+m2s_ingress,cell_area_um2,7891.8
 m2s_ingress,core_area_um2,19606.4
 m2s_ingress,die_area_um2,20343.9
 m2s_ingress,excepted_endpoints,0
 m2s_ingress,exceptions,1
 m2s_ingress,hold_slack_ns,0.004178
 m2s_ingress,period_ns,1
-m2s_ingress,power_mw,110.197
-m2s_ingress,setup_slack_ns,-0.005467
+m2s_ingress,power_mw,110.22
+m2s_ingress,setup_slack_ns,0.00514
 m2s_ingress,synth_cells,42799
 m2s_ingress,timed_endpoints,44597
-m2s_ingress,wire_length_um,676375
+m2s_ingress,wire_length_um,676553
 m2s_port,bench_credit_latency_cycles,2
 m2s_port,bench_cycles,5127
 m2s_port,bench_egress_slot_rate,2

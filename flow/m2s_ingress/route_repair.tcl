@@ -37,7 +37,19 @@ read_extracted_parasitics $level_dir/7_route.spef
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
+# The moved registers' paths keep 8 ps more of hold margin than the rest. Their new clock nets are estimated here,
+# and I19 lost 5 ps of the 4 ps margin on one of them once they were routed: the scan path from
+# u_registers/format_error_count[5] into u_registers/csr_rdata[2]/SI read -1.0 ps at FF in func and shift (S40). The
+# SDC's hold uncertainty is 8 ps, so these clock pins take 16 for the repair and the clock's value again after it.
+set moved_clock_pins [get_pins u_registers/csr_rdata*/CLK]
+if {![llength $moved_clock_pins]} {
+    error "route repair: no clock pin of a read data register"
+}
+set_clock_uncertainty -hold 16 $moved_clock_pins
+report_checks -path_delay min -corner fast -through [get_pins u_registers/csr_rdata*/SI] -format end -group_path_count 3
 repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+report_checks -path_delay min -corner fast -through [get_pins u_registers/csr_rdata*/SI] -format end -group_path_count 3
+unset_clock_uncertainty -hold $moved_clock_pins
 legalize_changed $before
 connect_supplies
 report_corner_slacks "repaired, with the changed nets estimated"
