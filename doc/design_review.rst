@@ -327,7 +327,8 @@ Findings from the third pass
 ----------------------------
 
 These came from reading the second pass's routed databases and sign-off reports (I12, T15, S18, S20, S21), and from
-the repair stage's first runs. C-20 to C-24 came from the third pass's reports (S23, S26, F7) and the fourth pass's runs.
+the repair stage's first runs. C-20 to C-24 came from the third pass's reports (S23, S26, F7) and the fourth pass's runs,
+and C-25 to C-27 from the fifth and sixth passes' reports (S37, S40, F10).
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,25 @@ the repair stage's first runs. C-20 to C-24 came from the third pass's reports (
      - minor
      - A bench of the ingress alone checks the lane rules at every door, every cycle.
      - the ingress's mutant run with its extra bench (28 of 30)
+   * - C-25
+     - The ingress's register read path from ``csr_addr`` into ``csr_rdata`` missed by 5.5 ps (S37 on I18) with its
+       registers 17.6 ps ahead of the mean clock arrival: the input budget launches at the reference register's late
+       clock and the path captures on the early one, and the derates on the tree that the two do not share add about
+       50 ps to the skew.
+     - serious
+     - The repair after routing gives the read data registers' leaves one more buffer stage until they lie at least
+       10 ps after the mean clock arrival.
+     - I19 (read path met in S40), the ingress's sign-off (S44 on I20)
+   * - C-26
+     - The paths into the moved read data registers were repaired for hold with their new clock nets estimated, and
+       one scan path missed hold at FF by 1.0 ps once those nets were routed (S40 on I19).
+     - minor
+     - Their clock pins take 8 ps more hold uncertainty for the hold repair after routing.
+     - I20, the ingress's sign-off (S44, hold +4.2 ps at FF)
+   * - C-27
+     - Flat timing read ``u_egress3``'s scan input 22.75 ps short at SS (F10), where the top's timing on the egress's
+       view, which is written without derates, passed it. The top's path kept an input buffer and two wire buffers of
+       ``BUFx2`` between its repeaters.
+     - serious
+     - The top's repair stage gives the buffers on its repeated paths the repeaters' cell.
+     - T23, flat timing (F11, ``u_egress3``'s inputs at +14.0 ps)

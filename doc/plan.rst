@@ -486,8 +486,11 @@ at the centre of the tree's first level. The port's own driver left 340 ps of sl
 clock arrival. When the tree reaches them well ahead of that mean, the path loses the difference, and on the routed
 ingress it was 93 ps. Their output budget counts from the same mean, so a later clock there costs the outputs nothing
 that their budget gave them. Each leaf that reaches them therefore gets one more ``BUFx4`` beside them, driving them
-alone, while their mean arrival lies more than 50 ps ahead of the level's, at most three stages. This is done once the
-tree is built, on estimated wires, and again in the ingress's repair after routing, on extracted wires.
+alone, at most three stages. Once the tree is built, on estimated wires, this is done while their mean arrival lies more
+than 50 ps ahead of the level's. In the ingress's repair after routing, on extracted wires, it is done until they lie at
+least 10 ps after it, because sign-off's derates on the part of the tree that they do not share with the reference
+register cost the path about 70 ps more than the skew alone. The paths into them keep 8 ps more hold margin in that
+repair than the rest, since their new clock nets are still estimated there.
 
 The top's clock tree is built for its own registers and gates, and each partition's clock pin gets a branch of its own
 from a buffer beside the clock port, delayed until the registers in the partition's timing view are clocked with the
@@ -554,7 +557,9 @@ its station and its port strip. The scan ports are timed at ``clk`` in ``func`` 
 top's ports on the south edge and follow the rule for such ports. The egress's keep the 500 ps of their signed-off
 constraints, and the top puts a repeater beside each egress scan output that fails, because those pins are 200 um and
 more from the south edge. The top's repair stage counts an output as failing within 30 ps of its budget, since it
-judges the outputs with its changed nets still estimated.
+judges the outputs with its changed nets still estimated. It puts the same repeaters on every scan input into a
+partition, and the buffers already on those paths and on the failing outputs' paths take the repeaters' cell
+(``BUFx12f`` in SLVT), since flat timing found the longest of them short where the partitions' views passed them.
 
 .. list-table:: Partition budgets in ``func`` (max delay outside the partition, from the mean clock arrival)
    :header-rows: 1

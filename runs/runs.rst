@@ -1375,6 +1375,39 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `sixth-pass`_
+   * - T23
+     - ``m2s_port``
+     - on I20 and E9, repair stage with the repeated paths' buffers resized to ``BUFx12f``, six threads
+     - +35.1 (final report)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 12,354 own, 1,029 hold buffers, SLVT 17.5%
+     - 20.9% of the rows
+     - `sixth-pass`_
+   * - S42
+     - ``m2s_port``
+     - ``signoff run --record`` on T23, SIGNOFF PASS (29 passed)
+     - +34.9
+     - 0
+     - +7.9 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `sixth-pass`_
+   * - F11
+     - flat
+     - ``make flat-timing`` on I20, E9 and T23, PASS
+     - +5.14 (inside the ingress)
+     - 0
+     - +3.44 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `sixth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -53,3 +53,94 @@ With the rows removed, S44 (the same command) signs the ingress off:
 
 Setup is +5.1 ps at SS and hold +4.2 ps at FF. The moved read data registers are now the latest of the port registers,
 44.7 ps after the mean against the port skew limit of 50 ps, which leaves them 5.3 ps more. The drop (0.86%, an estimate on the SRAM power as stated) stays within the ingress's 1% share.
+
+Top on I20 with its repeated paths' buffers resized (T23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+F10 (I18, E9, T22) missed by 22.75 ps at SS on ``u_egress3``'s ``scan_in[35]``, whose path at the top ran through the
+port's input buffer and two wire buffers of ``BUFx2`` in LVT between T22's repeaters:
+
+.. code-block:: text
+
+     1    7.88   41.98   37.39 1061.60 v input624/Y (BUFx2_ASAP7_75t_L)
+     1    9.70   16.25   30.12 1091.72 v output_repeater3239/Y (BUFx12f_ASAP7_75t_SL)
+     1    8.37   45.29   48.64 1140.36 v wire1950/Y (BUFx2_ASAP7_75t_L)
+     1    6.55   13.86   32.73 1173.09 v output_repeater3240/Y (BUFx12f_ASAP7_75t_SL)
+     1   11.82   60.72   47.36 1220.45 v wire1949/Y (BUFx2_ASAP7_75t_L)
+     1    9.57   17.55   38.81 1259.27 v output_repeater3241/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.55   25.65   85.35 1344.62 v u_egress3/hold1031/Y (HB4xp67_ASAP7_75t_L)
+     1   15.32   79.58   46.51 1391.12 v u_egress3/scan_in_buffer_1724/Y (BUFx2_ASAP7_75t_L)
+                 98.10   21.32 1412.45 v u_egress3/u_data_buffer/g_window[2].odd_stored[54]$_DFF_P_/SI
+
+The egress's own part, from its pin to the register, is 153 ps, which the top's timing reads from the egress's view.
+The view is written without derates, so the top's timing passed the path. T23's repair stage (``make final-m2s_port
+PARTITION_STAGE=8_final THREADS=6``, on I20 and E9) gives the buffers already on the repeated paths the repeaters'
+cell, hold buffers aside (``flow/m2s_port/repair.tcl``):
+
+.. code-block:: text
+
+    repair: budgets read again, setup -54.2 ps (SS) 137.5 ps (FF), hold -45.9 ps (SS) -35.6 ps (FF)
+    repair: 66 repeaters on 8 failing outputs and 36 scan inputs
+    repair: 90 buffers on the repeated paths resized to BUFx12f_ASAP7_75t_SL
+    repair: repeaters placed, estimated, setup 30.9 ps (SS) 137.5 ps (FF), hold -47.6 ps (SS) -36.1 ps (FF)
+    repair: repaired, with the changed nets estimated, setup 30.9 ps (SS) 137.5 ps (FF), hold 18.4 ps (SS) 8.0 ps (FF)
+    repair: 330 cells added, 90 resized, 83 moved, 1 swapped in place, 699 nets routed again
+    repair: 0 violations after detailed route
+    repair: routed again, setup 32.7 ps (SS) 139.9 ps (FF), hold 17.8 ps (SS) 7.4 ps (FF)
+
+At the same point T22 read +8.8 ps with the changed nets estimated. The final stage reads +35.1 ps at SS and +8.0 ps
+of hold at FF, with no route marker. T23 has 12,354 cells of its own, 1,029 hold buffers and SLVT 17.5%, and its
+rows are 20.9% full. Its place and stitch stages came out as T22's (the stitch stage's stamp held), and the tree,
+route, repair and final stages ran again on I20's views.
+
+Flat timing passes (F11)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+F11 (``make -j2 -f scripts/flat.mk flat-timing THREADS=2``, on I20, E9 and T23) passes in both modes and corners:
+
+.. code-block:: text
+
+    session       setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+    func_slow          5.14         0.00       9.60         0.00         0.0%
+    func_fast        164.87         0.00       3.44         0.00         0.0%
+    shift_slow       462.65         0.00       9.60         0.00         0.0%
+    shift_fast       481.69         0.00       3.44         0.00         0.0%
+    flat timing: PASS
+
+``u_egress3``'s inputs read +14.0 ps at SS (from -22.75), ``u_egress2``'s +60.4 ps. The worst setup path lies inside the
+ingress, into ``u_registers/g_window[7].u_window/offset[23]`` (+5.14 ps, the ingress's own +5.1 ps at sign-off), and
+the worst hold path is the ingress's ``credit_rwd_return[2]`` (+3.44 ps at FF). Paths through the SRAMs are estimates
+on typical-only views. The latest late clock arrival less the earliest early one, across all levels, is 275.8 ps at SS
+and 181.0 ps at FF.
+
+The top signs off (S42)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+S42 (``signoff run signoff/m2s_port.toml --record`` on T23, after S44 on the ingress and with no pending row left for
+the top) passes every item, the partitions' own runs included:
+
+.. code-block:: text
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+        port_skew/func/SS/clk: 0.044035 ns (at most 0.05), u_credit_merge/crd_drop_tag[15]$_DFF_P_/CLK
+        slew/func/TT: 32.305 ps (at most 60), u_credit_merge/req_pending[3]$_SDFF_PN0_/CLK
+    PASS  ir           2 of 2 items passed
+        drop/VDD: 1.6237 % (at most 2), 11.4 mV at u_egress2; drop/VSS: 1.7693 % (at most 2)
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS m2s_port: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +34.9 ps at SS and hold +7.9 ps at FF. The drop figures are estimates, since the SRAMs' power is taken as
+stated. With S36 on the egress (E9) and S44 on the ingress (I20), every level of the frozen design ends SIGNOFF PASS,
+and flat timing passes on the same databases (F11).
+
+The project's own checks on these databases pass: ``make scan-shift`` with ``SCAN_STAGE=8_final`` and the top's
+``7_final.odb`` (12 chains of the ingress, 6 of the egress and 4 of the top flushed), ``make test-scan-shift``,
+``make fourstate test-fourstate``, ``make slvt-share`` (ingress 18.1%, egress 17.0%, top 17.5%),
+``make test-slvt-share test-flat-timing``, ``make check-floorplan-m2s_ingress check-floorplan-m2s_egress
+CHECK_STAGE=8_final`` (ingress 52.4% routed against 52%, rounded), ``make check-floorplan-m2s_port
+TOP_CHECK_STAGE=7_final``, ``make test-check-floorplan test-check-utilization check-bumps``, and ``make scan-shift-eco
+test-scan-shift-eco`` on X5. The first ``make slvt-share`` read the ingress's tree-stage database (17.4%), because it
+took each level's most recently written database, and the tree stage had been run again after the final one. It now
+takes the final stage's database, or else the one of the highest stage number (``scripts/flat.mk``).

@@ -71,11 +71,13 @@ test-flat-timing:
 	  echo "test-flat-timing: FAIL, exit $$status, see $(FLAT_DIR)/test/judge.log"; exit 1; \
 	fi
 
-# SLVT share of each level's newest database
+# SLVT share of each level's latest stage database
 SLVT_DIR := $(FLAT_DIR)/slvt
 # The specification's limit, in percent of standard cells
 SLVT_PERCENT ?= 28
-newest_database = $(shell ls -t $(1)/*.odb 2>/dev/null | head -1)
+# The final stage's database, or else the one of the highest stage number. Modification times don't tell the stage:
+# a folder whose earlier stages were run again after its final stage gave the tree stage's database (I20).
+newest_database = $(or $(wildcard $(1)/8_final.odb $(1)/7_final.odb),$(lastword $(sort $(wildcard $(1)/*.odb))))
 SLVT_DATABASE_m2s_ingress ?= $(call newest_database,$(FLOW_PART)/m2s_ingress)
 SLVT_DATABASE_m2s_egress ?= $(call newest_database,$(FLOW_PART)/m2s_egress)
 SLVT_DATABASE_m2s_port ?= $(call newest_database,$(FLOW_TOP))

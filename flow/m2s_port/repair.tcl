@@ -326,6 +326,24 @@ foreach pins $path_pins {
     }
 }
 puts "repair: $repeaters repeaters on $failing_outputs failing outputs and $scan_inputs scan inputs"
+# The buffers that were on these paths before the repeaters, but for hold buffers, take the repeaters' cell. On T22,
+# u_egress3's scan_in[35] still passed through an input buffer and two wire buffers of BUFx2 in LVT, 37 to 49 ps each
+# at 42 to 45 ps of slew, and flat timing read it 22.75 ps short at SS (F10), where the top's timing on the egress's
+# view passed it. The view is written without derates, and the egress's own part of the path is 153 ps from its pin.
+set resized 0
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach pins $path_pins {
+    foreach pin $pins {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$db_inst getMaster]
+        if {[$master getType] eq "BLOCK" || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_} [$master getName]] ||
+            $master eq $repeater_master || [string match hold* [$db_inst getName]]} continue
+        $db_inst swapMaster $repeater_master
+        incr resized
+    }
+}
+puts "repair: $resized buffers on the repeated paths resized to BUFx12f_ASAP7_75t_SL"
 report_corner_slacks "repeaters placed, estimated"
 
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
