@@ -294,7 +294,7 @@ takes none, so the chip applies its own OCV to them.
      - the frozen design's views, from ``build/flow-part`` and ``build/flow-top``
    * - ``make handoff HANDOFF_CONFIG=eco``
      - the ECO's views: the changed egress from ``build/flow-eco/m2s_egress``, the top rebuilt on it from
-       ``build/flow-eco/m2s_port``, and the frozen ingress
+       ``build/flow-top-eco``, and the frozen ingress
    * - ``make test-handoff``
      - the reservation check must refuse the view of another floorplan, and the port table an egress configuration
        whose lane inputs have no budget

@@ -1408,6 +1408,39 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `sixth-pass`_
+   * - Y8
+     - ``m2s_port`` (late change)
+     - T23's route with X5, the repair and final stages again, six threads
+     - +35.3 (final report)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 12,355 own, 1,030 hold buffers, SLVT 17.5%
+     - 20.9% of the rows
+     - `sixth-pass`_
+   * - S43
+     - ``m2s_port`` (late change)
+     - ``signoff run --record`` on Y8, SIGNOFF PASS (29 passed)
+     - +35.5
+     - 0
+     - +8.0 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `sixth-pass`_
+   * - F12
+     - flat (late change)
+     - ``make flat-timing-eco`` on I20, X5 and Y8, PASS
+     - +5.14 (inside the ingress)
+     - 0
+     - +3.18 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `sixth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

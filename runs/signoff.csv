@@ -78,16 +78,16 @@ m2s_port_eco,bench_egress_slot_rate,2
 m2s_port_eco,bench_ingress_slot_rate,4
 m2s_port_eco,bench_read_latency_cycles,13
 m2s_port_eco,bench_rwd_wait_flits,6
-m2s_port_eco,cell_area_um2,1527.88
+m2s_port_eco,cell_area_um2,1481.04
 m2s_port_eco,core_area_um2,54575.1
 m2s_port_eco,die_area_um2,54631.8
 m2s_port_eco,excepted_endpoints,8
 m2s_port_eco,exceptions,4
-m2s_port_eco,hold_slack_ns,0.002085
+m2s_port_eco,hold_slack_ns,0.008019
 m2s_port_eco,max_delays_ns,0.5
 m2s_port_eco,period_ns,1
-m2s_port_eco,power_mw,239.893
-m2s_port_eco,setup_slack_ns,-0.029138
+m2s_port_eco,power_mw,239.759
+m2s_port_eco,setup_slack_ns,0.035467
 m2s_port_eco,synth_cells,8443
 m2s_port_eco,timed_endpoints,11014
-m2s_port_eco,wire_length_um,136215
+m2s_port_eco,wire_length_um,106717

@@ -144,3 +144,57 @@ TOP_CHECK_STAGE=7_final``, ``make test-check-floorplan test-check-utilization ch
 test-scan-shift-eco`` on X5. The first ``make slvt-share`` read the ingress's tree-stage database (17.4%), because it
 took each level's most recently written database, and the tree stage had been run again after the final one. It now
 takes the final stage's database, or else the one of the highest stage number (``scripts/flat.mk``).
+
+The late change's top on T23 (Y8, S43) and its flat timing (F12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Y8 (``make eco-m2s_port THREADS=6``) ran the top's repair and final stages again on a copy of T23's routed database,
+with X5's views and GDS and I20's views; it was started once T23's route and I20's views existed, beside T23's own
+repair stage. Its repair stage placed the same 66 repeaters and resized the same 90 buffers:
+
+.. code-block:: text
+
+    repair: 331 cells added, 90 resized, 83 moved, 1 swapped in place, 700 nets routed again
+    repair: 0 violations after detailed route
+    repair: routed again, setup 32.0 ps (SS) 139.4 ps (FF), hold 18.3 ps (SS) 7.5 ps (FF)
+
+Y8 has 12,355 cells of its own and 1,030 hold buffers, and its final stage reads +35.3 ps at SS and +8.2 ps of hold
+at FF. The pending rows of the late change's top described Y4 on T18 and were removed before its sign-off. S43
+(``signoff run signoff/m2s_port_eco.toml --record``) passes every item:
+
+.. code-block:: text
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+        port_skew/func/SS/clk: 0.044158 ns (at most 0.05); slew/func/TT: 32.305 ps (at most 60)
+    PASS  ir           2 of 2 items passed
+        drop/VDD: 1.6249 % (at most 2); drop/VSS: 1.769 % (at most 2)
+    PASS  levels       2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS m2s_port_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +35.5 ps at SS and hold +8.0 ps at FF. F12 (``make -j2 -f scripts/flat.mk flat-timing-eco THREADS=2``, on I20,
+X5 and Y8) passes too:
+
+.. code-block:: text
+
+    session       setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+    func_slow          5.14         0.00      10.12         0.00         0.0%
+    func_fast        165.85         0.00       3.18         0.00         0.0%
+    shift_slow       462.65         0.00      10.12         0.00         0.0%
+    shift_fast       481.68         0.00       3.18         0.00         0.0%
+    flat timing: PASS
+
+Both configurations therefore pass sign-off at every level with the same limits, and flat timing passes on both.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff THREADS=2`` wrote the frozen design's views into ``build/handoff/frozen`` on I20, E9 and T23, and
+``make test-handoff`` refused the other floorplan's reservation and the lane inputs without a budget. The first ``make
+handoff HANDOFF_CONFIG=eco`` stopped at once: it looked for the late change's top in a folder that the ECO stage no
+longer uses, and for a reservation view and a chain report that only the frozen top's floorplan and stitch stages
+write. The configuration now takes the top from ``build/flow-top-eco`` and the reservation and the top's chain report
+from the frozen top, whose floorplan and chains the late change keeps; the top abstract still checks the reservation
+against the changed top's database (``scripts/handoff.mk``). ``make handoff HANDOFF_CONFIG=eco THREADS=4`` then wrote
+every level's views into ``build/handoff/eco``.

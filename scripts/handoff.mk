@@ -13,13 +13,19 @@ THREADS ?= 4
 HANDOFF_CONFIG ?= frozen
 ifeq ($(HANDOFF_CONFIG),eco)
 HANDOFF_EGRESS ?= $(abspath build/flow-eco/m2s_egress)
-HANDOFF_TOP ?= $(abspath build/flow-eco/m2s_port)
+HANDOFF_TOP ?= $(abspath build/flow-top-eco)
 HANDOFF_CHAINS_m2s_egress ?= $(FLOW_PART)/m2s_egress/5_stitch.chains.rpt
+# The top of the ECO keeps the frozen top's floorplan and has no floorplan stage of its own, so the reservation comes
+# from the frozen top. The top abstract checks it against the ECO top's database.
+HANDOFF_RESERVATION ?= $(FLOW_TOP)/m2s_port_reservation.def
+# Its top's own chains are the frozen top's too: the repair and final stages that it runs again add no flop.
+HANDOFF_CHAINS_m2s_port ?= $(FLOW_TOP)/4_stitch.chains.rpt
 endif
 HANDOFF_INGRESS ?= $(FLOW_PART)/m2s_ingress
 HANDOFF_EGRESS ?= $(FLOW_PART)/m2s_egress
 HANDOFF_TOP ?= $(FLOW_TOP)
 HANDOFF_VIEWS ?= $(HANDOFF_TOP)/views
+HANDOFF_RESERVATION ?= $(HANDOFF_TOP)/m2s_port_reservation.def
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_CONFIG)
 HANDOFF_LOGS ?= build/handoff/logs/$(HANDOFF_CONFIG)
 
@@ -104,15 +110,15 @@ endef
 $(foreach level,m2s_ingress m2s_egress,$(eval $(call handoff_partition_views,$(level))))
 
 # Top abstract, with the M7 reservation open, and the reservation itself once the abstract has matched it
-$(HANDOFF_DIR)/m2s_port/m2s_port.lef: $(HANDOFF_SOURCE_m2s_port).odb $(HANDOFF_TOP)/m2s_port_reservation.def \
+$(HANDOFF_DIR)/m2s_port/m2s_port.lef: $(HANDOFF_SOURCE_m2s_port).odb $(HANDOFF_RESERVATION) \
   scripts/handoff/top_abstract.tcl flow/m2s_port/settings.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(@F), log in $(HANDOFF_LOGS)/$(@F).log"
-	@REPOSITORY=$(REPOSITORY) SOURCE=$(HANDOFF_SOURCE_m2s_port) RESERVATION=$(HANDOFF_TOP)/m2s_port_reservation.def \
+	@REPOSITORY=$(REPOSITORY) SOURCE=$(HANDOFF_SOURCE_m2s_port) RESERVATION=$(HANDOFF_RESERVATION) \
 	  OUTPUT=$(abspath $@) $(HANDOFF_OPENROAD) scripts/handoff/top_abstract.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 \
 	  || { rm -f $@; tail -5 $(HANDOFF_LOGS)/$(@F).log; exit 1; }
 
-$(HANDOFF_DIR)/m2s_port/m2s_port_reservation.def: $(HANDOFF_TOP)/m2s_port_reservation.def \
+$(HANDOFF_DIR)/m2s_port/m2s_port_reservation.def: $(HANDOFF_RESERVATION) \
   $(HANDOFF_DIR)/m2s_port/m2s_port.lef
 	cp $< $@
 
