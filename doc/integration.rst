@@ -135,7 +135,7 @@ In ``shift`` every port has 4 ns of the 10 ns cycle. The scan ports carry no tra
 ``clk`` all the same.
 
 The partitions' budgets follow from the top's, as the plan derives them. ``make handoff`` writes every partition port
-with its edge, layer, position, order along its edge and budget into ``partition_ports.csv``. In summary (I4 and E5,
+with its edge, layer, position, order along its edge and budget into ``partition_ports.csv``. In summary (I20 and E9,
 orders counted south to north on the west and east edges and west to east on the south edge):
 
 .. list-table:: Partition ports
@@ -215,7 +215,7 @@ Scan and test
 Every register but the synchroniser stages is scanned. ``scan_in`` and ``scan_out`` are 40 bits wide, one chain a bit.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, and ``scan_en`` is also the test enable of every clock gate.
 
-.. list-table:: Scan chains (T12, I4, E5)
+.. list-table:: Scan chains (T23, I20, E9)
    :header-rows: 1
 
    * - bits
@@ -311,7 +311,9 @@ an SRAM, and every view that contains one, is therefore an estimate. The partiti
 without the 10% SRAM derate, so a chip that times the block by its views alone misses it. The SRAM power figures above
 are estimates, and so are the IR and power figures that rest on them.
 
-The views were written once, from copies of the frozen runs E5, I4 and T12. None of them has been read back by a
+The views were last written from the signed-off runs: the frozen design's from I20, E9 and T23 (``make handoff``),
+and the late change's from I20, X5 and Y8 (``make handoff HANDOFF_CONFIG=eco``). None of them has been read back by a
 chip-level flow: the LEF abstract has not been placed or routed over, and the top's timing views have not been compared
-with flat timing of the netlists. The SDC files have not been through sign-off in this form. The ECO configuration's
-views are built by the same target once its databases exist.
+with flat timing of the netlists. The SDC files have not been through sign-off in this form. The partitions' timing
+views are written without derates, so a top timed on them alone can pass a path that flat timing misses; flat timing of
+the netlists (F11, F12) passes on these runs.
