@@ -6,8 +6,8 @@ ceiling allows at an unchanged or smaller width, the east port strip shrank to 4
 whole M7 periods. The flow changed with it at the causes that the first full pass had shown: the clock trees' leaves,
 long wires on one buffer, and scan ports with long wires behind them.
 
-Outline
-~~~~~~~
+The outline at its ceilings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ceilings (20,350 um2 for the ingress, 5,800 for the egress, 56,400 for the top) and the ratio of 1.45 to 1.55 left
 little choice. An egress 90 um wide and 57.5 um tall would give the shape, but its 4,861 um2 of core would hold the

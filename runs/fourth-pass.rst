@@ -302,7 +302,7 @@ The first run of the late change's top on T19 (Y5) stopped at the end of its rep
 script as it goes. The stage was run again (Y6) with the edited script.
 
 Runs cut off, and the rebuild from a clean checkout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 T20 (T19's route with the repair stage of 228fd06) was in the repair stage's detailed routing (537 cells added, 1,059
 nets) when the machine stopped, and Y6 (the late change's top with the same stage) with it; neither finished, and the
