@@ -198,3 +198,13 @@ write. The configuration now takes the top from ``build/flow-top-eco`` and the r
 from the frozen top, whose floorplan and chains the late change keeps; the top abstract still checks the reservation
 against the changed top's database (``scripts/handoff.mk``). ``make handoff HANDOFF_CONFIG=eco THREADS=4`` then wrote
 every level's views into ``build/handoff/eco``.
+
+Release run started, and CI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run``, run with an empty ``HOME`` in a clean clone of e7b16af, passed in 22 min 54 s. A release run was then
+started in another clean clone of e7b16af (``make final-m2s_ingress THREADS=8`` beside ``make final-m2s_egress
+THREADS=4``, then ``make final-m2s_port THREADS=6`` and ``make signoff``). By the end of the session it had reached the
+partitions' routing: the ingress's tree stage reports, its path report included, equal I18's and I20's to the byte, and
+so does the egress's tree stage report E9's. The run did not reach a final database in the session, so the release
+run's sign-off is still to come.
