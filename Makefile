@@ -82,20 +82,78 @@ test-check-place: place-m2s_ingress
 
 # Sign-off
 # Every level is built from this checkout to GDS, the partitions first, since the top reads their views. signoff runs
-# on each partition and then on the top, whose levels check reads the partitions' runs. The project's own checks run
-# on the final databases whatever the verdicts, and the target fails at the end if any step failed.
-# The late change starts from the signed-off egress, so it follows the frozen levels' runs.
-signoff:
-	$(MAKE) partitions-final
-	$(MAKE) final-m2s_port
-	@status=0; \
-	for level in m2s_ingress m2s_egress m2s_port; do \
-	  signoff run signoff/$$level.toml || status=1; \
+# on each partition and then on the top, whose levels check reads the partitions' runs. The late change starts from
+# the routed egress, so it follows the frozen egress's final stage. The steps below run side by side where one does
+# not need another (SIGNOFF_JOBS at a time); each keeps its log and exit status in build/signoff-steps, a step whose
+# inputs failed does not run and counts as failed, and the project's own checks run on the final databases whatever
+# the verdicts. The target fails at the end if any step failed or did not run.
+# Detailed routing and repair depend on the thread count, so each level is built at the count of its signed-off run.
+THREADS_m2s_ingress := 8
+THREADS_m2s_egress := 4
+THREADS_m2s_port := 6
+THREADS_eco_egress := 4
+THREADS_eco_port := 6
+SIGNOFF_JOBS ?= 3
+# --release: nothing may stand open in signoff/pending
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_STEPS_DIR := build/signoff-steps
+# In this order make starts the steps whose inputs are ready: the top and the late change first, being the longest chain.
+SIGNOFF_STEPS := final-ingress final-egress final-top eco-egress eco-top signoff-ingress signoff-egress \
+	signoff-egress-eco signoff-top signoff-top-eco own-checks
+
+# signoff_step NAME,STEPS IT NEEDS,COMMAND
+define signoff_step
+	@for need in $(2); do \
+	  if [ "$$(cat $(SIGNOFF_STEPS_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
+	    echo "needs $$need, which failed or did not run" > $(SIGNOFF_STEPS_DIR)/$(1).log; \
+	    echo "not run" > $(SIGNOFF_STEPS_DIR)/$(1).status; \
+	    echo "signoff step $(1): not run, $$need failed"; exit 0; \
+	  fi; \
 	done; \
-	$(MAKE) eco-rtl && $(MAKE) eco-m2s_egress && signoff run signoff/m2s_egress_eco.toml || status=1; \
-	$(MAKE) eco-m2s_port && signoff run signoff/m2s_port_eco.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	echo "signoff step $(1): started $$(date -u +%H:%M:%S), log in $(SIGNOFF_STEPS_DIR)/$(1).log"; \
+	( $(3) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_STEPS_DIR)/$(1).status; \
+	echo "signoff step $(1): exit $$status at $$(date -u +%H:%M:%S)"
+endef
+
+.PHONY: signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_STEPS_DIR)/$$step.status 2>/dev/null || echo "no status"); \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/$$step.log 2>/dev/null | tail -1); \
+	  printf '%-20s %-8s %s\n' $$step "$$result" "$$verdict"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff-step-final-ingress:
+	$(call signoff_step,final-ingress,,$(MAKE) -j1 final-m2s_ingress THREADS=$(THREADS_m2s_ingress))
+signoff-step-final-egress:
+	$(call signoff_step,final-egress,,$(MAKE) -j1 final-m2s_egress THREADS=$(THREADS_m2s_egress))
+signoff-step-signoff-ingress: signoff-step-final-ingress
+	$(call signoff_step,signoff-ingress,final-ingress,signoff run signoff/m2s_ingress.toml $(SIGNOFF_FLAGS))
+signoff-step-signoff-egress: signoff-step-final-egress
+	$(call signoff_step,signoff-egress,final-egress,signoff run signoff/m2s_egress.toml $(SIGNOFF_FLAGS))
+signoff-step-final-top: signoff-step-final-ingress signoff-step-final-egress
+	$(call signoff_step,final-top,final-ingress final-egress,$(MAKE) -j1 final-m2s_port THREADS=$(THREADS_m2s_port))
+signoff-step-eco-egress: signoff-step-final-egress
+	$(call signoff_step,eco-egress,final-egress,$(MAKE) -j1 eco-rtl && \
+	  $(MAKE) -j1 eco-m2s_egress THREADS=$(THREADS_eco_egress))
+signoff-step-signoff-egress-eco: signoff-step-eco-egress
+	$(call signoff_step,signoff-egress-eco,eco-egress,signoff run signoff/m2s_egress_eco.toml $(SIGNOFF_FLAGS))
+signoff-step-signoff-top: signoff-step-final-top signoff-step-signoff-ingress signoff-step-signoff-egress
+	$(call signoff_step,signoff-top,final-top,signoff run signoff/m2s_port.toml $(SIGNOFF_FLAGS))
+signoff-step-eco-top: signoff-step-final-top signoff-step-eco-egress
+	$(call signoff_step,eco-top,final-top eco-egress,$(MAKE) -j1 eco-m2s_port THREADS=$(THREADS_eco_port))
+signoff-step-signoff-top-eco: signoff-step-eco-top signoff-step-signoff-ingress signoff-step-signoff-egress-eco
+	$(call signoff_step,signoff-top-eco,eco-top,signoff run signoff/m2s_port_eco.toml $(SIGNOFF_FLAGS))
+signoff-step-own-checks: signoff-step-final-top signoff-step-eco-top
+	$(call signoff_step,own-checks,,$(MAKE) -j1 own-checks)
 
 own-checks:
 	@status=0; \

@@ -289,7 +289,8 @@ takes none, so the chip applies its own OCV to them.
    * - ``make final-m2s_port``
      - the top on the partitions' views to its final database and merged GDS
    * - ``make signoff``
-     - every level from a clean checkout to GDS, then sign-off and the project's own checks (hours)
+     - both configurations of every level from a clean checkout to GDS, then ``signoff run --release`` on each and
+       the project's own checks, three steps at a time where one does not need another (hours)
    * - ``make handoff``
      - the frozen design's views, from ``build/flow-part`` and ``build/flow-top``
    * - ``make handoff HANDOFF_CONFIG=eco``

@@ -116,7 +116,7 @@ as signed off. The protocol models need Debian's `rumur`.
 | `make place-m2s_port`, `make final-m2s_port` | the top through placement, or to its final database and merged GDS, on the partitions' views |
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
-| `make signoff` | every level from this checkout to GDS, `signoff run` on each, then the project's own checks (hours) |
+| `make signoff` | both configurations of every level from this checkout to GDS, `signoff run --release` on each, then the project's own checks; the steps run three at a time where one does not need another, each level at the thread count of its signed-off run, with logs and exit codes in `build/signoff-steps` (hours) |
 | `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps` | the project's own checks |
 | `make bumps` | the top's bump list for sign-off, from its outline |
 | `make eco-rtl`, `make eco-bench`, `make eco-arbiter-unit` | the late change's patched RTL, its bench run and the unit test of its forced grant |
