@@ -98,7 +98,8 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS_DIR := build/signoff-steps
 # In this order make starts the steps whose inputs are ready: the top and the late change first, being the longest chain.
-SIGNOFF_STEPS := final-ingress final-egress final-top eco-egress eco-top signoff-ingress signoff-egress \
+# The late change starts only from an egress whose sign-off passed on the same database (flow/eco.mk).
+SIGNOFF_STEPS := final-ingress final-egress final-top signoff-egress eco-egress eco-top signoff-ingress \
 	signoff-egress-eco signoff-top signoff-top-eco own-checks
 
 # signoff_step NAME,STEPS IT NEEDS,COMMAND
@@ -141,8 +142,8 @@ signoff-step-signoff-egress: signoff-step-final-egress
 	$(call signoff_step,signoff-egress,final-egress,signoff run signoff/m2s_egress.toml $(SIGNOFF_FLAGS))
 signoff-step-final-top: signoff-step-final-ingress signoff-step-final-egress
 	$(call signoff_step,final-top,final-ingress final-egress,$(MAKE) -j1 final-m2s_port THREADS=$(THREADS_m2s_port))
-signoff-step-eco-egress: signoff-step-final-egress
-	$(call signoff_step,eco-egress,final-egress,$(MAKE) -j1 eco-rtl && \
+signoff-step-eco-egress: signoff-step-signoff-egress
+	$(call signoff_step,eco-egress,signoff-egress,$(MAKE) -j1 eco-rtl && \
 	  $(MAKE) -j1 eco-m2s_egress THREADS=$(THREADS_eco_egress))
 signoff-step-signoff-egress-eco: signoff-step-eco-egress
 	$(call signoff_step,signoff-egress-eco,eco-egress,signoff run signoff/m2s_egress_eco.toml $(SIGNOFF_FLAGS))
