@@ -1442,6 +1442,84 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - `sixth-pass`_
 
+   * - I21
+     - ``m2s_ingress``
+     - release run R1, committed flow from a clean checkout, eight threads
+     - +4.7 (flow)
+     - 0
+     - +3.0 (FF, flow)
+     - 0
+     - 0
+     - 49,813, 3,291 hold buffers, SLVT 18.1%
+     - 52.4%
+     - `seventh-pass`_
+   * - S45
+     - ``m2s_ingress``
+     - ``signoff run --release`` on I21, SIGNOFF FAIL: 1 pin 0.35 ps over 320 ps of slew
+     - +12.2
+     - 0
+     - +4.2 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `seventh-pass`_
+   * - S46
+     - ``m2s_egress``
+     - ``signoff run --release`` on E9 rebuilt in R1 (reports equal E9's), SIGNOFF PASS
+     - +120.3
+     - 0
+     - +3.8 (FF)
+     - 
+     - 0
+     - 9,881, 637 hold buffers
+     - 54.0%
+     - `seventh-pass`_
+   * - T24
+     - ``m2s_port``
+     - release run R1, on I21 and E9, six threads
+     - +25.9 (final report)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 12,162 own, 837 hold buffers, SLVT 17.8%
+     - 20.7% of the rows
+     - `seventh-pass`_
+   * - S47
+     - ``m2s_port``
+     - ``signoff run --release`` on T24, SIGNOFF FAIL on ``levels`` alone (the ingress's run failed)
+     - +25.9
+     - 0
+     - +9.4 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `seventh-pass`_
+   * - S48
+     - ``m2s_egress`` (late change)
+     - ``signoff run --release`` on X6 (R1's ECO on E9), SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `seventh-pass`_
+   * - I21s
+     - ``m2s_ingress``
+     - ``route_slew.tcl`` on a copy of I21's routed database, eight threads, not signed off
+     - +4.5 (flow)
+     - 0
+     - +3.0 (FF, flow)
+     - 0
+     - 0
+     - one buffer added
+     - 
+     - `seventh-pass`_
+
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
 .. include:: sustained-rate.rst
@@ -1462,3 +1540,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: fourth-pass.rst
 .. include:: fifth-pass.rst
 .. include:: sixth-pass.rst
+.. include:: seventh-pass.rst

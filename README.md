@@ -20,8 +20,12 @@ sign-off runs are S36, S38, S44, S42 and S43. These figures were last brought up
 SIGNOFF PASS, flat timing passes in both modes at SS and FF (F11), and the project's own checks pass on the same
 databases. The late change's egress signs off (S38 on X5), and flat timing passes on the late change too (F12).
 The late change's top on the changed egress signs off as well (S43 on Y8), so both configurations pass sign-off at
-every level with the same limits. No release tag has been made, since no single `make signoff` from a clean checkout
-has yet been run on this flow.
+every level with the same limits. No release tag has been made: the release run, one `make signoff` in a clean
+clone of commit 25d1ccf, passed on both egresses (S46, S48) and in every own check, but its ingress I21 (the
+committed flow does not reproduce I20) failed sign-off on one pin 0.35 ps over the 320 ps slew limit (S45), and both
+tops failed only the levels check that reads it (S47, S49). The flow now repairs slew again on the routed ingress
+(`flow/m2s_ingress/route_slew.tcl`), which cleared that pin on a copy of I21; the release run is to be repeated
+(`runs/seventh-pass.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -77,7 +81,10 @@ its ECO stage keeps the spare flops on their chains and traces its own chain rep
 views in both configurations.
 
 Open:
-- No single `make signoff` from a clean checkout has been run on the flow of these figures. The egress and the late
+- The release run (R1, commit 25d1ccf) failed on the ingress's slew, 1 pin at 320.35 ps against 320 ps, and on the
+  tops' levels check that follows from it; these rows stand in `signoff/pending`. The slew repair on the routed
+  wires that fixes it has run on a copy of I21 only, not yet in a release run.
+- No passing `make signoff` from a clean checkout has been run on the flow of these figures. The egress and the late
   change's egress were built from a clean checkout (E9, X5); the ingress's repair after routing and its final stage
   were run on I18's routed database, and its earlier stages were run again to the same reports
   (`runs/sixth-pass.rst`); the top's place and stitch stages came out as T22's.
