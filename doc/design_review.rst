@@ -328,7 +328,8 @@ Findings from the third pass
 
 These came from reading the second pass's routed databases and sign-off reports (I12, T15, S18, S20, S21), and from
 the repair stage's first runs. C-20 to C-24 came from the third pass's reports (S23, S26, F7) and the fourth pass's runs,
-and C-25 to C-27 from the fifth and sixth passes' reports (S37, S40, F10).
+and C-25 to C-27 from the fifth and sixth passes' reports (S37, S40, F10). C-28 came from the first release run's
+ingress sign-off (S45).
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +457,13 @@ and C-25 to C-27 from the fifth and sixth passes' reports (S37, S40, F10).
      - serious
      - The top's repair stage gives the buffers on its repeated paths the repeaters' cell.
      - T23, flat timing (F11, ``u_egress3``'s inputs at +14.0 ps)
+   * - C-28
+     - The ingress's route repair judged slew on a net's placement estimate and routed the net afterwards: in a build
+       from a clean checkout one clock gate enable, the far end of a 78 um net that one ``BUFx12f`` drives to eight
+       gate copies, came to 320.35 ps against 320 ps (S45 on I21). The buffer was already the largest, so
+       ``repair_design`` alone changed nothing.
+     - serious
+     - The route stage ends with a slew check on the extracted wires: while a pin is over 310 ps, a buffer's loads are
+       cut into groups of at most 60 um and each far group gets a copy of the buffer, then the changed nets are routed
+       and extracted again; a pin left over 320 ps stops the stage.
+     - I21s (the pin cleared on a copy of I21), the second release run's ingress I22 (no pin over 310 ps, S52 PASS)

@@ -1519,6 +1519,72 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - one buffer added
      - 
      - `seventh-pass`_
+   * - S49
+     - ``m2s_port`` (late change)
+     - ``signoff run --release`` on Y9 (R1's late change top on T24 and X6), SIGNOFF FAIL on ``levels`` alone (the ingress's run failed)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `seventh-pass`_
+   * - S50
+     - ``m2s_egress``
+     - release run R2, ``signoff run --release`` on E9, SIGNOFF PASS
+     - +120.3
+     - 0
+     - +3.8 (FF)
+     - 
+     - 0
+     - 9,881, 637 hold buffers
+     - 54.0%
+     - `eighth-pass`_
+   * - S51
+     - ``m2s_egress`` (late change)
+     - release run R2, ``signoff run --release`` on X6, SIGNOFF PASS
+     - +103.8
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 9,899
+     - 54.1%
+     - `eighth-pass`_
+   * - I22
+     - ``m2s_ingress``
+     - release run R2, route stage again from the stamped tree stage with ``route_slew.tcl``, eight threads
+     - +5.0 (flow)
+     - 0
+     - +3.1 (FF, flow)
+     - 0
+     - 0
+     - 49,812, 3,290 hold buffers, SLVT 18.1%
+     - 52.4%
+     - `eighth-pass`_
+   * - S52
+     - ``m2s_ingress``
+     - ``signoff run --release`` on I22, SIGNOFF PASS (worst slew 298 ps)
+     - +10.1
+     - 0
+     - +4.1 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eighth-pass`_
+   * - T25
+     - ``m2s_port``
+     - release run R2, on I22 and E9, six threads
+     - +34.0 (final report)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 12,164 own, 839 hold buffers, SLVT 17.8%
+     - 20.7% of the rows
+     - `eighth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1541,3 +1607,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: fifth-pass.rst
 .. include:: sixth-pass.rst
 .. include:: seventh-pass.rst
+.. include:: eighth-pass.rst

@@ -6,7 +6,7 @@ decodes each address against eight windows, translates it and queues it by class
 to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
 edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
 
-![The routed top level with the M7 bands over the partitions (T23)](runs/images/m2s_port_route.png)
+![The routed top level with the M7 bands over the partitions (T25, release run R2)](runs/images/m2s_port_route.png)
 
 The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
@@ -16,16 +16,13 @@ ingress I20 with the flow of commit 4e991cc; the top T23 on I20 and E9, and the 
 and X5, with the flow of commit 6b3b5c1; flat timing F11 on I20, E9 and T23, and F12 on I20, X5 and Y8. Their
 sign-off runs are S36, S38, S44, S42 and S43. These figures were last brought up to date in the commit after 6b3b5c1.
 
-**The frozen design is signed off:** the ingress (S44 on I20), the egress (S36 on E9) and the top (S42 on T23) each end
-SIGNOFF PASS, flat timing passes in both modes at SS and FF (F11), and the project's own checks pass on the same
-databases. The late change's egress signs off (S38 on X5), and flat timing passes on the late change too (F12).
-The late change's top on the changed egress signs off as well (S43 on Y8), so both configurations pass sign-off at
-every level with the same limits. No release tag has been made: the release run, one `make signoff` in a clean
-clone of commit 25d1ccf, passed on both egresses (S46, S48) and in every own check, but its ingress I21 (the
-committed flow does not reproduce I20) failed sign-off on one pin 0.35 ps over the 320 ps slew limit (S45), and both
-tops failed only the levels check that reads it (S47, S49). The flow now repairs slew again on the routed ingress
-(`flow/m2s_ingress/route_slew.tcl`), which cleared that pin on a copy of I21; the release run is to be repeated
-(`runs/seventh-pass.rst`).
+**The frozen design is signed off from a clean checkout:** the second release run R2, one `make signoff` in a clean
+clone of commit 9e9a37e, gave SIGNOFF PASS on the ingress (S52 on I22), the egress (S50 on E9), the changed egress
+(S51 on X6) and the top (S53 on T25, levels included). At the time of this commit the run's late-change top and its
+own checks had not finished, and their results are not in this table. The table still gives the figures of the runs
+named in each row; those of R2 are in `runs/eighth-pass.rst`. The first release run R1 (commit 25d1ccf) failed on
+one ingress pin 0.35 ps over the 320 ps slew limit (S45), which the route stage now checks on the routed wires and repairs
+(`flow/m2s_ingress/route_slew.tcl`, `runs/seventh-pass.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -81,13 +78,8 @@ its ECO stage keeps the spare flops on their chains and traces its own chain rep
 views in both configurations.
 
 Open:
-- The release run (R1, commit 25d1ccf) failed on the ingress's slew, 1 pin at 320.35 ps against 320 ps, and on the
-  tops' levels check that follows from it; these rows stand in `signoff/pending`. The slew repair on the routed
-  wires that fixes it has run on a copy of I21 only, not yet in a release run.
-- No passing `make signoff` from a clean checkout has been run on the flow of these figures. The egress and the late
-  change's egress were built from a clean checkout (E9, X5); the ingress's repair after routing and its final stage
-  were run on I18's routed database, and its earlier stages were run again to the same reports
-  (`runs/sixth-pass.rst`); the top's place and stitch stages came out as T22's.
+- Release run R2 (commit 9e9a37e) had not ended at the time of this commit: the late change's top and its
+  sign-off, and the project's own checks, were still running. No release tag has been made.
 - The partitions' timing views are written without derates, so the top's timing on them can pass a path that flat
   timing misses (F10); flat timing is the check that covers it.
 - Ingress mutants 8, 11, 108 and 110 and the scheduler's mutant 103 survive without a better test, for the reasons
