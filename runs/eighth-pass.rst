@@ -28,3 +28,29 @@ reads it after.
   rows, setup +34.0 ps at SS and hold +8.9 ps at FF in the final report. S53: SIGNOFF PASS m2s_port (29 passed,
   ``levels`` among them), setup +34.0 ps, hold +8.9 ps at FF; clock slew 34.0 ps at TT, port skew 44.8 ps at SS;
   static drop 1.62% on VDD and 1.77% on VSS against 2%.
+- The late change's top Y10 (``make eco-m2s_port THREADS=6`` on T25's route and X6, 19:36 to 20:44): 12,165 own
+  cells, 840 hold buffers, setup +34.5 ps at SS and hold +7.4 ps at FF in the final report, no route marker. S54:
+  SIGNOFF PASS m2s_port_eco (29 passed), setup +34.5 ps, hold +7.4 ps at FF, static drop 1.77%.
+- The project's own checks (20:44 to 21:38) exited 0. Flat timing F13 on I22, E9 and T25, and F14 on I22, X6 and Y10:
+
+  .. code-block:: text
+
+      F13           setup WNS    setup TNS   hold WNS     hold TNS  unannotated
+      func_slow         10.14         0.00       2.97         0.00         0.0%
+      func_fast        172.26         0.00       4.13         0.00         0.0%
+      shift_slow       462.86         0.00       2.97         0.00         0.0%
+      shift_fast       481.40         0.00       4.13         0.00         0.0%
+      F14
+      func_slow         10.14         0.00       1.13         0.00         0.0%
+      func_fast        173.42         0.00       4.14         0.00         0.0%
+      shift_slow       462.86         0.00       1.13         0.00         0.0%
+      shift_fast       481.40         0.00       4.14         0.00         0.0%
+
+  The latest late clock arrival less the earliest early one, across all levels, is 275.2 ps at SS and 170.4 ps at FF
+  on the late change. The scan shift flushed every chain of every level in both configurations (egress 6 of 509-510,
+  ingress 12 of 779-780, top 4), the four-state run passed and caught its fault case, the SLVT shares are 18.1%,
+  17.0% and 17.8%, the floorplan checks read 52.4% and 54.0% routed, the bump list matches the outline, and every
+  failing-input test was refused as it should be.
+- ``make signoff`` ran from 15:02 to 21:38 (UTC) and ended with every step at exit 0 and SIGNOFF PASS on all five
+  runs, with ``signoff/pending`` empty. The flat hold figure at SS on the late change (+1.13 ps) is the smallest margin
+  of the run; paths through the SRAMs rest on typical-only views and are estimates.

@@ -1585,6 +1585,61 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 12,164 own, 839 hold buffers, SLVT 17.8%
      - 20.7% of the rows
      - `eighth-pass`_
+   * - S53
+     - ``m2s_port``
+     - ``signoff run --release`` on T25, SIGNOFF PASS
+     - +34.0
+     - 0
+     - +8.9 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eighth-pass`_
+   * - Y10
+     - ``m2s_port`` (late change)
+     - release run R2, on T25's route and X6, six threads
+     - +34.5 (final report)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 12,165 own, 840 hold buffers
+     - 20.7% of the rows
+     - `eighth-pass`_
+   * - S54
+     - ``m2s_port`` (late change)
+     - ``signoff run --release`` on Y10, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +7.4 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eighth-pass`_
+   * - F13
+     - flat
+     - flat timing on I22, E9 and T25, PASS
+     - +10.14
+     - 0
+     - +2.97 (SS), +4.13 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eighth-pass`_
+   * - F14
+     - flat (late change)
+     - flat timing on I22, X6 and Y10, PASS
+     - +10.14
+     - 0
+     - +1.13 (SS), +4.14 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eighth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -10,44 +10,45 @@ edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` p
 
 The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
 outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
-level has been rebuilt on it. The figures below come from the runs that they name: the egress E9 and the late change X5
-on it, built from a clean checkout with the flow of commit cafdaf4 (unchanged for the egress since 77f969c); the
-ingress I20 with the flow of commit 4e991cc; the top T23 on I20 and E9, and the late change's top Y8 on T23's route
-and X5, with the flow of commit 6b3b5c1; flat timing F11 on I20, E9 and T23, and F12 on I20, X5 and Y8. Their
-sign-off runs are S36, S38, S44, S42 and S43. These figures were last brought up to date in the commit after 6b3b5c1.
+level has been rebuilt on it. The figures below come from release run R2: one `make signoff` in a clean clone of
+commit 9e9a37e (15:02 to 21:38 UTC on 2026-12-23), which built the egress E9, the ingress I22, the top T25 on them,
+the late change's egress X6 on E9 and its top Y10 on T25's route and X6, ran `signoff run --release` on each (S50 to
+S54), and ran the project's own checks, flat timing F13 (frozen) and F14 (late change) among them. Bench and model
+figures come from the bench runs inside those sign-offs and from `make model`. The commits after 9e9a37e change
+records and documents alone.
 
-**The frozen design is signed off from a clean checkout:** the second release run R2, one `make signoff` in a clean
-clone of commit 9e9a37e, gave SIGNOFF PASS on the ingress (S52 on I22), the egress (S50 on E9), the changed egress
-(S51 on X6) and the top (S53 on T25, levels included). At the time of this commit the run's late-change top and its
-own checks had not finished, and their results are not in this table. The table still gives the figures of the runs
-named in each row; those of R2 are in `runs/eighth-pass.rst`. The first release run R1 (commit 25d1ccf) failed on
-one ingress pin 0.35 ps over the 320 ps slew limit (S45), which the route stage now checks on the routed wires and repairs
-(`flow/m2s_ingress/route_slew.tcl`, `runs/seventh-pass.rst`).
+**The block is signed off in both configurations, from a clean checkout:** SIGNOFF PASS on the ingress (S52 on I22),
+the egress (S50 on E9), the top (S53 on T25), the changed egress (S51 on X6) and the top on the changed egress (S54 on
+Y10), with nothing open in `signoff/pending`; flat timing passes in both modes at SS and FF in both configurations
+(F13, F14), and so do the scan shift through every chain, the four-state run, the SLVT share, the floorplan and bump
+checks and their failing-input tests. Release 1.0 is tagged `v1.0` on the commit that records this run. The first
+release run R1 (commit 25d1ccf) failed on one ingress pin 0.35 ps over the 320 ps slew limit (S45); the route stage now
+checks slew on the routed wires and repairs it (`flow/m2s_ingress/route_slew.tcl`, `runs/seventh-pass.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +5.1 ps; top +34.9 ps, outputs included; late change's top +35.5 ps | S36, S38, S44, S42, S43 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.2 ps; top +7.9 ps; late change's top +8.0 ps | S36, S38, S44, S42, S43 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.1 ps; top +34.0 ps, outputs included; late change's top +34.5 ps | S50, S51, S52, S53, S54 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps; top +8.9 ps; late change's top +7.4 ps | S50, S51, S52, S53, S54 |
 | read request latency | at most 18 cycles | 13 | bench `latency` |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
 | sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
-| longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait`, S19, `make model` |
-| late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X5, S19 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.5% | `make slvt-share` on E9, I20, T23 |
-| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E9, I20 (`make check-floorplan-*`) |
-| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S44, S36, S42 |
-| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T23 (`make check-floorplan-m2s_port`) |
+| longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait` in S51 and S54, `make model` |
+| late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X6, S51 |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.8% | `make slvt-share` on E9, I22, T25 |
+| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E9, I22 (`make check-floorplan-*`) |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S52, S50, S53 |
+| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T25 (`make check-floorplan-m2s_port`) |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,307; top 1,029 | E9, I20, T23 |
-| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 43.5 ps; ingress 55.3 ps and 44.7 ps; top 32.3 ps and 44.0 ps | S36, S44, S42 |
-| slew | 320 ps at SS | met at every level | S36, S44, S42 |
-| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327-328, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.77% worst rail (estimates: SRAM power as stated) | S36, S44, S42 |
-| detailed route | no marker | none at any level; DRC and LVS pass at every level | E9, I20, T23, S36, S44, S42 |
-| flat timing | no negative slack | setup +5.14 ps at SS, hold +3.44 ps at FF (frozen); +5.14 ps and +3.18 ps (late change) | F11, F12 |
-| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S44); egress PASS (S36); top PASS (S42); changed egress PASS (S38); top on the changed egress PASS (S43) | S44, S36, S42, S38, S43 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 839 (840 on the changed egress) | E9, I22, T25, Y10 |
+| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 43.5 ps; ingress 55.4 ps and 40.7 ps; top 34.0 ps and 44.8 ps | S50, S52, S53 |
+| slew | 320 ps at SS | met at every level (ingress worst 298 ps) | S50 to S54 |
+| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327-328, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` in R2 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.77% worst rail (estimates: SRAM power as stated) | S50, S52, S53 |
+| detailed route | no marker | none at any level; DRC and LVS pass at every level | E9, I22, T25, X6, Y10, S50 to S54 |
+| flat timing | no negative slack | setup +10.14 ps at SS, hold +2.97 ps at SS and +4.13 ps at FF (frozen); +10.14 ps, +1.13 ps and +4.14 ps (late change) | F13, F14 |
+| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S52); egress PASS (S50); top PASS (S53); changed egress PASS (S51); top on the changed egress PASS (S54) | S52, S50, S53, S51, S54 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -70,16 +71,16 @@ Closed: the specification and interface, the review tables (the plan's, the outl
 change's and the findings of each pass), the protocol models with the late change's arbiter runs, the full-size RTL of
 all three levels with 28 SRAMs, the self-checking bench (twelve runs, every output checked against a reference model,
 the RwD wait bound asserted in every run), the bench figures at their goals, coverage and mutants in sign-off and CI.
-The outline meets its ceilings and its ratio. Every level of the frozen design signs off on it (S44, S36, S42), flat
-timing passes (F11), and so do the scan shift through every chain, the four-state run, the SLVT share and the
-floorplan checks (`runs/sixth-pass.rst`). The late change is a patch in `eco/` with a unit test of its forced grant;
-its ECO stage keeps the spare flops on their chains and traces its own chain report, the changed egress signs off
-(S38), its top signs off (S43 on Y8), and flat timing passes on it (F12). The hand-off target writes every level's
-views in both configurations.
+The outline meets its ceilings and its ratio. One `make signoff` from a clean checkout (release run R2) signs off every
+level of both configurations (S50 to S54), and flat timing (F13, F14), the scan shift through every chain, the
+four-state run, the SLVT share and the floorplan checks pass on the same databases (`runs/eighth-pass.rst`). The late
+change is a patch in `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on their chains
+and traces its own chain report, the changed egress signs off (S51 on X6), its top signs off (S54 on Y10), and flat
+timing passes on it (F14). The hand-off target writes every level's views in both configurations.
 
 Open:
-- Release run R2 (commit 9e9a37e) had not ended at the time of this commit: the late change's top and its
-  sign-off, and the project's own checks, were still running. No release tag has been made.
+- The ingress's route from the same tree stage at the same thread count did not repeat between the two release runs
+  (I21, I22); each was signed off or failed on its own database, and the README's figures are I22's.
 - The partitions' timing views are written without derates, so the top's timing on them can pass a path that flat
   timing misses (F10); flat timing is the check that covers it.
 - Ingress mutants 8, 11, 108 and 110 and the scheduler's mutant 103 survive without a better test, for the reasons
