@@ -22,6 +22,8 @@ help:
 	@echo "make signoff     every level to GDS, signoff on each, then the project's own checks (hours)"
 	@echo "make eco-rtl     the frozen RTL with the late change's patches applied, in build/rtl-eco"
 	@echo "make handoff     hand-off views of every level for switch integration (after make signoff)"
+	@echo "make readback    the top's hand-off LEF and timing views read back against its DEF and flat timing"
+	@echo "make proof-mutants  proofs that the benches' surviving mutants change no output (test-proof-mutants: a bad one)"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
@@ -33,6 +35,8 @@ include scripts/eco_unit.mk
 include flow/eco.mk
 include flow/m2s_port/eco.mk
 include scripts/handoff.mk
+include scripts/readback.mk
+include scripts/proofs.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := rtl/sim/fakeregfile_64x64.sv rtl/sim/fakeregfile_32x46.sv tb/models/ICGx1_ASAP7_75t_L.sv
@@ -166,4 +170,5 @@ own-checks:
 	$(MAKE) -k check-floorplan-m2s_ingress check-floorplan-m2s_egress CHECK_STAGE=8_final || status=1; \
 	$(MAKE) -k check-floorplan-m2s_port TOP_CHECK_STAGE=7_final || status=1; \
 	$(MAKE) -k test-check-floorplan test-check-utilization check-bumps || status=1; \
+	$(MAKE) -k proof-mutants test-proof-mutants || status=1; \
 	exit $$status

@@ -62,6 +62,7 @@
       "+test=resets",
       "+test=registers",
       "+test=arbitration",
+      "+test=arbitration +seed=4",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=5"

@@ -467,3 +467,43 @@ ingress sign-off (S45).
        cut into groups of at most 60 um and each far group gets a copy of the buffer, then the changed nets are routed
        and extracted again; a pin left over 320 ps stops the stage.
      - I21s (the pin cleared on a copy of I21), the second release run's ingress I22 (no pin over 310 ps, S52 PASS)
+   * - C-29
+     - Built from an empty folder, release 1.0 failed the ingress's routing, drc and lvs (R3: 10,133 M2 minimum-area
+       markers, 9,918 V1 enclosures, wires missing from the GDS) and both tops' drc. Its slew repair after routing
+       changed one cell, then saved the stage after extraction, which drops the router's patches from the wires in
+       memory. That path had never been signed off.
+     - serious
+     - Every stage that extracts ends with one procedure that writes the database and the DEF first and refuses a later
+       save in the session. The slew repair is a round of the route repair, one round a session.
+     - I23 (two rounds, no marker), I23s (the slew split on a copy at a 270 ps target) and its sign-off S55
+   * - C-30
+     - The slew repair's split stopped on a violator that is a port of the level (``door0_lane_data[459]``), the first
+       time that it ran with more than one violator (I23s).
+     - minor
+     - Ports are left to ``repair_design``, since a net with a port is never split.
+     - I23s, S55
+   * - C-31
+     - Two route stages of the ingress from one tree stage, at eight threads, differ. The first global route's guides
+       and the placement after the repair before detailed routing are identical, and the detailed router's first pass
+       differs at 30% of its work (I23, I24).
+     - minor
+     - None in the scripts: the detailed router is not repeatable at eight threads on this block. The stage keeps the
+       guides and the placement that the router starts from, and closes the route it gets, repair rounds included.
+     - I23, I24 (both settle in two rounds with no marker)
+   * - C-32
+     - Mutants 8 and 11 (an empty lane loads new data) and 108 (the port priority held at port 0) survived every bench,
+       and the proof cited for 110 was never kept.
+     - minor
+     - The specification states that an empty lane keeps its last slot, and the lane bench checks it. A twelfth run of
+       the ingress's bench catches 108, which also hands port 3 another port's data slot. An induction proof shows 110
+       changes no output. 103 and the late change's 98 stay survivors.
+     - ``make proof-mutants``, the ingress's mutant run (30 of 30, 19 of 20), ``arbitration`` with seed 4
+   * - C-33
+     - The hand-off views were never read as a chip reads them. A plain 5% derate on the egress's view left it up to
+       30 ps more optimistic than flat timing, because its check arcs fold in the insertion delay, its clock edge is
+       ideal and each output has one arc.
+     - serious
+     - The integration notes state the derate that the chip applies to the views, and ``make readback`` holds the LEF
+       to the final DEF and the derated views to flat timing by port group.
+     - ``make readback`` on the egress (44 comparisons, every view pessimistic), ``make test-readback``; the top's
+       read-back is still to be run on the release run's views

@@ -279,6 +279,15 @@ parasitics. In the SDC files the port delays name the register nearest the mean 
 so they apply to the final netlist with its parasitics. The timing views carry no derate, because ``write_timing_model``
 takes none, so the chip applies its own OCV to them.
 
+A plain 5% on the views does not bound the block's own OCV. Their setup and hold arcs fold the clock insertion delay
+into one figure, the arcs are written with an ideal edge at the clock pin, and an output has a single arc, from its
+latest path, that serves hold as well. The chip therefore derates the view's delay arcs by 1.08 late and 0.90 early and
+its setup and hold arcs by 1.05 late and 0.95 early (``set_timing_derate -cell_delay`` and ``-cell_check`` on the
+instance), and adds 12% of the capturing clock pin's ``max_clock_tree_path`` to the setup and the hold budget of every
+input. ``make readback`` times the slow and fast views this way in a wrapper with the SDC of each mode, with the budgets
+counted from the clock arrival at the register that flat timing counts them from, and fails where a view is more
+optimistic than flat timing of the handed-over netlists and parasitics by more than 2 ps in any port group.
+
 .. list-table:: Build targets
    :header-rows: 1
 
@@ -299,6 +308,13 @@ takes none, so the chip applies its own OCV to them.
    * - ``make test-handoff``
      - the reservation check must refuse the view of another floorplan, and the port table an egress configuration
        whose lane inputs have no budget
+   * - ``make readback``
+     - the top's LEF abstract against its final DEF (every pin within 0.005 um) and the M7 reservation, and its
+       timing views with the chip's derate against flat timing, by port group (``READBACK_LEVEL=m2s_egress`` for the
+       egress)
+   * - ``make test-readback``
+     - the read-back must refuse a pin moved by 0.1 um, an M7 obstruction inside a band, and a view written without
+       the clock's insertion delay
 
 Each build folder can be named on the command line (``HANDOFF_INGRESS``, ``HANDOFF_EGRESS``, ``HANDOFF_TOP``, and
 ``HANDOFF_VIEWS`` for the partitions' views, by default the top's ``views`` folder). The ECO's changed-instance share

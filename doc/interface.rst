@@ -515,7 +515,9 @@ it until its next request. The hub in the top decodes the whole map, so a partit
 Lanes carry one slot each, with the slot types above. Every slot on a lane is for one port, so a lane that is not empty has
 its hit bit set at exactly one door, and an empty lane at none. At most two lanes a cycle carry slots for one port, and at
 most one header of each class. When two lanes carry data slots for one port, the lower-numbered lane carries the earlier
-slot. The crossbar station at door K forwards the lanes for port K in lane order, the first on ``in_`` lane 0. An egress
-grants its credits back one header entry at a time. The ingress sends an RwD's data slots to a port only after it has debited
-that port's RwD credit for the header, and the egress's 128-slot data buffer holds the data of every RwD header that its
-credits allow.
+slot. The crossbar station at door K forwards the lanes for port K in lane order, the first on ``in_`` lane 0. A lane's
+data bits change only in a cycle in which the lane carries a slot: an empty lane keeps the 128 bits of the last slot that
+it carried (unknown until its first slot after reset), so that an idle lane does not toggle its four copies. This differs
+from the top's outputs, where an empty slot's payload is zero. An egress grants its credits back one header entry at a
+time. The ingress sends an RwD's data slots to a port only after it has debited that port's RwD credit for the header, and
+the egress's 128-slot data buffer holds the data of every RwD header that its credits allow.

@@ -71,7 +71,8 @@ ECO_LIBS = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,LVT SLVT,$(wildcard 
 	$(foreach vt,LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
 eco-m2s_egress: eco-synth-m2s_egress eco-start-m2s_egress
 	$(call eco_stage,8_final,$(ECO_DIR)/0_start.odb $(ECO_DIR)/0_start_synth.v $(ECO_DIR)/1_synth.v flow/common/setup.tcl \
-	  flow/common/eco.tcl flow/common/chain_report.tcl flow/common/def_vias.tcl flow/eco/cone_diff.py flow/eco/netlist.py,\
+	  flow/common/eco.tcl flow/common/post_route.tcl flow/common/chain_report.tcl flow/common/def_vias.tcl \
+	  flow/eco/cone_diff.py flow/eco/netlist.py,\
 	  python3 flow/eco/cone_diff.py $(ECO_DIR)/0_start_synth.v $(ECO_DIR)/1_synth.v $(ECO_LEVEL) $(ECO_DIR)/eco_edits.tcl \
 	    --lef $(KIT_LEFS) --lib $(ECO_LIBS) && \
 	  $(eco_environment) $(OPENROAD) flow/common/eco.tcl && \

@@ -1640,6 +1640,61 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `eighth-pass`_
+   * - R3
+     - all levels
+     - release 1.0 (afcd92b) from an empty build: ingress FAIL on routing, drc, lvs; both tops FAIL on drc, levels
+     - +10.2 (ingress sign-off)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 10,133 Min_Area (M2), 9,918 V1.M2.EN.2
+     - 49,813 (ingress)
+     - 
+     - `ninth-pass`_
+   * - E10
+     - ``m2s_egress``
+     - final, from an empty build (this pass), E9 repeated exactly
+     - +120.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881
+     - 54.0%
+     - `ninth-pass`_
+   * - I23
+     - ``m2s_ingress``
+     - route, settled in two repair rounds (56 cells in the first), from an empty build
+     - +7.7 (routed, flow)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - `ninth-pass`_
+   * - I24
+     - ``m2s_ingress``
+     - route from I23's tree stage again: detailed route differs, settled in two rounds (37 cells)
+     - +4.5 (routed, flow)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - `ninth-pass`_
+   * - I23s
+     - ``m2s_ingress``
+     - copy of I23, slew repair at a 270 ps target: two nets split, three buffers
+     - +7.7 (routed, flow)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - `ninth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1663,3 +1718,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: sixth-pass.rst
 .. include:: seventh-pass.rst
 .. include:: eighth-pass.rst
+.. include:: ninth-pass.rst

@@ -80,8 +80,8 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Lane rules at the doors, checked on the ingress alone: a lane's type and hit bits never reach the top's ports
-# unless a door takes the lane, so the top's bench cannot see them.
+# Lane rules at the doors, checked on the ingress alone: a lane's type and hit bits, and the data that an empty lane
+# keeps, never reach the top's ports unless a door takes the lane, so the top's bench cannot see them.
 [[extra_bench]]
 top = "ingress_lanes_tb"
 files = ["tb/ingress_lanes_tb.sv"]

@@ -230,8 +230,12 @@ module ingress_lanes_tb;
     end
   endfunction
 
+  // Data of each lane at the last sample, which an empty lane keeps
+  logic [127:0] lane_last[LANES];
+  bit lane_last_seen;
+
   // Lanes: identical copies at the four doors, a slot on a lane for exactly one port, at most two lanes and one header
-  // of each class a port, and the headers and data of each port in their order
+  // of each class a port, the headers and data of each port in their order, and an empty lane's data unchanged
   function automatic void check_lanes();
     int lanes_used[PORTS];
     int headers[PORTS][2];
@@ -258,6 +262,9 @@ module ingress_lanes_tb;
       if (slot_type == TYPE_EMPTY) begin
         if (hits != 0) begin
           fail($sformatf("lane %0d empty with hit bits %b", lane, hits));
+        end
+        if (lane_last_seen && slot != lane_last[lane]) begin
+          fail($sformatf("lane %0d empty with data changed from %032h to %032h", lane, lane_last[lane], slot));
         end
         continue;
       end
@@ -289,6 +296,10 @@ module ingress_lanes_tb;
         return_edge[index].push_back(edge_number + 1 + longint'(random_below(8)));
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_last[lane] = door_data[0][128*lane+:128];
+    end
+    lane_last_seen = 1;
     for (int k = 0; k < PORTS; k++) begin
       if (lanes_used[k] > 2 || headers[k][CLASS_REQ] > 1 || headers[k][CLASS_RWD] > 1) begin
         fail($sformatf("port %0d: %0d lanes, %0d Req and %0d RwD headers in one cycle", k, lanes_used[k],
@@ -385,6 +396,7 @@ module ingress_lanes_tb;
     edge_number = 0;
     errors = 0;
     checking = 0;
+    lane_last_seen = 0;
     traffic_on = 0;
     link_credits = 0;
     link_credits_next = 0;

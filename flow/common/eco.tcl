@@ -2,6 +2,7 @@
 # New cells take spare cells of their function where one is left, else they are placed by the cells that they connect
 # to. Only new and moved cells are legalized, and only nets whose pins changed are routed again.
 source $::env(REPOSITORY)/flow/common/setup.tcl
+source $repository/flow/common/post_route.tcl
 
 set start_time [clock seconds]
 load_stage 0_start {slow fast} 1
@@ -558,14 +559,12 @@ connect_supplies
 check_placement -verbose
 
 # Final database, netlists and parasitics
-save_stage 8_final
-write_def $level_dir/8_final.def
 source $repository/flow/common/def_vias.tcl
-prefix_def_vias $level_dir/8_final.def $level
-write_verilog $level_dir/8_final.v
-write_verilog -include_pwr_gnd $level_dir/8_final_power.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/8_final.spef
+write_routed_stage $level_dir/8_final {
+    prefix_def_vias $level_dir/8_final.def $level
+    write_verilog $level_dir/8_final.v
+    write_verilog -include_pwr_gnd $level_dir/8_final_power.v
+}
 read_extracted $level_dir/8_final.spef
 lassign [slacks] setup_slow setup_fast hold_slow hold_fast
 puts [format "eco: after, setup %.1f ps (SS) %.1f ps (FF), hold %.1f ps (SS) %.1f ps (FF)" \

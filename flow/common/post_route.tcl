@@ -93,6 +93,56 @@ proc split_groups {sinks max_span} {
     return [concat [split_groups $low $max_span] [split_groups $high $max_span]]
 }
 
+# Each group but the one nearest the buffer gets a copy of the buffer at its centre, fed from the buffer's input, and
+# its loads move to the copy's net, named with suffix and the group's index. Returns the number of copies.
+proc copy_buffer_to_groups {buffer net groups suffix {sig_type ""}} {
+    set block [ord::get_db_block]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set centres {}
+    set nearest 0
+    set nearest_distance -1
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign [pin_xy $load] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest [llength $centres]
+            set nearest_distance $distance
+        }
+        lappend centres [list $x $y]
+    }
+
+    set input_net [[$buffer findITerm A] getNet]
+    set index -1
+    set copies 0
+    foreach group $groups centre $centres {
+        incr index
+        if {$index == $nearest} continue
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_$suffix$index]
+        set copy_net [odb::dbNet_create $block [$net getName]_$suffix$index]
+        if {$sig_type ne ""} {
+            $copy_net setSigType $sig_type
+        }
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach load $group {
+            $load disconnect
+            $load connect $copy_net
+        }
+        $copy setLocation {*}$centre
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    return $copies
+}
+
 proc split_wide_leaves {max_span} {
     set block [ord::get_db_block]
     set split 0
@@ -115,53 +165,63 @@ proc split_wide_leaves {max_span} {
         if {![string match BUF* [[$buffer getMaster] getName]]} continue
         set groups [split_groups $sinks $max_span]
         if {[llength $groups] < 2} continue
-
-        # The group nearest the buffer keeps it
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set centres {}
-        set nearest 0
-        set nearest_distance -1
-        foreach group $groups {
-            set x 0
-            set y 0
-            foreach sink $group {
-                lassign [pin_xy $sink] sink_x sink_y
-                set x [expr {$x + $sink_x}]
-                set y [expr {$y + $sink_y}]
-            }
-            set x [expr {$x / [llength $group]}]
-            set y [expr {$y / [llength $group]}]
-            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-            if {$nearest_distance < 0 || $distance < $nearest_distance} {
-                set nearest [llength $centres]
-                set nearest_distance $distance
-            }
-            lappend centres [list $x $y]
-        }
-
-        set input_net [[$buffer findITerm A] getNet]
-        set index -1
-        foreach group $groups centre $centres {
-            incr index
-            if {$index == $nearest} continue
-            set name [$buffer getName]_split$index
-            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-            set copy_net [odb::dbNet_create $block [$net getName]_split$index]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $input_net
-            [$copy findITerm Y] connect $copy_net
-            foreach sink $group {
-                $sink disconnect
-                $sink connect $copy_net
-            }
-            $copy setLocation {*}$centre
-            $copy setPlacementStatus PLACED
-            incr copies
-        }
+        incr copies [copy_buffer_to_groups $buffer $net $groups split CLOCK]
         puts "repair: leaf [$net getName] of [llength $sinks] sinks split into [llength $groups] groups"
         incr split
     }
     puts "repair: $split clock leaves split, $copies buffer copies"
+}
+
+# Slow loads on a buffer's wire
+# A buffer whose output slew is small but whose wire gives its far loads too much has its loads cut into groups as
+# the clock leaves are. The repair does not do this: on the enable net of window 5's clock gates (S45) it found the
+# violation and changed nothing, since its driver was already the largest buffer.
+proc split_slow_net {sta_net max_span} {
+    set net [sta::sta_to_db_net $sta_net]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return 0
+    }
+    set groups [split_groups $loads $max_span]
+    if {[llength $groups] < 2} {
+        return 0
+    }
+    copy_buffer_to_groups $buffer $net $groups slew
+    puts "route repair: net [$net getName] of [llength $loads] loads split into [llength $groups] groups"
+    return 1
+}
+
+# Pins over a slew limit, read from the report's table of violators
+proc slew_violators {limit_ps} {
+    set_max_transition $limit_ps [current_design]
+    sta::with_output_to_variable table { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $table "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "route repair: [llength $pins] pins read from the report, [sta::max_slew_violation_count] counted"
+    }
+    return $pins
+}
+
+proc slew_pins_over {limit_ps} {
+    set_max_transition $limit_ps [current_design]
+    return [sta::max_slew_violation_count]
 }
 
 # Vt swaps on the failing setup paths
@@ -241,11 +301,28 @@ proc legalize_changed {before args} {
     check_placement -verbose
 }
 
+# Database, DEF and parasitics of a routed stage
+# Extraction drops the detailed router's patches from the wires in memory (a database written after it lost the
+# min-area patches on M2, and its GDS thousands of wires), so the database and the DEF are written ahead of it, along
+# with whatever else before_extraction writes, and nothing is written from the session after it.
+proc write_routed_stage {path {before_extraction {}}} {
+    if {[info exists ::parasitics_extracted]} {
+        error "a routed stage written after extraction in the same session"
+    }
+    write_db $path.odb
+    write_def $path.def
+    uplevel #0 $before_extraction
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $path.spef
+    set ::parasitics_extracted 1
+}
+
 # Route the changed nets again
 # Only the nets of new, resized and moved cells lose their wires, and a cell swapped to another flavour in place keeps
 # them. Routing the neighbours' nets again as well took 2,409 nets of the ingress and left its worst path 59 ps slower
-# (I13). A router that stops on a pin without access (DRT-1231) stops the stage: retried in the same session, it kept
-# the half of its first pass that it had committed, with 3,428 markers (I14).
+# (I13). The router can stop on a pin without access (DRT-1231) on a cell that no repair touched. Run again as it
+# stood, it kept the half of its first pass that it had committed, with 3,428 markers (I14), so the nets of that cell
+# lose their wires too before it runs again, up to three times.
 proc route_changed {before drc_report {rounds 64}} {
     set block [ord::get_db_block]
     set touched [dict create]
@@ -289,7 +366,23 @@ proc route_changed {before drc_report {rounds 64}} {
     puts "repair: $added cells added, $resized resized, $moved moved, $swapped swapped in place,\
         [dict size $touched] nets routed again"
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $rounds -verbose 1
+
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $rounds \
+            -verbose 1} message]} break
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            error $message
+        }
+        set pin [string map {\\ {}} $pin]
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "repair: no access to $pin, the nets of [$inst getName] routed again"
+    }
     set markers 0
     if {[file exists $drc_report]} {
         set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]

@@ -1,5 +1,6 @@
 # Routing: global route with repair, detailed route, antenna check, fill, then parasitics
 source $::env(REPOSITORY)/flow/common/setup.tcl
+source $repository/flow/common/post_route.tcl
 
 load_stage 6_cts {slow fast} 1
 set block [ord::get_db_block]
@@ -15,6 +16,7 @@ if {[file exists $level_flow/routing.tcl]} {
 file delete -force $level_dir/7_route.congestion.rpt $level_dir/7_route.congestion_repair.rpt
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $level_dir/7_route.congestion.rpt -verbose
+write_guides $level_dir/7_route.guide
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
@@ -26,6 +28,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/7_route.congestion_repair.rpt
 check_placement -verbose
+
+# Guides and placement that the detailed route starts from, kept to compare runs
+write_guides $level_dir/7_route_repaired.guide
+write_def $level_dir/7_route_repaired.def
 
 # Detailed route
 detailed_route -output_drc $level_dir/7_route.drc.rpt -drc_report_iter_step 10 -verbose 1
@@ -47,8 +53,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 connect_supplies
 check_placement -verbose
 
-# The database and DEF are written ahead of extraction, which drops the router's patches
-save_stage 7_route
-write_def $level_dir/7_route.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/7_route.spef
+write_routed_stage $level_dir/7_route

@@ -92,6 +92,9 @@ proc load_stage {name {roles slow} {clock_tree_built 0}} {
 
 proc save_stage {name} {
     global level_dir
+    if {[info exists ::parasitics_extracted]} {
+        error "stage $name saved after extraction in the same session"
+    }
     write_db $level_dir/$name.odb
 }
 

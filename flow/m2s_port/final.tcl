@@ -1,5 +1,6 @@
 # Final database, netlists and parasitics of the routed top
 source $::env(REPOSITORY)/flow/m2s_port/views.tcl
+source $::env(REPOSITORY)/flow/common/post_route.tcl
 set stage_dir $::env(STAGE_DIR)
 set views $::env(VIEWS)
 
@@ -17,16 +18,11 @@ foreach net [$block getNets] {
     }
 }
 puts "final: $renamed nets renamed apart from instances"
-write_db $stage_dir/7_final.odb
-write_def $stage_dir/7_final.def
 
-# Via names of the top's own, in the DEF that the GDS is streamed from
+# Database and DEF, with via names of the top's own in the DEF that the GDS is streamed from, then parasitics again
+# under the new net names
 source $::env(REPOSITORY)/flow/common/def_vias.tcl
-prefix_def_vias $stage_dir/7_final.def m2s_port
-
-# Parasitics again, under the new names. Extraction drops the router's patches, so it comes after the database.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/7_final.spef
+write_routed_stage $stage_dir/7_final {prefix_def_vias $stage_dir/7_final.def m2s_port}
 
 # Netlists, without and with supply pins
 write_verilog $stage_dir/7_final.v

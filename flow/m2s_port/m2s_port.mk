@@ -150,7 +150,7 @@ cts-m2s_port: stitch-m2s_port
 
 # Global and detailed routing clear of the M7 reservation, fill and parasitics
 route-m2s_port: cts-m2s_port
-	$(call run_top_stage,6_route,$(FLOW_TOP)/5_cts.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl,\
+	$(call run_top_stage,6_route,$(FLOW_TOP)/5_cts.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/route.tcl flow/common/post_route.tcl,\
 	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/route.tcl && $(call top_reports,6_route))
 
 # Repairs on the extracted wires of the routed top, with the partitions' present timing views
@@ -173,7 +173,7 @@ PARTITION_GDS := $(wildcard $(FLOW_PART)/m2s_ingress/8_final.gds $(FLOW_PART)/m2
 EMPTY_PARTITIONS := $(filter-out $(patsubst $(FLOW_PART)/%/8_final.gds,%,$(PARTITION_GDS)),m2s_ingress m2s_egress)
 TOP_FINAL_AFTER ?= repair-m2s_port
 final-m2s_port: $(TOP_FINAL_AFTER)
-	$(call run_top_stage,7_final,$(FLOW_TOP)/6_repair.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/final.tcl flow/common/def_vias.tcl \
+	$(call run_top_stage,7_final,$(FLOW_TOP)/6_repair.stamp $(TOP_SCRIPTS) $(TOP_FLOW)/final.tcl flow/common/post_route.tcl flow/common/def_vias.tcl \
 	  $(PARTITION_GDS),\
 	  $(STAGE_ENVIRONMENT) $(OPENROAD) $(TOP_FLOW)/final.tcl && \
 	  echo "partitions without a GDS: $(or $(EMPTY_PARTITIONS),none)" && \

@@ -365,11 +365,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-# The database and DEF are written ahead of extraction, which drops the router's patches
-write_db $stage_dir/6_repair.odb
-write_def $stage_dir/6_repair.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_repair.spef
+write_routed_stage $stage_dir/6_repair
 read_extracted_parasitics $stage_dir/6_repair.spef
 report_corner_slacks "routed again"
 puts [format "repair: crd_ registers at %.1f ps, the top's registers at %.1f ps" [mean_arrival $merge_registers] \

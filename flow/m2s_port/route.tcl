@@ -1,6 +1,7 @@
 # Top level routing: global route with repair, detailed route clear of the M7 reservation, fill, then parasitics
 source $::env(REPOSITORY)/flow/m2s_port/views.tcl
 source $::env(REPOSITORY)/flow/m2s_port/settings.tcl
+source $::env(REPOSITORY)/flow/common/post_route.tcl
 set stage_dir $::env(STAGE_DIR)
 set views $::env(VIEWS)
 
@@ -192,8 +193,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-# The database and DEF are written ahead of extraction, which drops the router's patches
-write_db $stage_dir/6_route.odb
-write_def $stage_dir/6_route.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_route.spef
+write_routed_stage $stage_dir/6_route

@@ -17,13 +17,20 @@ S54), and ran the project's own checks, flat timing F13 (frozen) and F14 (late c
 figures come from the bench runs inside those sign-offs and from `make model`. The commits after 9e9a37e change
 records and documents alone.
 
-**The block is signed off in both configurations, from a clean checkout:** SIGNOFF PASS on the ingress (S52 on I22),
-the egress (S50 on E9), the top (S53 on T25), the changed egress (S51 on X6) and the top on the changed egress (S54 on
-Y10), with nothing open in `signoff/pending`; flat timing passes in both modes at SS and FF in both configurations
-(F13, F14), and so do the scan shift through every chain, the four-state run, the SLVT share, the floorplan and bump
-checks and their failing-input tests. Release 1.0 is tagged `v1.0` on the commit that records this run. The first
-release run R1 (commit 25d1ccf) failed on one ingress pin 0.35 ps over the 320 ps slew limit (S45); the route stage now
-checks slew on the routed wires and repairs it (`flow/m2s_ingress/route_slew.tcl`, `runs/seventh-pass.rst`).
+**Release 1.0 (commit afcd92b) signed off in both configurations in R2,** with SIGNOFF PASS on the ingress (S52 on
+I22), the egress (S50 on E9), the top (S53 on T25), the changed egress (S51 on X6) and the top on the changed egress
+(S54 on Y10), nothing open in `signoff/pending`, and flat timing (F13, F14), the scan shift through every chain, the
+four-state run, the SLVT share, the floorplan and bump checks and their failing-input tests passing. R2 started from
+partition stages that an earlier build had stamped, not from an empty build folder.
+
+**Release 1.0 does not rebuild to SIGNOFF PASS from an empty build folder.** In R3 (afcd92b, empty `build/`, 3 h 49 min)
+the ingress's slew repair after routing changed one cell and saved its database after extraction, which drops the
+detailed router's patches from the wires in memory. The ingress then failed routing, drc and lvs, and both tops failed
+drc and levels, although every slack passed. The route stage now writes each routed database and DEF before it extracts
+(`write_routed_stage` in `flow/common/post_route.tcl`), and the slew repair is a round of the route repair
+(`flow/m2s_ingress/route_repair.tcl`), one round a session; its split ran on a copy of the ingress at a lowered target
+(I23s). The release run of 1.0.1 from an empty build has not been
+made yet, so `signoff/pending` lists R3's misses (`runs/ninth-pass.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -78,13 +85,25 @@ change is a patch in `eco/` with a unit test of its forced grant; its ECO stage 
 and traces its own chain report, the changed egress signs off (S51 on X6), its top signs off (S54 on Y10), and flat
 timing passes on it (F14). The hand-off target writes every level's views in both configurations.
 
+Also closed since 1.0: the route stage's write order and the slew repair as a round of the route repair (C-29, C-30);
+mutants 8, 11 and 108 are caught (the lane bench for 8 and 11, outside a release; a twelfth run of the ingress's bench
+for 108), and mutant 110 is proven to change no output (`make proof-mutants`); the hand-off views have a read-back check
+(`make readback`), so far run on the egress only.
+
 Open:
-- The ingress's route from the same tree stage at the same thread count did not repeat between the two release runs
-  (I21, I22); each was signed off or failed on its own database, and the README's figures are I22's.
-- The partitions' timing views are written without derates, so the top's timing on them can pass a path that flat
-  timing misses (F10); flat timing is the check that covers it.
-- Ingress mutants 8, 11, 108 and 110 and the scheduler's mutant 103 survive without a better test, for the reasons
-  in `runs/fourth-pass.rst`.
+- The release run of 1.0.1 from an empty build, the hand-off views from it and their read-back on the top, and the
+  integration notes brought to it.
+- The ingress's detailed router does not repeat at eight threads: two route stages from one tree stage start from
+  identical guides and placement and differ in the router's first pass (I23, I24). Each settles with no marker, and a
+  route stage closes whatever route it gets. The egress and its late change repeat exactly (E10 is E9).
+- In R3, flat hold into `u_egress0` on the late change was +0.03 ps at SS, and the mean clock arrival of the four
+  egress placements lay from +31.8 to -46.0 ps of the top's registers. Why the top's branch tuning does not land is not
+  yet found.
+- The partitions' timing views are written without derates; the integration notes state the derate that the chip
+  applies, and flat timing covers the block.
+- Mutant 103 of the top's run (a line crossing's second read a cycle late) and mutant 98 of the late change's top run
+  survive without a test; 110 survives the sign-off's count although proven. The design misses the workload's 2.0 slot
+  rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is not yet traced.
 - The ingress is more than twice its cell estimate.
 
 ## Documents
@@ -124,5 +143,7 @@ as signed off. The protocol models need Debian's `rumur`.
 | `make eco-m2s_port` | the top's repair and final stages again on the changed egress's views and GDS |
 | `make scan-shift-eco`, `make flat-timing-eco` | the shift simulation and flat timing of the late change |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level, the partition port table and the M7 reservation, in `build/handoff/` |
+| `make readback`, `make test-readback` | the top's hand-off LEF against its final DEF and the M7 bands, and its timing views with the chip's derate against flat timing, by port group; and the same refusing a moved pin, an obstruction in a band and a view without insertion delay |
+| `make proof-mutants`, `make test-proof-mutants` | the induction proof that mutant 110 changes no output of the ingress scheduler, and the same refusing a mutant that does |
 
 Built files go to `build/`, which may be a link to a cache folder.
