@@ -475,7 +475,8 @@ ingress sign-off (S45).
      - serious
      - Every stage that extracts ends with one procedure that writes the database and the DEF first and refuses a later
        save in the session. The slew repair is a round of the route repair, one round a session.
-     - I23 (two rounds, no marker), I23s (the slew split on a copy at a 270 ps target) and its sign-off S55
+     - I23 (two rounds, no marker), I23s (the slew split on a copy at a 270 ps target) and its routing, drc and lvs
+       (S55 PASS)
    * - C-30
      - The slew repair's split stopped on a violator that is a port of the level (``door0_lane_data[459]``), the first
        time that it ran with more than one violator (I23s).
@@ -507,3 +508,12 @@ ingress sign-off (S45).
        to the final DEF and the derated views to flat timing by port group.
      - ``make readback`` on the egress (44 comparisons, every view pessimistic), ``make test-readback``; the top's
        read-back is still to be run on the release run's views
+   * - C-34
+     - Flat timing put the egress registers 32 ps after the top's in ``u_egress0`` and 42 ps before them in
+       ``u_egress3`` (T26, F15), and hold into ``u_egress0`` kept +0.03 ps at SS on the late change (R3). The repair
+       stage tuned the branches on the route stage's SPEF, which the reader mis-annotates where a net bears its
+       buffer's name, and read ``u_egress2``'s pin 42 ps late.
+     - serious
+     - The tree and repair stages name those nets apart from their buffers, and the repair stage takes delay buffers
+       off a late branch as well as adding them to an early one.
+     - T27 (the top rebuilt from its tree stage), its flat timing

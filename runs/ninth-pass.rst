@@ -68,7 +68,25 @@ The second round split the enable net of window 5's clock gates again, the net o
 three buffers and routed six nets again. It also stopped twice on the way: ``get_pins`` found no pin for a violator that
 is a port of the ingress (``door0_lane_data[459]``), and ``get_nets -of_objects`` takes no port. The old
 ``route_slew.tcl`` had the same fault, and had never met a port among its violators. Ports are now left to
-``repair_design``, since a net with a port is never split (C-30).
+``repair_design``, since a net with a port is never split (C-30). The third round found two pins over 270 ps that
+neither the split nor the repair could take, changed nothing and ended the stage (no pin over 320 ps).
+
+I23s's final stage and ``signoff run signoff/m2s_ingress.toml --only routing,drc,lvs`` (S55, from a copy of the
+checkout whose ``build/`` held I23s) pass:
+
+.. code-block:: text
+
+    PASS  lvs          7 of 7 items passed, 198 s
+    PASS  drc          3 of 3 items passed, 423 s
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+            note: 20927 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed, 435 s
+    figures: wire_length_um=6.766e+05
+
+So the path that failed in R3 has now run and been signed off where it changes cells. The first round's repairs are
+those of the former route repair, which passed sign-off in R2 (S52). In the merged script they ran in I23, I24 and
+under I23s, and were signed off only as part of S55. The router's retry on a pin without access has not run in this
+pass. The other checks of S55 (timing, IR, the bench) were not run on I23s.
 
 Repeatability of the ingress's route (I23, I24)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +145,68 @@ setting of ours to fix. Both runs shared the machine with other jobs, with up to
 route stage therefore has to close whatever route it gets: both settled in two rounds with no marker and no pin over
 310 ps. The egress at four threads repeats exactly (E10, this pass's egress from an empty build, has E9's 9,881 cells,
 637 hold buffers and +120.2 ps, +3.8 ps), and so does its late change (X6 in R2 and R3).
+
+Clock arrival of the four egress placements (T26, F15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R3's flat timing had the mean clock arrival of the egress registers at +31.8, +20.5, -43.1 and -46.0 ps of the top's
+registers in ``u_egress0`` to ``u_egress3`` at SS, on the late change, and hold into ``u_egress0`` at +0.03 ps. The
+top T26, built on I23 and E10, shows the same spread in flat timing (F15, which passes: setup +5.63 ps at SS on
+``u_egress3``'s inputs, hold +8.58 ps at SS on ``u_egress0``'s and +2.70 ps at FF):
+
+.. list-table:: Mean clock arrival at the registers at SS, ps
+   :header-rows: 1
+
+   * - level
+     - tree stage, estimated
+     - repair stage, read on ``6_route.spef``
+     - flat timing (F15)
+     - flat, from the partition's clock pin
+   * - top
+     - 529.7
+     - 503.3
+     - 509.3
+     -
+   * - ``u_egress0``
+     - 534.2
+     - 533.3
+     - 541.6
+     - 268.6
+   * - ``u_egress1``
+     - 522.7
+     - 511.6
+     - 531.6
+     - 269.4
+   * - ``u_egress2``
+     - 525.6
+     - 513.4
+     - 471.0
+     - 268.5
+   * - ``u_egress3``
+     - 518.8
+     - 511.6
+     - 467.1
+     - 268.6
+   * - ``u_ingress``
+     - 524.1
+     - 521.0
+     - 528.4
+     - 448.0
+
+Inside each egress the registers lie 268.5 to 269.4 ps after the clock pin, which is the view's figure (269.9 ps), so
+the egress abstract holds in all four placements. The difference is in the top's branches. The repair stage, which
+tunes each branch again on the routed wires, read ``u_egress2``'s pin at 243.5 ps on the route stage's SPEF, and the
+same session on the final stage's SPEF read 201.2 ps, as flat timing does (199.5 ps at the pin buffer). The route
+stage's SPEF left 41 drivers partly unannotated and the final stage's none. The tree stage names each delay buffer's
+output net and the pin buffer's net after the buffer itself (``clkdelay_u_egress2_0``, ``clkpin_u_egress2``), and the
+SPEF reader takes such a net's nodes for the buffer's pins. The final stage renames those nets, so only flat timing and
+sign-off saw the true branches. With all four read late by 8 to 30 ps, the repair stage, which only adds delay to an
+early branch, changed nothing.
+
+The tree stage and the repair stage now name those nets with a ``_net`` suffix. The repair stage also removes delay
+buffers of the tree stage from the head of a branch that comes more than 12 ps late, as it adds them to one that comes
+early, and routes the port's net again. T27 is the top rebuilt from its tree stage on the same partitions with both
+changes.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

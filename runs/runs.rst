@@ -1686,12 +1686,34 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - `ninth-pass`_
    * - I23s
      - ``m2s_ingress``
-     - copy of I23, slew repair at a 270 ps target: two nets split, three buffers
+     - copy of I23, slew repair at a 270 ps target: two nets split, three buffers, settled in the third round; S55 (routing, drc, lvs) PASS
      - +7.7 (routed, flow)
      - 0
      - +4.2 (FF)
      - 0
      - 0
+     - 
+     - 
+     - `ninth-pass`_
+   * - T26
+     - ``m2s_port``
+     - final on I23 and E10, committed scripts of the route stage fix
+     - +29.5
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 12,354
+     - 20.9% of rows
+     - `ninth-pass`_
+   * - F15
+     - flat
+     - flat timing on I23, E10 and T26, PASS; egress registers +32.3 to -42.2 ps of the top's
+     - +5.63
+     - 0
+     - +8.58 (SS), +2.70 (FF)
+     - 
+     - 
      - 
      - 
      - `ninth-pass`_

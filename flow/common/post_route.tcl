@@ -322,8 +322,9 @@ proc write_routed_stage {path {before_extraction {}}} {
 # them. Routing the neighbours' nets again as well took 2,409 nets of the ingress and left its worst path 59 ps slower
 # (I13). The router can stop on a pin without access (DRT-1231) on a cell that no repair touched. Run again as it
 # stood, it kept the half of its first pass that it had committed, with 3,428 markers (I14), so the nets of that cell
-# lose their wires too before it runs again, up to three times.
-proc route_changed {before drc_report {rounds 64}} {
+# lose their wires too before it runs again, up to three times. Nets named in nets, whose pins changed without a
+# changed cell, lose their wires as well.
+proc route_changed {before drc_report {rounds 64} {nets {}}} {
     set block [ord::get_db_block]
     set touched [dict create]
     set moved 0
@@ -356,6 +357,9 @@ proc route_changed {before drc_report {rounds 64}} {
                 dict set touched [$net getName] 1
             }
         }
+    }
+    foreach name $nets {
+        dict set touched $name 1
     }
     foreach name [dict keys $touched] {
         set net [$block findNet $name]

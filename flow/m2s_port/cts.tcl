@@ -70,7 +70,7 @@ foreach partition $partitions {
     $pin_buffer setLocation $pin_x $pin_y
     $pin_buffer setPlacementStatus PLACED
     [$pin_buffer findITerm A] connect $branch_net
-    set pin_net [odb::dbNet_create $block clkpin_$name]
+    set pin_net [odb::dbNet_create $block clkpin_${name}_net]
     $pin_net setSigType CLOCK
     [$pin_buffer findITerm Y] connect $pin_net
     $pin connect $pin_net
@@ -126,6 +126,9 @@ proc partition_arrival {} {
 }
 
 # Delay buffers between a net and some of its loads, one more each call, placed beside the net's driver
+# A net takes its buffer's name with a suffix. Under one name, the routed stages' SPEF read the net's nodes as the
+# buffer's pins and left the branches partly unannotated: the repair stage read u_egress2's pin at 243.5 ps, where
+# the final stage's SPEF and flat timing read 201.2 ps (T26).
 proc delay_loads {net loads name} {
     global buffer_master block
     set driver_box ""
@@ -144,7 +147,7 @@ proc delay_loads {net loads name} {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_$index]
     $buffer setLocation [$driver_box xMin] [$driver_box yMin]
     $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block ${name}_$index]
+    set delayed [odb::dbNet_create $block ${name}_${index}_net]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
@@ -197,7 +200,11 @@ foreach partition $partitions {
     set branch_root [[$block findInst clkbuf_[$partition getName]] findITerm A]
     while {[register_arrival clk] - [partition_registers $partition] > $buffer_delay / 2} {
         set delayed [delay_loads $clock_port_net [list $branch_root] clkdelay_[$partition getName]]
-        set branch_root [[$block findInst [$delayed getName]] findITerm A]
+        foreach iterm [$delayed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set branch_root [[$iterm getInst] findITerm A]
+            }
+        }
         detailed_placement -max_displacement $legal_displacement
         estimate_parasitics -placement
     }

@@ -37,9 +37,12 @@ proc mean_arrival {pins} {
 }
 
 # Partition branches against the present views
-# The tree stage delayed each partition's branch until the registers in its view were clocked with the top's. A
-# partition repaired or changed since then has another insertion delay in its view, so its branch gets more delay
-# buffers beside the port where it now comes early. A partition that now comes late is only reported.
+# The tree stage delayed each partition's branch until the registers in its view were clocked with the top's, on
+# placement estimates. Routed, the long branches to the northern egresses came about 40 ps earlier than estimated and
+# the top's own tree 20 ps earlier, so flat timing had u_egress0 32 ps after the top's registers and u_egress3 42 ps
+# before them (T26), and hold into u_egress0 kept +0.03 ps at SS on the late change (R3). Each branch is therefore
+# tuned again here on the extracted wires: an early one gets more delay buffers beside the port, and a late one loses
+# delay buffers of the tree stage from its head, while it lies more than 12 ps (half a buffer) from the top's mean.
 proc view_insertion {master} {
     global views
     set channel [open $views/${master}_slow.insertion]
@@ -56,21 +59,46 @@ set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_net [[$block findBTerm clk] getNet]
+proc branch_head {name} {
+    global block clock_net
+    set head [[$block findInst clkbuf_$name] findITerm A]
+    while {[$head getNet] ne $clock_net} {
+        foreach iterm [[$head getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set head [[$iterm getInst] findITerm A]
+            }
+        }
+    }
+    return $head
+}
+
+set rerouted_nets {}
 foreach partition [$block getInsts] {
     if {![[$partition getMaster] isBlock]} continue
     set name [$partition getName]
     set top_arrival [mean_arrival $register_pins]
     puts [format "repair: %s registers at %.1f ps, the top's at %.1f ps" $name [partition_registers $partition] \
         $top_arrival]
-    while {$top_arrival - [partition_registers $partition] > 12.0} {
-        set head [[$block findInst clkbuf_$name] findITerm A]
-        while {[$head getNet] ne $clock_net} {
-            foreach iterm [[$head getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set head [[$iterm getInst] findITerm A]
-                }
+    while {[partition_registers $partition] - $top_arrival > 12.0} {
+        set head [[branch_head $name] getInst]
+        if {![string match clkdelay_${name}_* [$head getName]]} break
+        set removed [$head getName]
+        set delayed [[$head findITerm Y] getNet]
+        foreach iterm [$delayed getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $clock_net
             }
         }
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $delayed
+        lappend rerouted_nets [$clock_net getName]
+        read_extracted_parasitics $stage_dir/6_route.spef
+        puts [format "repair: %s branch without %s, its registers at %.1f ps" $name $removed \
+            [partition_registers $partition]]
+    }
+    while {$top_arrival - [partition_registers $partition] > 12.0} {
+        set head [branch_head $name]
         set index 0
         while {[$block findInst clkdelay_${name}_$index] ne "NULL"} {
             incr index
@@ -78,7 +106,7 @@ foreach partition [$block getInsts] {
         set buffer [odb::dbInst_create $block $buffer_master clkdelay_${name}_$index]
         $buffer setLocation [$port_box xMin] [$port_box yMin]
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block clkdelay_${name}_$index]
+        set delayed [odb::dbNet_create $block clkdelay_${name}_${index}_net]
         $delayed setSigType CLOCK
         [$buffer findITerm A] connect $clock_net
         [$buffer findITerm Y] connect $delayed
@@ -195,7 +223,7 @@ while {1} {
     $buffer setLocation [$port_box xMin] [$port_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clkdelay_credit_merge_$delays]
+    set driver_net [odb::dbNet_create $block clkdelay_credit_merge_${delays}_net]
     $driver_net setSigType CLOCK
     [$buffer findITerm Y] connect $driver_net
     incr delays
@@ -353,7 +381,7 @@ report_corner_slacks "repaired, with the changed nets estimated"
 
 # Ten rounds of detailed routing route the changed nets. The route stage's markers at door 0 outlast them: on T15
 # they fell from 106 to 77 in eight rounds of about three minutes each.
-set markers [route_changed $before $stage_dir/6_repair.drc.rpt 10]
+set markers [route_changed $before $stage_dir/6_repair.drc.rpt 10 [lsort -unique $rerouted_nets]]
 
 # Fill under the stacks too
 # The blockages under the rail-to-M7 stacks kept cells off them, and fill as well: 2,391 n-wells between them reached

@@ -29,7 +29,7 @@ detailed router's patches from the wires in memory. The ingress then failed rout
 drc and levels, although every slack passed. The route stage now writes each routed database and DEF before it extracts
 (`write_routed_stage` in `flow/common/post_route.tcl`), and the slew repair is a round of the route repair
 (`flow/m2s_ingress/route_repair.tcl`), one round a session; its split ran on a copy of the ingress at a lowered target
-(I23s). The release run of 1.0.1 from an empty build has not been
+(I23s), which passed sign-off's routing, drc and lvs (S55). The release run of 1.0.1 from an empty build has not been
 made yet, so `signoff/pending` lists R3's misses (`runs/ninth-pass.rst`).
 
 | target | requirement | measured | run |
@@ -97,8 +97,9 @@ Open:
   identical guides and placement and differ in the router's first pass (I23, I24). Each settles with no marker, and a
   route stage closes whatever route it gets. The egress and its late change repeat exactly (E10 is E9).
 - In R3, flat hold into `u_egress0` on the late change was +0.03 ps at SS, and the mean clock arrival of the four
-  egress placements lay from +31.8 to -46.0 ps of the top's registers. Why the top's branch tuning does not land is not
-  yet found.
+  egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage tuned the branches on a SPEF
+  that it mis-read where a net bears its buffer's name (T26, C-34). The nets are now named apart and the repair also
+  shortens a late branch; the top rebuilt on that (T27) is not yet recorded.
 - The partitions' timing views are written without derates; the integration notes state the derate that the chip
   applies, and flat timing covers the block.
 - Mutant 103 of the top's run (a line crossing's second read a cycle late) and mutant 98 of the late change's top run
