@@ -208,6 +208,38 @@ buffers of the tree stage from the head of a branch that comes more than 12 ps l
 early, and routes the port's net again. T27 is the top rebuilt from its tree stage on the same partitions with both
 changes.
 
+Read-back of the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make readback`` reads what is handed over as a chip would. The LEF abstract is held to the level's final DEF (every
+pin within 0.005 um) and to the M7 reservation, and the slow and fast Liberty views, in a wrapper with the hand-off SDC
+of each mode and the chip's derate, are timed against flat timing of the handed-over netlists and parasitics, by port
+group. A plain 5% on the egress's view left it up to 30 ps more optimistic than flat timing, because its setup and
+hold arcs fold in the clock insertion, its clock edge is ideal, and each output has one arc from its latest path. The
+integration notes therefore give the chip 1.08 and 0.90 on the delay arcs, 1.05 and 0.95 on the check arcs, and 12% of
+the capturing pin's ``max_clock_tree_path`` added to every input budget, and the check allows 2 ps.
+``make test-readback`` refuses a pin moved by 0.1 um, an M7 obstruction inside a band, and a view written without
+insertion delay (nine groups fail, the input hold by 234 ps).
+
+On E10's views the check passes in all 44 comparisons, every view pessimistic by 1.0 to 22.4 ps. On T26's views
+(``build/readback/t26``, views written by ``make handoff`` from T26) the abstract passes (618 pins, no M7 shape inside a
+band, 20 strips between the bands obstructed), and the timing fails at FF on 14 comparisons, all on inputs:
+
+.. code-block:: text
+
+    MISS func_fast: lnk in hold: the view is 33.54 ps more optimistic than flat timing (47.93 against 14.39 ps, through u_ingress/u_link_fifo/input_data[503]$_DFF_P_/D)
+    MISS func_fast: dn0 in hold: the view is 30.32 ps more optimistic than flat timing (53.68 against 23.36 ps, through u_egress0/dn_crd_req_reg$_SDFF_PN0_/D)
+    MISS func_fast: scan in hold: the view is 31.13 ps more optimistic than flat timing (49.73 against 18.60 ps, through u_ingress/u_registers/g_window[4].u_window/offset[16]$_SDFF_PN0_/SI)
+    readback timing: FAIL
+
+At SS every group of T26's view is pessimistic. At FF the budgets' reference register differs: flat timing takes the
+register nearest the mean clock arrival of all levels (``u_egress0/lane_data[30]``, 328.78 ps late), and the top's
+hand-off SDC, timed alone on the views, takes one of the top's own (``g_door[2].u_station/second_slot[11]``,
+303.31 ps). The 25.5 ps between them moves every input budget, and the rest of each miss is within the derate's
+spread. The partitions' registers lie 23 to 47 ps after the top's at FF in F15, so the reference depends on which
+levels are counted. This is open: the hand-off should state the reference arrival per corner, or the top's SDC should
+pick its reference as flat timing does, and the check should then pass on the release run's views.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 

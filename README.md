@@ -88,7 +88,7 @@ timing passes on it (F14). The hand-off target writes every level's views in bot
 Also closed since 1.0: the route stage's write order and the slew repair as a round of the route repair (C-29, C-30);
 mutants 8, 11 and 108 are caught (the lane bench for 8 and 11, outside a release; a twelfth run of the ingress's bench
 for 108), and mutant 110 is proven to change no output (`make proof-mutants`); the hand-off views have a read-back check
-(`make readback`), so far run on the egress only.
+(`make readback`), which passes on the egress's views.
 
 Open:
 - The release run of 1.0.1 from an empty build, the hand-off views from it and their read-back on the top, and the
@@ -100,6 +100,8 @@ Open:
   egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage tuned the branches on a SPEF
   that it mis-read where a net bears its buffer's name (T26, C-34). The nets are now named apart and the repair also
   shortens a late branch; the top rebuilt on that (T27) is not yet recorded.
+- The read-back fails on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC
+  counts input budgets from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
 - The partitions' timing views are written without derates; the integration notes state the derate that the chip
   applies, and flat timing covers the block.
 - Mutant 103 of the top's run (a line crossing's second read a cycle late) and mutant 98 of the late change's top run
