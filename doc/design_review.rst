@@ -510,10 +510,10 @@ ingress sign-off (S45).
        read-back is still to be run on the release run's views
    * - C-34
      - Flat timing put the egress registers 32 ps after the top's in ``u_egress0`` and 42 ps before them in
-       ``u_egress3`` (T26, F15), and hold into ``u_egress0`` kept +0.03 ps at SS on the late change (R3). The repair
-       stage tuned the branches on the route stage's SPEF, which the reader mis-annotates where a net bears its
-       buffer's name, and read ``u_egress2``'s pin 42 ps late.
+       ``u_egress3`` (T26, F15), and hold into ``u_egress0`` kept +0.03 ps at SS on the late change (R3). After tuning
+       the branches, the repair stage gave every buffer on the paths of failing outputs the repeaters' SLVT cell, the
+       launch clock branches of ``u_egress2`` and ``u_egress3`` included, which came 44 ps early.
      - serious
-     - The tree and repair stages name those nets apart from their buffers, and the repair stage takes delay buffers
-       off a late branch as well as adding them to an early one.
-     - T27 (the top rebuilt from its tree stage), its flat timing
+     - Clock buffers keep their cell in that resize. The repair stage also takes delay buffers off a late branch, and
+       the nets that a SPEF mis-annotated under their buffer's name are named apart.
+     - T27 (names, no partly annotated driver), T28 (the repair and final stages again), its flat timing

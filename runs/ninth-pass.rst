@@ -195,18 +195,32 @@ top T26, built on I23 and E10, shows the same spread in flat timing (F15, which 
 
 Inside each egress the registers lie 268.5 to 269.4 ps after the clock pin, which is the view's figure (269.9 ps), so
 the egress abstract holds in all four placements. The difference is in the top's branches. The repair stage, which
-tunes each branch again on the routed wires, read ``u_egress2``'s pin at 243.5 ps on the route stage's SPEF, and the
-same session on the final stage's SPEF read 201.2 ps, as flat timing does (199.5 ps at the pin buffer). The route
-stage's SPEF left 41 drivers partly unannotated and the final stage's none. The tree stage names each delay buffer's
-output net and the pin buffer's net after the buffer itself (``clkdelay_u_egress2_0``, ``clkpin_u_egress2``), and the
-SPEF reader takes such a net's nodes for the buffer's pins. The final stage renames those nets, so only flat timing and
-sign-off saw the true branches. With all four read late by 8 to 30 ps, the repair stage, which only adds delay to an
-early branch, changed nothing.
+tunes each branch again on the routed wires, read ``u_egress2``'s pin at 243.5 ps on the route stage's database, and
+the same session on the final stage's database read 201.2 ps, as flat timing does (199.5 ps at the pin buffer).
 
-The tree stage and the repair stage now name those nets with a ``_net`` suffix. The repair stage also removes delay
-buffers of the tree stage from the head of a branch that comes more than 12 ps late, as it adds them to one that comes
-early, and routes the port's net again. T27 is the top rebuilt from its tree stage on the same partitions with both
-changes.
+Two things differ between those databases. First, the route stage's SPEF left 41 drivers partly unannotated and the
+final stage's none. The tree stage named each delay buffer's output net and the pin buffer's net after the buffer
+itself (``clkdelay_u_egress2_0``, ``clkpin_u_egress2``), and the SPEF reader takes such a net's nodes for the buffer's
+pins. The final stage renames those nets. The tree and repair stages now name them with a ``_net`` suffix, and T27's
+route stage read with no driver partly unannotated. That alone moved the pins by under 3 ps: T27's repair stage still
+read ``u_egress2`` at 513.5 ps against the top's 502.8 ps.
+
+Second, and this is the cause, every buffer of the ``u_egress2`` branch was ``BUFx12_ASAP7_75t_L`` on the route stage
+and ``BUFx12f_ASAP7_75t_SL`` in the final database (T26):
+
+.. code-block:: text
+
+    6_route  clkdelay_u_egress2_3  BUFx12_ASAP7_75t_L    A 14.1 Y 44.3 ... clkpin_u_egress2  BUFx12_ASAP7_75t_L    Y 243.5
+    7_final  clkdelay_u_egress2_3  BUFx12f_ASAP7_75t_SL  A 19.9 Y 39.6 ... clkpin_u_egress2  BUFx12f_ASAP7_75t_SL  Y 199.7
+
+The repair stage gives the buffers on the paths of failing outputs and scan inputs the repeaters' cell, after it has
+tuned the branches. A path's pins begin at the clock port, so the launch branches of ``u_egress2`` and ``u_egress3``,
+whose scan outputs were among those paths, went to SLVT and came 44 ps early, while ``u_egress0`` and ``u_egress1``
+kept their delay. Clock buffers now keep their cell there, as the Vt swaps already did. The repair stage also removes
+delay buffers of the tree stage from the head of a branch that comes more than 12 ps late, as it adds them to one that
+comes early, and routes the port's net again: on T27 it took ``clkdelay_u_egress0_6`` off and brought ``u_egress0`` from
+535.5 to 508.2 ps against the top's 505.8 ps. T27's repair was stopped once the cause was found, and T28 is its repair
+and final stages again with clock buffers kept.
 
 Read-back of the hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

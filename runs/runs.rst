@@ -1717,6 +1717,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `ninth-pass`_
+   * - T27
+     - ``m2s_port``
+     - tree and route again on I23 and E10 with the nets named apart; repair stopped once the cause in C-34 was found
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - `ninth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

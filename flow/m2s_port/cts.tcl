@@ -126,9 +126,8 @@ proc partition_arrival {} {
 }
 
 # Delay buffers between a net and some of its loads, one more each call, placed beside the net's driver
-# A net takes its buffer's name with a suffix. Under one name, the routed stages' SPEF read the net's nodes as the
-# buffer's pins and left the branches partly unannotated: the repair stage read u_egress2's pin at 243.5 ps, where
-# the final stage's SPEF and flat timing read 201.2 ps (T26).
+# A net takes its buffer's name with a suffix. Under one name, the reader of the routed stages' SPEF took the net's
+# nodes for the buffer's pins, and left 41 drivers of the branches partly unannotated (T26).
 proc delay_loads {net loads name} {
     global buffer_master block
     set driver_box ""

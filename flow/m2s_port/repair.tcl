@@ -38,11 +38,10 @@ proc mean_arrival {pins} {
 
 # Partition branches against the present views
 # The tree stage delayed each partition's branch until the registers in its view were clocked with the top's, on
-# placement estimates. Routed, the long branches to the northern egresses came about 40 ps earlier than estimated and
-# the top's own tree 20 ps earlier, so flat timing had u_egress0 32 ps after the top's registers and u_egress3 42 ps
-# before them (T26), and hold into u_egress0 kept +0.03 ps at SS on the late change (R3). Each branch is therefore
-# tuned again here on the extracted wires: an early one gets more delay buffers beside the port, and a late one loses
-# delay buffers of the tree stage from its head, while it lies more than 12 ps (half a buffer) from the top's mean.
+# placement estimates. Routed, the top's own tree came 20 to 25 ps earlier than estimated, and u_egress0 30 ps after
+# the top's registers (T27). Each branch is therefore tuned again here on the extracted wires: an early one gets more
+# delay buffers beside the port, and a late one loses delay buffers of the tree stage from its head, while it lies
+# more than 12 ps (half a buffer) from the top's mean.
 proc view_insertion {master} {
     global views
     set channel [open $views/${master}_slow.insertion]
@@ -358,6 +357,9 @@ puts "repair: $repeaters repeaters on $failing_outputs failing outputs and $scan
 # u_egress3's scan_in[35] still passed through an input buffer and two wire buffers of BUFx2 in LVT, 37 to 49 ps each
 # at 42 to 45 ps of slew, and flat timing read it 22.75 ps short at SS (F10), where the top's timing on the egress's
 # view passed it. The view is written without derates, and the egress's own part of the path is 153 ps from its pin.
+# Clock buffers keep their cell. A path's pins begin at the clock port, and on T26 the branches to u_egress2 and
+# u_egress3, which launch failing scan outputs, went to this cell after their tuning above and came 44 ps early: flat
+# timing put those egresses' registers 38 and 42 ps before the top's.
 set resized 0
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach pins $path_pins {
@@ -365,6 +367,8 @@ foreach pins $path_pins {
         if {[$pin is_top_level_port] || ![$pin is_driver]} continue
         set db_inst [sta::sta_to_db_inst [$pin instance]]
         set master [$db_inst getMaster]
+        set output_net [[$db_inst findITerm Y] getNet]
+        if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} continue
         if {[$master getType] eq "BLOCK" || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_} [$master getName]] ||
             $master eq $repeater_master || [string match hold* [$db_inst getName]]} continue
         $db_inst swapMaster $repeater_master

@@ -97,9 +97,9 @@ Open:
   identical guides and placement and differ in the router's first pass (I23, I24). Each settles with no marker, and a
   route stage closes whatever route it gets. The egress and its late change repeat exactly (E10 is E9).
 - In R3, flat hold into `u_egress0` on the late change was +0.03 ps at SS, and the mean clock arrival of the four
-  egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage tuned the branches on a SPEF
-  that it mis-read where a net bears its buffer's name (T26, C-34). The nets are now named apart and the repair also
-  shortens a late branch; the top rebuilt on that (T27) is not yet recorded.
+  egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage gave the launch branches of
+  `u_egress2` and `u_egress3` SLVT buffers after tuning them (T26, C-34). Clock buffers now keep their cell there, and
+  the repair also shortens a late branch; the top's repair stage run on that (T28) is not yet recorded.
 - The read-back fails on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC
   counts input budgets from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
 - The partitions' timing views are written without derates; the integration notes state the derate that the chip
