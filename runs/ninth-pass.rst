@@ -220,7 +220,10 @@ kept their delay. Clock buffers now keep their cell there, as the Vt swaps alrea
 delay buffers of the tree stage from the head of a branch that comes more than 12 ps late, as it adds them to one that
 comes early, and routes the port's net again: on T27 it took ``clkdelay_u_egress0_6`` off and brought ``u_egress0`` from
 535.5 to 508.2 ps against the top's 505.8 ps. T27's repair was stopped once the cause was found, and T28 is its repair
-and final stages again with clock buffers kept.
+and final stages again with clock buffers kept. T28's first two sessions failed: one on an edit of a comment in
+``repair.tcl`` while it ran (OpenSTA reads a script as it goes, "incomplete command at end of file"), and one on the
+new check itself, which asked a driver without a ``Y`` pin for its output net (``invalid command name "NULL"``) and now
+comes after the buffer test.
 
 Read-back of the hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

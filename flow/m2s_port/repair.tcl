@@ -367,10 +367,10 @@ foreach pins $path_pins {
         if {[$pin is_top_level_port] || ![$pin is_driver]} continue
         set db_inst [sta::sta_to_db_inst [$pin instance]]
         set master [$db_inst getMaster]
-        set output_net [[$db_inst findITerm Y] getNet]
-        if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} continue
         if {[$master getType] eq "BLOCK" || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_} [$master getName]] ||
             $master eq $repeater_master || [string match hold* [$db_inst getName]]} continue
+        set output_net [[$db_inst findITerm Y] getNet]
+        if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} continue
         $db_inst swapMaster $repeater_master
         incr resized
     }
