@@ -225,6 +225,15 @@ and final stages again with clock buffers kept. T28's first two sessions failed:
 new check itself, which asked a driver without a ``Y`` pin for its output net (``invalid command name "NULL"``) and now
 comes after the buffer test.
 
+T28's repair stage resized 78 buffers to the repeaters' cell, against T26's 90, and left the clock buffers as they
+were. It ended with setup 19.5 ps (SS) 140.6 ps (FF), hold 30.1 ps (SS) -3.5 ps (FF). Its flat timing (F16, PASS) puts the egress registers at
++10.2, +12.8, +31.9 and +11.1 ps of the top's in ``u_egress0`` to ``u_egress3`` at SS (F15: +32.3, +22.3,
+-38.3 and -42.2 ps), and the ingress's at +19.4 ps. Worst setup is 7.86 ps at SS and worst hold 16.26 ps at SS and
+2.59 ps at FF (F15: +5.63, +8.58 and +2.70 ps). The spread fell from 74.5 to 21.7 ps, but ``u_egress2`` now lies 31.9 ps late
+in flat timing where the repair stage read it 10.7 ps late, so a part of the difference between the repair stage's
+reading and flat timing remains and was not traced. The late change's top was not built on it, and T28 was not signed
+off.
+
 Read-back of the hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

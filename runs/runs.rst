@@ -1728,6 +1728,28 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `ninth-pass`_
+   * - T28
+     - ``m2s_port``
+     - repair and final on T27's route, clock buffers kept, one delay buffer off u_egress0's branch
+     - +19.5 (flow)
+     - 0
+     - -3.5 (FF, flow on views)
+     - 0
+     - 0
+     - 
+     - 
+     - `ninth-pass`_
+   * - F16
+     - flat
+     - flat timing on I23, E10 and T28, PASS; egress registers +10.2 to +31.9 ps of the top's
+     - +7.86
+     - 0
+     - +16.26 (SS), +2.59 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `ninth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

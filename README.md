@@ -99,7 +99,9 @@ Open:
 - In R3, flat hold into `u_egress0` on the late change was +0.03 ps at SS, and the mean clock arrival of the four
   egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage gave the launch branches of
   `u_egress2` and `u_egress3` SLVT buffers after tuning them (T26, C-34). Clock buffers now keep their cell there, and
-  the repair also shortens a late branch; the top's repair stage run on that (T28) is not yet recorded.
+  the repair also shortens a late branch. On T28 the four placements came to +10.2 to +31.9 ps in flat timing (F16,
+  PASS), against +32.3 to -42.2 ps before; `u_egress2`'s remaining 21 ps between the repair's reading and flat timing
+  is not traced, and the flow's own hold on the views read -3.5 ps at FF.
 - The read-back fails on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC
   counts input budgets from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
 - The partitions' timing views are written without derates; the integration notes state the derate that the chip
