@@ -168,7 +168,7 @@ own-checks:
 	  test-slvt-share \
 	  || status=1; \
 	$(MAKE) -k check-floorplan-m2s_ingress check-floorplan-m2s_egress CHECK_STAGE=8_final || status=1; \
-	$(MAKE) -k check-floorplan-m2s_port TOP_CHECK_STAGE=7_final || status=1; \
+	$(MAKE) -k check-floorplan-m2s_port test-check-reservation TOP_CHECK_STAGE=7_final || status=1; \
 	$(MAKE) -k test-check-floorplan test-check-utilization check-bumps || status=1; \
 	$(MAKE) -k proof-mutants test-proof-mutants || status=1; \
 	exit $$status

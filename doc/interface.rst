@@ -222,7 +222,8 @@ Slots 1 to 3 hold anything. ``lnk_flit_start`` is ignored.
 the fourth beat) is not used and is ignored whatever its type. Every other slot may hold anything. A beat counter restarts at
 every ``lnk_flit_start``, so a flit that is cut short is not an error of the ingress.
 Nor is a flit that runs on past four beats without ``lnk_flit_start``. Only its fourth beat loses slot 3, and every later
-beat is taken whole until the next ``lnk_flit_start``.
+beat is taken whole until the next ``lnk_flit_start``. After a core reset, beats before the first ``lnk_flit_start`` count
+as a flit that begins with the first of them.
 
 **Order of data.** The data slots of an RwD follow its header on the link, in order, possibly in later beats. Several RwD
 headers may come before their data, and data then fill the lines in header order. Headers of either class may stand between
@@ -239,8 +240,9 @@ Decode and translation
 ----------------------
 
 Each header is compared with the eight windows. A window hits when it is enabled, its ways and granularity fields are legal,
-and ``BASE <= A[51:28] < BASE + SIZE``, where ``A`` is the host address and the comparison is on 24-bit unsigned values. The
-lowest-numbered window that hits is used.
+and ``BASE <= A[51:28] < BASE + SIZE``, where ``A`` is the host address and all values are unsigned. ``BASE + SIZE`` is
+formed in 25 bits, so a window may end at the top of the address space and never wraps. The lowest-numbered window that
+hits is used.
 
 Within the window, with ``W`` ways (1, 2 or 4, so ``w`` = 0, 1 or 2 interleave bits) and a granularity of ``256 << G`` bytes
 (``G`` = 0 to 6), the interleave bits are ``S = A[8+G+w-1 : 8+G]`` (``S`` = 0 for one way), the target port is ``TARGET[S]``,
@@ -311,10 +313,11 @@ where nothing can be granted.
 
 **Arbitration.** A Req can be granted when the port is enabled, a Req header is waiting and the Req credits outstanding at
 the port are fewer than ``REQ_LIMIT``. An RwD can be granted under the same conditions for RwD, and only once its four data
-slots are in the egress, at least four data slots stand in the egress's read window or are on their way into it, and at
-most eight data slots are still owed to earlier RwDs. When both classes can be granted for one position, Req wins. At
-most one header of each class is granted a cycle, so an RwD that loses a position to a Req takes the next position of that
-cycle that may carry a header. A grant debits one credit of its class in the same cycle.
+slots are in the egress and at least four data slots stand in the egress's read window or are on their way into it. An RwD
+is granted only with at most eight data slots owed to earlier RwDs; with six or fewer owed, owed data never hold it back.
+When both classes can be granted for one position, Req wins. At most one header of each class is granted a cycle, so an RwD
+that loses a position to a Req takes the next position of that cycle that may carry a header. A grant debits one credit of
+its class in the same cycle.
 
 An RwD that can be granted is passed over in at most 15 flits in a row, so it is granted at least once every 16 flits.
 The flits are counted from the last RwD grant at the port, and a flit counts when in one of its beats the RwD at the head
@@ -326,8 +329,9 @@ ahead of Req. Without it, the priority above keeps the count at 3 or less in 68-
 flits.
 
 **Downstream credits.** ``dnK_crd_req`` and ``dnK_crd_rwd`` each return one credit. The egress counts the credits outstanding
-per class. A grant and a return in one cycle leave the count unchanged, except that a return is ignored when the count
-was zero at the start of the cycle (a grant in that cycle then leaves it at one).
+per class. A return is counted at the edge after the one that samples it. A grant and a return counted at one edge leave
+the count unchanged, except that a return is ignored when the count was zero before that edge (a grant at that edge then
+leaves it at one).
 A limit written during traffic changes only the bound: with 10 Req credits outstanding and ``REQ_LIMIT`` written from 16 to
 4, no Req is granted until the count falls below 4.
 
@@ -335,10 +339,11 @@ Register interface
 ------------------
 
 The AXI4-Lite slave handles one transaction at a time. It accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are
-high, raising ``axi_awready`` and ``axi_wready`` together for one cycle, and a read when ``axi_arvalid`` is high. When a read
-and a write are both waiting in an idle cycle, the write is taken first. ``axi_bvalid`` and ``axi_rvalid`` stay high until
-taken. ``WSTRB`` is honoured per byte. A read or write of an address that holds no register returns DECERR, with read data
-0. A register field that is read-only ignores writes, and undefined bits read 0.
+high, raising ``axi_awready`` and ``axi_wready`` together for one cycle, and a read when ``axi_arvalid`` is high. A slave
+with no transaction in progress raises the readies in the ``aclk`` cycle after it samples the valid signals; when it samples
+a write (``axi_awvalid`` and ``axi_wvalid``) and a read together, it takes the write. ``axi_bvalid`` and ``axi_rvalid`` stay
+high until taken. ``WSTRB`` is honoured per byte. Address bits 1:0 are ignored. A read or write of an address that holds no
+register returns DECERR, with read data 0. A register field that is read-only ignores writes, and undefined bits read 0.
 
 Every transaction is passed to the ``clk`` side with a four-bit tag. The tag advances by one for every request and is reset
 only by the core reset. The ``clk`` side holds each response with its tag until the next request replaces it, and the slave
@@ -427,12 +432,13 @@ Where requests meet
 
 - **Two headers of one class in one beat.** Both are taken. They are queued in slot order, which is their arrival order.
 - **Overlapping windows.** The lowest-numbered window that hits wins.
-- **Window written during traffic.** A header sampled on ``lnk_`` after the ``WIN_CTRL`` write's response has been given uses
-  the new window. A header sampled at least 32 ``clk`` cycles before the write's address and data were accepted uses the old
-  one. Headers can wait that long in the link FIFO and the skids before they are compared (six beats of four headers of one
-  class, taken one a cycle). For headers between the two the order is free, but each uses either the whole old or the whole
-  new window.
-- **Grant and credit return in one cycle.** The outstanding count is unchanged (see `Downstream interface`_).
+- **Window written during traffic.** A header sampled on ``lnk_`` after the first edge that samples ``axi_bvalid`` high for
+  the ``WIN_CTRL`` write uses the new window. A header sampled at least 32 ``clk`` cycles before the write's address and
+  data were accepted uses the old one. Headers can wait that long in the link FIFO and the skids before they are compared
+  (six beats of four headers of one class, taken one a cycle). For headers between the two the order is free, but each uses
+  either the whole old or the whole new window.
+- **Grant and credit return counted at one edge.** The outstanding count is unchanged unless it was zero (see
+  `Downstream interface`_).
 - **Limit written during traffic.** Only the bound changes, at once.
 - **Flit mode written while enabled.** Ignored, both for the link and for each egress.
 - **Enable written twice.** The second write has no effect, and no pool is returned again.
@@ -446,16 +452,20 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``aresetn`` each pass through a two-flop synchroniser on their own clock and are then re-timed towards the
-partitions, so both assertion and release take effect at most four edges of their clock later. A reset must therefore last
-at least four cycles of its clock, and the ports are quiet from the fourth edge after it is asserted. The link layer, the
+``rst_n`` and ``aresetn`` each pass through a two-flop synchroniser on their own clock and one register in each unit, so
+both assertion and release take effect at most four edges of their clock later. Edges are counted from the first that
+samples the new level, so with ``rst_n`` first sampled low at edge N, every ``clk`` output launched from edge N+3 on is
+quiet; release is counted likewise. A reset must therefore last at least four cycles of its clock. The link layer, the
 packer and the downstream ports ignore ``lnk_credit``, ``crd_*`` and ``dnK_`` while ``rst_n`` is low, so what the block
-sends in those edges is never counted. The link layer, the sibling's packer and this host's receive state at each downstream port are reset
-by the same ``rst_n``.
+sends in those edges is never counted. The link layer, the sibling's packer and this host's receive state at each downstream
+port are reset by the same ``rst_n``.
 
 **Core reset alone** (``rst_n`` low, ``aresetn`` high). All messages in flight are dropped. Windows, limits, flit modes,
-counters and ``ENABLE`` return to 0. While it lasts, ``lnk_credit``, ``crd_*`` and ``dnK_valid`` are low and ``dnK_crd_*`` are
-ignored, so no beat, slot or credit is transferred. The AXI4-Lite slave holds ``axi_awready``, ``axi_wready`` and
+counters and ``ENABLE`` return to 0. While it lasts, ``lnk_credit``, ``crd_*_count``, ``crd_drop_valid`` and ``dnK_valid``
+are low and ``dnK_crd_*`` are ignored, so no beat, slot or credit is transferred. On the AXI4-Lite side the assertion takes
+effect no later than the first ``aclk`` edge at or after the ``clk`` edge at which it takes effect at the other ports. The
+release takes effect one ``aclk`` edge later: the slave first samples the valid signals at the second ``aclk`` edge at or
+after the ``clk`` edge at which the other ports leave reset. The AXI4-Lite slave holds ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` low, and completes a transaction that it had already accepted with SLVERR. After the reset the port stays
 disabled, granting no link credit and returning no host credit, until software sets ``ENABLE``.
 

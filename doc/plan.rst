@@ -177,21 +177,21 @@ Egress
 ------
 
 Two lanes a cycle enter the input register. Headers go to a queue per class in flops, ``EGRESS_HDR_DEPTH`` entries each
-(8). Data slots go to a 128-slot buffer of four ``fakeregfile_64x64`` in two banks (even and odd slots), each with its own
+(10). Data slots go to a 128-slot buffer of four ``fakeregfile_64x64`` in two banks (even and odd slots), each with its own
 address, so two consecutive data slots in any alignment are written in one cycle. The egress pairs its ``k``-th RwD header
 with the ``k``-th group of four data slots that it receives.
 
 The slot-packing arbiter fills two slot positions a cycle. It makes the grant, the per-class credit debit and the
 slot-format choice in one cycle, and its grant drives the 256-bit slot mux into the output register. An RwD is granted only
 when its four data slots are in the buffer, and the first data slots are prefetched into registers so that the mux never
-waits on an SRAM read. The read window holds three slots of each bank. An RwD counts as ready once its slots are written
-to the SRAM and at least four are in the window or on their way into it, because the arbiter takes at most two a cycle and
-a read takes two cycles. It is also held while eight data slots are still owed to earlier RwDs, which bounds the owed-data
-count and the buffer. An earlier rule that waited for all four slots in the window left about 9% of header slots empty
-(see the run records). When both classes can be granted for a position, Req wins. This is the frozen design's rule. Since
-the arbiter grants at most one header of each class a cycle, an RwD that loses a position takes the next one in the same
-cycle, so the protocol model finds no starvation of RwD behind Req in this arbiter. It does find it in an arbiter that grants
-one header a cycle (see `Protocol models`_).
+waits on an SRAM read. The read window holds three slots of each bank. An RwD counts as ready once its slots are written to
+the SRAM and at least four are in the window or on their way into it, because the arbiter takes at most two a cycle and a
+read takes two cycles. An RwD is granted only with at most eight data slots owed to earlier RwDs; with six or fewer owed,
+owed data never hold it back. This bounds the owed-data count and the buffer. An earlier rule that waited for all four slots
+in the window left about 9% of header slots empty (see the run records). When both classes can be granted for a position,
+Req wins. This is the frozen design's rule. Since the arbiter grants at most one header of each class a cycle, an RwD that
+loses a position takes the next one in the same cycle, so the protocol model finds no starvation of RwD behind Req in this
+arbiter. It does find it in an arbiter that grants one header a cycle (see `Protocol models`_).
 
 ``EGRESS_HDR_DEPTH`` is the parameter that moves the egress's size most. It is a package constant, since a hardened block
 takes no parameter override, and it is chosen after the first synthesis (see `Sizing`_).
@@ -284,8 +284,11 @@ only timing view is typical.
 
 Each reset passes as data through a two-flop synchroniser on its own clock (``rst_n`` on ``clk``, ``aresetn`` on ``aclk``),
 so assertion reaches the logic synchronously too and no register sees a reset edge between clock edges. ``test_mode`` then
-holds both released, so scan controls every register. The top re-times the synchronised core reset into each partition,
-where it is an ordinary synchronous input. No register has an asynchronous reset, because no ASAP7 scan flop has one.
+holds both released, so scan controls every register. Each partition takes the core synchroniser's output as an ordinary
+synchronous input and registers it once inside. The top's own logic (credit merge, crossbar stations, register hub) takes
+one register of its own, so every unit leaves reset on the same edge. The AXI4-Lite slave and the hub's tags take the core
+reset from one ``aclk`` register, fed with the AND of the synchroniser's output and the top's register. No register has an
+asynchronous reset, because no ASAP7 scan flop has one.
 
 ``rst_n`` is the port's core reset. The link layer, the sibling's packer and this host's receive queue and credit state at
 each downstream port are reset by the same signal, so every credit counter on both sides of every interface starts at zero.
@@ -455,12 +458,15 @@ Routing and power
 -----------------
 
 Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power only. The chip's own buses pass over the block, so one
-third of the M7 tracks across the whole outline are reserved for them: a band 3.2 um wide in every 9.6 um, counted from the
-die's west edge and running the full height, in which the top puts no wire or via of any net. Each band is the last 3.2 um
-of its 9.6 um period (6.4 to 9.6 um, 16.0 to 19.2 um and so on), so that the first period starts with an M7 strap over
-the west port strip. Interleaving the bands keeps
-M7 straps over every part of the die, so that M8 can feed the partitions' M6 supply pins everywhere. A single band over the
-eastern third would leave half of each egress without a feed.
+third of the M7 tracks across the whole outline are reserved for them: a band 3.328 um wide (52 of the 150 M7 tracks of a
+period) in every 9.6 um, counted from the die's west edge and running the full height, in which the top puts no wire or via
+of any net. Each band starts 6.4 um into its period (6.4 to 9.728 um, 16.0 to 19.328 um and so on), so that the first period
+starts with an M7 strap over the west port strip. The die's last, partial period (182.4 to 188.75 um) holds no band, so a
+band takes two tracks more than a third of its period. The 19 bands then hold 988 of the die's 2,949 M7 tracks (33.5%),
+where a third is 983 and bands of 3.2 um would hold 950 (32.2%). The top's floorplan check counts the tracks whose centre
+lies in a band against a third of the die's tracks. Interleaving the bands keeps M7 straps over every part of the die, so
+that M8 can feed the partitions' M6 supply pins everywhere. A single band over the eastern third would leave half of each
+egress without a feed.
 
 Each partition's clock tree is built of ``BUFx12`` with its wires estimated on M5, since the kit's default estimate is
 for far more resistive wire. The SRAMs' clock pins are taken off the clock before the tree is built and joined to the
@@ -588,7 +594,7 @@ partition, and the buffers already on those paths and on the failing outputs' pa
    * - register hub
      - ``csr_*``, ``port_enable`` of every partition
      - 500
-   * - reset, re-timed in the top
+   * - core reset synchroniser in the top
      - ``rst_sync_n``
      - 400
    * - ``scan_out`` output 500 ps in ``func``

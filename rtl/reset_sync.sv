@@ -1,4 +1,4 @@
-// Reset synchronisers and the registered resets of the partitions and of the top's own logic
+// Reset synchronisers and the registered reset of the top's own logic
 module reset_sync (
   input  logic clk,
   input  logic aclk,
@@ -32,17 +32,19 @@ module reset_sync (
   assign core_release = core_sync_n | test_mode;
 
   // Core reset
-  // The top's own logic takes one more register, as each partition does inside, so that every unit leaves reset on the
-  // same edge.
+  // The partitions take the synchroniser's output and register it once inside. The top's own logic takes the same one
+  // register here, so that every unit leaves reset on the same edge, and a port register is quiet from the fourth edge
+  // that samples rst_n low.
+  assign partition_reset_n = core_release;
+
   always_ff @(posedge clk) begin
-    partition_reset_n <= core_release;
-    top_reset_n <= partition_reset_n;
+    top_reset_n <= core_release;
   end
 
   // Register bus view of the core reset
   // Both clk stages are combined so that a core reset of one clk cycle still spans an aclk edge.
   always_ff @(posedge aclk) begin
-    bus_reset_n <= partition_reset_n & top_reset_n;
+    bus_reset_n <= core_release & top_reset_n;
     axi_reset_n <= axi_sync_n | test_mode;
   end
 

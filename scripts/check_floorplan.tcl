@@ -317,13 +317,44 @@ proc check_top {block settings limits} {
     set period [setting $settings reserved_period]
     set width [setting $settings reserved_width]
     set offset [setting $settings reserved_offset]
-    if {$layer_name ne $top_layer || abs($width * 3 - $period) > 1e-6} {
-        miss "the reservation is $width of every $period um on $layer_name, not a third of $top_layer"
+    if {$layer_name ne $top_layer} {
+        miss "the reservation is on $layer_name, not on the top's highest routing layer $top_layer"
     }
     set layer [$tech findLayer $layer_name]
     set bands {}
     for {set x $offset} {$x < [um [$die xMax]]} {set x [expr {$x + $period}]} {
         lappend bands [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {min($x + $width, [um [$die xMax]])}]]
+    }
+
+    # A third of the layer's tracks across the die
+    # Tracks are counted on the block's track grid of the layer, a track being reserved where its centre line lies in
+    # a band.
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        miss "the block has no track grid on $layer_name"
+    } else {
+        set tracks 0
+        set reserved 0
+        foreach x [$grid getGridX] {
+            if {$x < [$die xMin] || $x > [$die xMax]} continue
+            incr tracks
+            foreach {left right} $bands {
+                if {$x >= $left && $x < $right} {
+                    incr reserved
+                    break
+                }
+            }
+        }
+        if {$tracks == 0} {
+            miss "the track grid of $layer_name has no vertical track inside the die"
+        } elseif {3 * $reserved < $tracks} {
+            miss [format "%d of the die's %d %s tracks (%.1f%%) lie in the reserved bands, fewer than a third (%d)" \
+                $reserved $tracks $layer_name [expr {100.0 * $reserved / $tracks}] \
+                [expr {($tracks + 2) / 3}]]
+        } else {
+            pass [format "%d of the die's %d %s tracks (%.1f%%) lie in the reserved bands, at least a third" \
+                $reserved $tracks $layer_name [expr {100.0 * $reserved / $tracks}]]
+        }
     }
     foreach {left right} $bands {
         set covered 0

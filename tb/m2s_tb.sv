@@ -1402,14 +1402,42 @@ module m2s_tb;
     end
   endfunction
 
-  function automatic void sample_quiet();
-    if (lnk_credit || crd_req_count != 0 || crd_rwd_count != 0 || crd_data_count != 0 || crd_drop_valid) begin
-      fail("link credit or host credit while the port is in reset or disabled");
+  // The clk outputs that a core reset quiets, by name, as sampled at this edge
+  function automatic string active_outputs();
+    string text;
+    text = "";
+    if (lnk_credit) begin
+      text = {text, " lnk_credit"};
+    end
+    if (crd_req_count != 0) begin
+      text = {text, $sformatf(" crd_req_count=%0d", crd_req_count)};
+    end
+    if (crd_rwd_count != 0) begin
+      text = {text, $sformatf(" crd_rwd_count=%0d", crd_rwd_count)};
+    end
+    if (crd_data_count != 0) begin
+      text = {text, $sformatf(" crd_data_count=%0d", crd_data_count)};
+    end
+    if (crd_drop_valid) begin
+      text = {text, " crd_drop_valid"};
     end
     for (int k = 0; k < PORTS; k++) begin
       if (dn_valid[k]) begin
-        fail($sformatf("port %0d: beat while the port is in reset or disabled", k));
+        text = {text, $sformatf(" dn%0d_valid", k)};
       end
+      if (dn_flit_start[k]) begin
+        text = {text, $sformatf(" dn%0d_flit_start", k)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void sample_quiet();
+    string active;
+    active = active_outputs();
+    if (active != "") begin
+      fail($sformatf("active while the port is in reset or disabled, launched at N+%0d for rst_n first sampled low at N = %0d:%s",
+                     edge_number - 1 - core_reset_edge, core_reset_edge, active));
     end
   endfunction
 
@@ -2057,6 +2085,7 @@ module m2s_tb;
     reg_check(window_base_addr(7));
     reg_check(window_ctrl_addr(7));
     check_registers_at_rest();
+    run_windows_rwd_backlog();
   endtask
 
   task automatic run_credits();
@@ -2302,6 +2331,123 @@ module m2s_tb;
     data_lag_min = 0;
     data_lag_max = 0;
     check_registers_at_rest();
+
+    // Shortest core reset, from a disabled port
+    core_reset_begin();
+    wait_cycles(8);
+    core_reset_end();
+    run_short_reset();
+  endtask
+
+  // Core reset of exactly four cycles
+  function automatic bit every_port_active();
+    if (!lnk_credit || (crd_req_count == 0 && crd_rwd_count == 0 && crd_data_count == 0)) begin
+      return 0;
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      if (!dn_valid[k]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Called at edge E, rst_n is sampled low by the rising edges of clk N to N+3 that follow edges E to E+3, and high from
+  // N+4. Values read at edge E+1 were launched by N. A register write waits on AXI4-Lite from the first aclk edge at
+  // which the slave must be in reset.
+  task automatic short_core_reset(int round);
+    longint first_low;
+    longint release_edge;
+    longint aclk_first;
+    longint bus_assert_edge;
+    longint bus_release_edge;
+    string active_before;
+    axi_transaction access;
+
+    first_low = edge_number;
+    release_edge = first_low + 4;
+    aclk_first = aclk_edge_next() ? first_low : first_low + 1;
+    bus_assert_edge = first_low + 3 + (first_low + 3 - aclk_first) % 2;
+    bus_release_edge = release_edge + 3 + (release_edge + 3 - aclk_first) % 2;
+    core_reset_begin();
+    reset_credit_noise = 1;
+    access = queue_write(window_base_addr(7), {8'b0, 24'(random64())}, 4'hF);
+    access.start_edge = bus_assert_edge;
+
+    // Fourth edge low, then release
+    wait_cycles(3);
+    active_before = active_outputs();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    reset_credit_noise = 0;
+    core_reset_end();
+
+    // The cycle loop holds every output quiet from the values launched by N+3 until ENABLE
+    wait_cycles(24);
+    $display("short reset %0d: rst_n low from edge %0d, active at N+2:%s", round, first_low, active_before);
+
+    // Readies low from the slave's reset until release. The slave's own reset may be released as late as the aclk edge
+    // at or after N+7, so it may first sample the valids one aclk edge later and raise the readies from there.
+    wait_transaction(access);
+    if (!access.accepted || access.accept_edge - 2 < release_edge || access.accept_edge - 2 > bus_release_edge + 2) begin
+      fail($sformatf("write waiting from edge %0d through a core reset with N = %0d taken with readies launched at %0d",
+                     bus_assert_edge, first_low, access.accept_edge - 2));
+    end else if (access.response != RESP_OKAY) begin
+      fail("write after a core reset failed");
+    end
+
+    // Link layer, packer and downstream ports have counted nothing
+    if (link_credit_ready.size() != 0 || host_req_credits != 0 || host_rwd_credits != 0 || host_data_credits != 0 ||
+        returned_req != 0 || returned_rwd != 0 || returned_data != 0) begin
+      fail($sformatf("after a core reset the link layer holds %0d credits and the host %0d %0d %0d",
+                     link_credit_ready.size(), host_req_credits, host_rwd_credits, host_data_credits));
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      if (dn_req_received[k] != 0 || dn_rwd_received[k] != 0 || dn_in_flit[k]) begin
+        fail($sformatf("port %0d: beats counted after a core reset", k));
+      end
+    end
+    if (round == 0) begin
+      check_registers_at_rest();
+    end else begin
+      reg_check(ADDR_CTRL);
+      reg_check(window_base_addr(7));
+    end
+  endtask
+
+  // Reset at a moment when every port is active, once in each phase of aclk, then traffic again
+  task automatic run_short_reset();
+    int waited;
+    for (int round = 0; round < 5; round++) begin
+      configure_ports(1'(random_below(2)), 4'(random_below(16)), random_range(8, 32), random_range(8, 32));
+      set_window(0, 24'h0C0, 24'd16, 24'(random64()), window_ctrl(1, 2, random_below(4), 0, 1, 2, 3));
+      enable_port();
+      if (round == 4) begin
+        break;
+      end
+      traffic_kind = TRAFFIC_RANDOM;
+      traffic_windows.delete();
+      traffic_windows.push_back(0);
+      req_percent = random_range(30, 70);
+      data_first_percent = random_range(20, 80);
+      junk = 1;
+      link_random_latency = 1;
+      traffic_on = 1;
+      wait_cycles(random_range(60, 200));
+      waited = 0;
+      while (!every_port_active() || aclk_edge_next() != (round % 2 == 1)) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 600) begin
+          fail("no cycle with the link, the host credits and every downstream port active");
+          break;
+        end
+      end
+      short_core_reset(round);
+    end
+    traffic_on = 1;
+    wait_cycles(200);
+    drain(2000);
   endtask
 
   task automatic run_registers();
@@ -2858,6 +3004,7 @@ module m2s_tb;
       "windows": run_windows();
       "credits": run_credits();
       "resets": run_resets();
+      "short_reset": run_short_reset();
       "registers": run_registers();
       "arbitration": run_arbitration();
       "rwd_wait": run_rwd_wait();
@@ -2881,5 +3028,34 @@ module m2s_tb;
     end
     $finish;
   end
+
+  // Window 0 moved behind a burst of RwD headers. The burst starts from full credits and lasts longer than the control
+  // word takes to reach its commit, so RwD headers are still waiting when the new window takes effect.
+  task automatic run_windows_rwd_backlog();
+    axi_transaction transaction;
+    traffic_kind = TRAFFIC_RANDOM;
+    traffic_windows.delete();
+    traffic_windows.push_back(0);
+    req_percent = 0;
+    miss_percent = 0;
+    empty_percent = 0;
+    data_first_percent = 0;
+    for (int move = 0; move < 4; move++) begin
+      reg_write(window_base_addr(0), {8'b0, 24'h181 + 24'(move * 11)});
+      reg_write(window_dev_base_addr(0), {8'b0, 24'hA00 + 24'(move)});
+      traffic_on = 1;
+      wait_cycles(4);
+      hold_headers = 1;
+      transaction = queue_write(window_ctrl_addr(0), window_ctrl(1, move % 3, 3 - move, move % 4, 1, 2, 3 - move % 4),
+                                4'hF);
+      wait_transaction(transaction);
+      hold_headers = 0;
+      $display("window 0 moved behind an RwD burst: control word accepted at edge %0d, response at edge %0d",
+               transaction.accept_edge, transaction.response_edge);
+      drain(800);
+    end
+    data_first_percent = 50;
+    req_percent = 50;
+  endtask
 
 endmodule

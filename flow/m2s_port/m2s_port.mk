@@ -22,7 +22,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: views-m2s_port synth-m2s_port early-m2s_port floorplan-m2s_port pdn-m2s_port place-m2s_port \
 	check-floorplan-m2s_port check-floorplan-m2s_ingress check-floorplan-m2s_egress test-check-floorplan \
-	test-check-utilization
+	test-check-reservation test-check-utilization
 
 # Partition views, one OpenROAD session a corner
 views-m2s_port: $(VIEWS)/m2s_ingress.lef $(VIEWS)/m2s_egress.lef
@@ -91,6 +91,18 @@ test-check-floorplan: $(FLOW_PART)/m2s_ingress/$(CHECK_STAGE).odb
 	  echo "test-check-floorplan: the wrong layer is refused"; \
 	else \
 	  echo "test-check-floorplan: FAIL, exit $$status, see $(FLOW_TOP)/logs/test_check_floorplan.log"; exit 1; \
+	fi
+
+# The check must refuse bands that hold less than a third of the die's M7 tracks
+test-check-reservation: $(FLOW_TOP)/$(TOP_CHECK_STAGE).odb
+	@mkdir -p $(FLOW_TOP)/logs
+	@LEVEL=m2s_port DB=$< SETTINGS=tests/cases/check_floorplan_reservation_short.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_TOP)/logs/test_check_reservation.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "MISS .* tracks .* fewer than a third" $(FLOW_TOP)/logs/test_check_reservation.log; then \
+	  echo "test-check-reservation: the short reservation is refused"; \
+	else \
+	  echo "test-check-reservation: FAIL, exit $$status, see $(FLOW_TOP)/logs/test_check_reservation.log"; exit 1; \
 	fi
 
 # The check must refuse an ingress whose cells exceed its utilization target

@@ -15,11 +15,13 @@ set max_routing_layer M7
 set partition_routing_layer M6
 
 # Reservation for the chip's buses, one band of M7 in every period from the die's west edge, full height
-# The band takes the last third of each period, so that the 4 um port strips at both edges stay clear of it and
-# their cells can be fed from M7.
+# The band starts two thirds into each period, so that the 4 um port strips at both edges stay clear of it and their
+# cells can be fed from M7. It holds 52 of the period's 150 tracks, two more than a third, because the die's last,
+# partial period holds no band: the 19 bands of the 188.75 um die then hold 988 of its 2,949 tracks, where a third is
+# 983.
 set reserved_layer M7
 set reserved_period 9.6
-set reserved_width 3.2
+set reserved_width 3.328
 set reserved_offset 6.4
 
 # Pins
