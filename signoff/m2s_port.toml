@@ -83,11 +83,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and stitched into chains after placement"
-
-# Mutants
-# The unpacker's walk over a beat's slots adds 4 to its owed count at each RwD header slot. With bit 0 of that sum stuck
-# at 1 the count is still at least 4, and at most three slots of the beat follow, so every data slot after the header
-# is accepted as before and no output changes.
-[[mutants.keep]]
-module = "ingress_unpacker"
-reason = "a mutant of bit 0 of the owed count after an RwD header slot changes no output: the count stays at 4 or more for the at most three slots that follow in the beat"
