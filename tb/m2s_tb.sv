@@ -2642,6 +2642,7 @@ module m2s_tb;
     wait_cycles(3000);
     drain(1000);
     check_registers_at_rest();
+    run_arbitration_rwd_behind_owed();
   endtask
 
   // A backlog of Req at port 0 and an RwD with its data behind a held credit, released with both classes' credits
@@ -3056,6 +3057,70 @@ module m2s_tb;
     end
     data_first_percent = 50;
     req_percent = 50;
+  endtask
+
+  // At each port, a Req and two RwD with every data slot long in the egress, released by one credit of each class in one
+  // cycle and a second RwD credit in the next. The Req takes the header slot and the first RwD the next position, so its
+  // first two data slots fill the second beat. The second RwD then has its credit and its data, with two slots owed, so
+  // it must take the header slot of the next flit.
+  task automatic run_arbitration_rwd_behind_owed();
+    m2s_message request;
+    m2s_message first;
+    m2s_message second;
+    int waited;
+    traffic_kind = TRAFFIC_LIST;
+    data_first_percent = 50;
+    for (int k = 0; k < PORTS; k++) begin
+      reg_write(req_limit_addr(k), 32'd1);
+      reg_write(rwd_limit_addr(k), 32'd2);
+
+      // One Req and two RwD credits held
+      dn_hold[k] = 1;
+      traffic_on = 1;
+      queue_message(CLASS_REQ, address_in_window(1, k));
+      queue_message(CLASS_RWD, address_in_window(1, k));
+      queue_message(CLASS_RWD, address_in_window(1, k));
+      wait_cycles(60);
+      if (dn_req_received[k] - dn_req_returned[k] != 1 || dn_rwd_received[k] - dn_rwd_returned[k] != 2) begin
+        fail($sformatf("port %0d does not hold one Req and two RwD credits", k));
+      end
+
+      // Waiting behind them
+      queue_message(CLASS_REQ, address_in_window(1, k));
+      request = pending_source[$];
+      queue_message(CLASS_RWD, address_in_window(1, k));
+      first = pending_source[$];
+      queue_message(CLASS_RWD, address_in_window(1, k));
+      second = pending_source[$];
+      wait_cycles(80);
+      if (request.receive_edge >= 0 || first.receive_edge >= 0 || second.receive_edge >= 0) begin
+        fail($sformatf("port %0d sent a header without a credit", k));
+      end
+
+      // Release
+      dn_hold[k] = 0;
+      waited = 0;
+      while (second.receive_edge < 0 && waited < 60) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (second.receive_edge < 0) begin
+        fail($sformatf("port %0d: second RwD not sent after the release", k));
+      end else begin
+        $display("port %0d: Req and first RwD launched at edge %0d and %0d, second RwD at edge %0d, position %0d of its flit",
+                 k, request.receive_edge - 1, first.receive_edge - 1, second.receive_edge - 1,
+                 dn_last_rwd_flit_position[k]);
+        if (first.receive_edge != request.receive_edge) begin
+          fail($sformatf("port %0d: first RwD not in the beat of the Req", k));
+        end else if (second.receive_edge != first.receive_edge + 2 || dn_last_rwd_flit_position[k] != 0) begin
+          fail($sformatf("port %0d: second RwD held back by two owed data slots", k));
+        end
+      end
+      drain(400);
+      wait_cycles(20);
+      reg_check(req_out_addr(k));
+      reg_check(rwd_out_addr(k));
+    end
   endtask
 
 endmodule
