@@ -517,3 +517,35 @@ ingress sign-off (S45).
      - Clock buffers keep their cell in that resize. The repair stage also takes delay buffers off a late branch, and
        the nets that a SPEF mis-annotated under their buffer's name are named apart.
      - T27 (names, no partly annotated driver), T28 (the repair and final stages again), its flat timing
+       F16 (PASS)
+   * - C-35
+     - With ``rst_n`` low for exactly four cycles in mid-traffic, the values launched by the fourth edge that samples
+       it low still carried ``lnk_credit``, a host credit on ``crd_*_count`` and ``dnK_valid``, some with a
+       ``dnK_flit_start`` whose flit never ends. The link layer then left reset holding a beat credit that the block
+       had forgotten, and the host up to 33 Req credits for a queue of 32. Five registers lay between ``rst_n`` and a
+       quiet port: the two synchroniser stages, a re-timing register in the top, each unit's own reset register and
+       the port register.
+     - serious
+     - The top's re-timing register is gone: the partitions take the synchroniser's output and register it once, and
+       the top's own logic takes one register alike, so every ``clk`` output is quiet from the fourth edge and release
+       is one edge earlier too.
+     - bench ``resets`` (a four-cycle reset, four times, checked at every ``clk`` output from that edge; it fails on the
+       old reset logic), T29 and Y11 with their sign-off
+   * - C-36
+     - The M7 bands held 950 of the die's 2,949 tracks (32.2%), short of a third (983), because the die's last period is
+       partial and holds no band. The floorplan check compared the band with its period, never with the die.
+     - serious
+     - Each band takes 52 of its period's 150 tracks (3.328 um), so the 19 bands hold 988 (33.5%). The check counts the
+       tracks whose centre lies in a band against a third of the die's.
+     - ``make check-floorplan-m2s_port`` on T29, ``make test-check-reservation`` (the 3.2 um bands refused)
+   * - C-37
+     - Both tops kept the whole unpacker out of their mutant draws for the sake of one survivor. Back in the draw, the
+       RwD skid's hold stuck at 0 survived too: a header waiting in the skid when a window's control word commits was
+       compared against the old window and translated with the new one, and no bench sequence had a header there.
+       The egress arbiter's ``present_over_5`` inverted also survived, leaving a header slot empty with two data slots
+       owed.
+     - minor
+     - The keep entries are gone. The windows run moves a window with RwD headers waiting in the skid, the arbitration
+       run checks that an RwD with two slots owed takes the next header slot, and an induction proof shows that bit 0
+       of the owed count's sum after a slot 1 header, stuck at 1, changes no output of the unpacker.
+     - ``make proof-mutants``, ``make test-proof-mutants``, the top's mutant runs in S59 and S60

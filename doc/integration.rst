@@ -79,8 +79,9 @@ Resets
 ------
 
 ``rst_n`` is the port's core reset and ``aresetn`` the AXI4-Lite reset, both active low and asynchronous to the clocks.
-Each passes through a two-flop synchroniser on its own clock, so assertion and release take effect at most four edges of
-that clock later, and a reset must last at least four of its cycles. The SDC bounds the raw reset from its pin to the
+Each passes through a two-flop synchroniser on its own clock and one register in each unit, so assertion and release
+take effect at most four edges of that clock later, and a reset must last at least four of its cycles. With ``rst_n``
+first sampled low at edge N, every ``clk`` output launched from edge N+3 on is quiet. The SDC bounds the raw reset from its pin to the
 synchroniser's first stage at 500 ps and gives it no hold check.
 
 ``rst_n`` must be shared with the link layer, the sibling block's packer and this host's receive state at each
@@ -194,14 +195,16 @@ any net in the reserved bands.
      - first band from the die's west edge
      - extent
    * - M7
-     - 3.2 um
-     - 9.6 um
-     - 6.4 to 9.6 um
+     - 3.328 um (52 tracks)
+     - 9.6 um (150 tracks)
+     - 6.4 to 9.728 um
      - full die height
 
-Each band is therefore the last 3.2 um of its period (6.4 to 9.6 um, 16.0 to 19.2 um and so on), and the number of
-bands follows from the die's width. The die of 188.75 um has 19 bands, the last from 179.2 to 182.4 um, and the east
-port strip from 184.75 um lies clear of them. (T12, 196.47 um wide, had 20.)
+Each band starts 6.4 um into its period (6.4 to 9.728 um, 16.0 to 19.328 um and so on), and the number of bands follows
+from the die's width. The die of 188.75 um has 19 bands, the last from 179.2 to 182.528 um, and the east port strip from
+184.75 um lies clear of them. The last, partial period holds no band, so each band takes two tracks more than a third of
+its period: the bands hold 988 of the die's 2,949 M7 tracks (pitch 0.064 um from 0.016 um), or 33.5%, where a third is
+983 (T29, ``make check-floorplan-m2s_port``).
 ``m2s_port/m2s_port_reservation.def`` in the hand-off folder gives the bands as DEF blockages on M7 over the die area,
 as the top's floorplan wrote them. ``make handoff`` checks that file against the bands in the final database before it
 copies it.

@@ -1750,6 +1750,116 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `ninth-pass`_
+   * - E11
+     - ``m2s_egress``
+     - final, release run R4 from an empty build folder, as E9 and E10
+     - +120.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881
+     - 54.0%
+     - `tenth-pass`_
+   * - X7
+     - ``m2s_egress`` (late change)
+     - ECO on E11, release run R4; 58 instances changed (0.59%)
+     - +103.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 9,899
+     - 54.1%
+     - `tenth-pass`_
+   * - I25
+     - ``m2s_ingress``
+     - final, release run R4 from an empty build folder; route repair settled in round 2
+     - +5.2
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 49,812
+     - 52.4%
+     - `tenth-pass`_
+   * - S56
+     - ``m2s_egress``
+     - sign-off --release on E11, PASS
+     - +120.3
+     - 0
+     - +3.8 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `tenth-pass`_
+   * - S57
+     - ``m2s_egress`` (late change)
+     - sign-off --release on X7, PASS; changed share 0.344%
+     - +103.8
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `tenth-pass`_
+   * - S58
+     - ``m2s_ingress``
+     - sign-off --release on I25, PASS
+     - +10.2
+     - 0
+     - +4.1 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `tenth-pass`_
+   * - T29
+     - ``m2s_port``
+     - final on I25 and E11, release run R4: one reset register fewer, M7 bands of 52 tracks
+     - +36.8 (flow)
+     - 0
+     - +8.6 (FF, flow on views)
+     - 0
+     - 0
+     - 12,277
+     - 20.8% of rows
+     - `tenth-pass`_
+   * - Y11
+     - ``m2s_port`` (late change)
+     - repair and final on T29's route and X7, release run R4
+     - +35.3 (flow)
+     - 0
+     - +8.8 (FF, flow on views)
+     - 0
+     - 0
+     - 12,274
+     - 20.8% of rows
+     - `tenth-pass`_
+   * - F17
+     - flat
+     - flat timing on I25, E11 and T29, FAIL by the corrected judge: hold -0.00 ps at FF (negative, under 0.005 ps)
+     - +10.19
+     - 0
+     - +18.93 (SS), -0.00 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `tenth-pass`_
+   * - F18
+     - flat
+     - flat timing on I25, X7 and Y11, FAIL: hold -0.12 ps at FF on the same path
+     - +10.19
+     - 0
+     - +18.93 (SS), -0.12 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `tenth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1774,3 +1884,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: seventh-pass.rst
 .. include:: eighth-pass.rst
 .. include:: ninth-pass.rst
+.. include:: tenth-pass.rst

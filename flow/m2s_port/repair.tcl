@@ -378,7 +378,9 @@ foreach pins $path_pins {
 puts "repair: $resized buffers on the repeated paths resized to BUFx12f_ASAP7_75t_SL"
 report_corner_slacks "repeaters placed, estimated"
 
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+# The partitions' views read hold at FF up to 8.6 ps better than flat timing does: on T29 the path from door 2's
+# station into the ingress's credit return read +8.6 ps on the views and -0.004 ps flat. Hence 12 ps here.
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 legalize_changed $before -max_displacement $legal_displacement
 global_connect
 report_corner_slacks "repaired, with the changed nets estimated"

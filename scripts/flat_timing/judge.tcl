@@ -41,10 +41,11 @@ foreach session $sessions {
     set hold_wns [figure $session slack.rpt $text {^worst slack min (-?[0-9.]+)$}]
     set setup_tns [figure $session slack.rpt $text {^tns max (-?[0-9.]+)$}]
     set hold_tns [figure $session slack.rpt $text {^tns min (-?[0-9.]+)$}]
-    if {$setup_wns ne "" && $setup_wns < 0} {
+    # A slack that rounds to -0.00 is still negative, so the sign decides.
+    if {$setup_wns ne "" && [string index $setup_wns 0] eq "-"} {
         lappend faults "$session: setup slack $setup_wns ps"
     }
-    if {$hold_wns ne "" && $hold_wns < 0} {
+    if {$hold_wns ne "" && [string index $hold_wns 0] eq "-"} {
         lappend faults "$session: hold slack $hold_wns ps"
     }
 

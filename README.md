@@ -1,61 +1,63 @@
 # M2S path of a CXL.mem upstream switch port
 
 This repository holds the host-to-device (M2S) path of one upstream port of an eight-port CXL.mem memory-pooling switch,
-implemented on ASAP7 at 1.0 GHz at the slow corner. Link flits come in on the west edge. The ingress partition unpacks them,
-decodes each address against eight windows, translates it and queues it by class. A slot crossbar in the top level moves up
-to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits on the east
-edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28 SRAM macros.
+implemented on ASAP7 at 1.0 GHz at the slow corner. Link flits come in on the west edge. The ingress partition unpacks
+them, decodes each address against eight windows, translates it and queues it by class. A slot crossbar in the top level
+moves up to four slots a cycle to four egress partitions, which repack the messages into their downstream ports' flits
+on the east edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28
+SRAM macros.
 
-![The routed top level with the M7 bands over the partitions (T25, release run R2)](runs/images/m2s_port_route.png)
+![The routed top level with the M7 bands over the partitions (T29, release run R4)](runs/images/m2s_port_route.png)
 
-The RTL is frozen at commit d72e303, and the late arbitration change is a patch in `eco/` applied to a copy. The
-outline was reshaped to the ceilings that the limits hold (188.75 x 289.44 um, 1.53 times as tall as wide), and every
-level has been rebuilt on it. The figures below come from release run R2: one `make signoff` in a clean clone of
-commit 9e9a37e (15:02 to 21:38 UTC on 2026-12-23), which built the egress E9, the ingress I22, the top T25 on them,
-the late change's egress X6 on E9 and its top Y10 on T25's route and X6, ran `signoff run --release` on each (S50 to
-S54), and ran the project's own checks, flat timing F13 (frozen) and F14 (late change) among them. Bench and model
-figures come from the bench runs inside those sign-offs and from `make model`. The commits after 9e9a37e change
-records and documents alone.
+The RTL was frozen at commit d72e303; the late arbitration change is a patch in `eco/` applied to a copy. Release 1.0.1
+changes the top's reset logic, so that a core reset quiets every `clk` output from the fourth edge that samples `rst_n`
+low, and widens the M7 bands to a third of the die's tracks. The figures below come from release run R4 of commit
+1fe589f: every level built from an empty build folder on 2026-12-24 (17:19 to 22:14 UTC), the egress E11, the ingress
+I25, the late change's egress X7 on E11, the top T29 on them and the late change's top Y11 on T29's route and X7, each
+followed by `signoff run --release` (S56 to S60) and the project's own checks, flat timing F17 (frozen) and F18 (late
+change) among them, all on the same databases. Bench and model figures come from the bench runs inside those sign-offs
+and from `make model`. The steps ran by hand, in the order and at the thread counts of `make signoff`, so that the late
+change's top could start from the frozen top's route beside the frozen top's repair (`runs/tenth-pass.rst`).
 
-**Release 1.0 (commit afcd92b) signed off in both configurations in R2,** with SIGNOFF PASS on the ingress (S52 on
-I22), the egress (S50 on E9), the top (S53 on T25), the changed egress (S51 on X6) and the top on the changed egress
-(S54 on Y10), nothing open in `signoff/pending`, and flat timing (F13, F14), the scan shift through every chain, the
-four-state run, the SLVT share, the floorplan and bump checks and their failing-input tests passing. R2 started from
-partition stages that an earlier build had stamped, not from an empty build folder.
+**Release 1.0.1 is not signed off yet.** The ingress, the egress and the changed egress pass `signoff run --release`
+(S58, S56, S57). The tops' sign-off runs were not finished when this was written, and flat timing of the frozen design
+(F17) misses hold at FF by less than 0.005 ps on one path from door 2's station into the ingress, and that of the late
+change (F18) by 0.12 ps, which the top's repair read at +8.6 ps on the partitions' views. The flat timing judge passed
+that path as `-0.00` until it was made to read the sign. The top's repair stage now keeps 12 ps of hold margin; its run
+on copies of T29's and Y11's routes is going on.
 
-**Release 1.0 does not rebuild to SIGNOFF PASS from an empty build folder.** In R3 (afcd92b, empty `build/`, 3 h 49 min)
-the ingress's slew repair after routing changed one cell and saved its database after extraction, which drops the
-detailed router's patches from the wires in memory. The ingress then failed routing, drc and lvs, and both tops failed
-drc and levels, although every slack passed. The route stage now writes each routed database and DEF before it extracts
-(`write_routed_stage` in `flow/common/post_route.tcl`), and the slew repair is a round of the route repair
-(`flow/m2s_ingress/route_repair.tcl`), one round a session; its split ran on a copy of the ingress at a lowered target
-(I23s), which passed sign-off's routing, drc and lvs (S55). The release run of 1.0.1 from an empty build has not been
-made yet, so `signoff/pending` lists R3's misses (`runs/ninth-pass.rst`).
+Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
+rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
+after extraction, which drops the detailed router's patches, and the ingress failed routing, drc and lvs. Every stage
+that extracts now writes its database and DEF first (`write_routed_stage` in `flow/common/post_route.tcl`), and R4's
+ingress, built from empty, signs off (S58).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.1 ps; top +34.0 ps, outputs included; late change's top +34.5 ps | S50, S51, S52, S53, S54 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps; top +8.9 ps; late change's top +7.4 ps | S50, S51, S52, S53, S54 |
-| read request latency | at most 18 cycles | 13 | bench `latency` |
-| dequeue to credit output | at most 4 cycles | 2 | bench `latency` |
-| sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` |
-| sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` |
-| longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait` in S51 and S54, `make model` |
-| late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X6, S51 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.8% | `make slvt-share` on E9, I22, T25 |
-| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E9, I22 (`make check-floorplan-*`) |
-| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S52, S50, S53 |
-| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T25 (`make check-floorplan-m2s_port`) |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.2 ps (sign-off); top +36.8 ps; late change's top +35.3 ps (flow's report on the views) | S56, S57, S58, T29, Y11 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps (sign-off); top +8.6 ps; late change's top +8.8 ps (flow's report on the views) | S56, S57, S58, T29, Y11 |
+| read request latency | at most 18 cycles | 13 | bench `latency` in S56 to S58 |
+| dequeue to credit output | at most 4 cycles | 2 | bench `latency` in S56 to S58 |
+| sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` in S56 to S58 |
+| sustained slots out of each egress | 2.0 a cycle | 2.0000 | bench `workload` in S56 to S58 |
+| core reset | every port quiet from the fourth edge that samples `rst_n` low | quiet from N+3 in four four-cycle resets in mid-traffic | bench `resets` in S56 to S58 |
+| longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait` in S56 and S57, `make model` |
+| late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X7, S57 |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.0% | E11, I25, T29 (flow reports) |
+| utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E11, I25 |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S58, S56, T29 |
+| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T29 |
+| M7 reservation | one third of the M7 tracks across the outline | 19 bands of 52 tracks: 988 of 2,949 (33.5%) | T29 (`make check-floorplan-m2s_port`) |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 839 (840 on the changed egress) | E9, I22, T25, Y10 |
-| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 43.5 ps; ingress 55.4 ps and 40.7 ps; top 34.0 ps and 44.8 ps | S50, S52, S53 |
-| slew | 320 ps at SS | met at every level (ingress worst 298 ps) | S50 to S54 |
-| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327-328, all flushed; changed egress 6 of 509-510, flushed against its traced report | `make scan-shift`, `make scan-shift-eco` in R2 |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.77% worst rail (estimates: SRAM power as stated) | S50, S52, S53 |
-| detailed route | no marker | none at any level; DRC and LVS pass at every level | E9, I22, T25, X6, Y10, S50 to S54 |
-| flat timing | no negative slack | setup +10.14 ps at SS, hold +2.97 ps at SS and +4.13 ps at FF (frozen); +10.14 ps, +1.13 ps and +4.14 ps (late change) | F13, F14 |
-| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S52); egress PASS (S50); top PASS (S53); changed egress PASS (S51); top on the changed egress PASS (S54) | S52, S50, S53, S51, S54 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 948 (948 on the changed egress) | E11, I25, T29, Y11 |
+| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT | S56, S58 |
+| slew | 320 ps at SS | met in every partition (ingress worst 297 ps) | S56 to S58 |
+| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` in R4 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86% (estimates: SRAM power as stated) | S56, S58 |
+| detailed route | no marker | none at any level | E11, I25, X7, T29, Y11 |
+| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps** | F17, F18 |
+| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); the tops' runs (S59, S60) were still going when these figures were taken | S56 to S60 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -78,37 +80,38 @@ Closed: the specification and interface, the review tables (the plan's, the outl
 change's and the findings of each pass), the protocol models with the late change's arbiter runs, the full-size RTL of
 all three levels with 28 SRAMs, the self-checking bench (twelve runs, every output checked against a reference model,
 the RwD wait bound asserted in every run), the bench figures at their goals, coverage and mutants in sign-off and CI.
-The outline meets its ceilings and its ratio. One `make signoff` from a clean checkout (release run R2) signs off every
-level of both configurations (S50 to S54), and flat timing (F13, F14), the scan shift through every chain, the
-four-state run, the SLVT share and the floorplan checks pass on the same databases (`runs/eighth-pass.rst`). The late
-change is a patch in `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on their chains
-and traces its own chain report, the changed egress signs off (S51 on X6), its top signs off (S54 on Y10), and flat
-timing passes on it (F14). The hand-off target writes every level's views in both configurations.
+The outline meets its ceilings and its ratio. Release 1.0 signed off every level of both configurations in R2 (S50 to
+S54). The late change is a patch in `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on
+their chains and traces its own chain report. The hand-off target writes every level's views in both configurations.
 
-Also closed since 1.0: the route stage's write order and the slew repair as a round of the route repair (C-29, C-30);
-mutants 8, 11 and 108 are caught (the lane bench for 8 and 11, outside a release; a twelfth run of the ingress's bench
-for 108), and mutant 110 is proven to change no output (`make proof-mutants`); the hand-off views have a read-back check
-(`make readback`), which passes on the egress's views.
+Closed in 1.0.1:
+- A core reset quiets every `clk` output from the fourth edge that samples `rst_n` low, and the bench checks it with
+  four-cycle resets in mid-traffic (C-35).
+- The M7 bands hold a third of the die's tracks, and the floorplan check counts them (C-36).
+- The unpacker is back in both tops' mutant draws; its survivor 16 is proven to change no output, and new bench
+  sequences catch the skid's mutant 110 and the arbiter's mutant 102 (C-37).
+- Built from an empty build folder, the ingress signs off (S58), which 1.0 did not (R3); so do the egress (S56) and the
+  changed egress (S57). The route stage writes its database before it extracts (C-29, C-30).
+- The interface specification settles the downstream credit timing, the reset edge count, the AXI4-Lite side of a core
+  reset, and the points where a reader had to guess.
 
 Open:
-- The release run of 1.0.1 from an empty build, the hand-off views from it and their read-back on the top, and the
-  integration notes brought to it.
-- The ingress's detailed router does not repeat at eight threads: two route stages from one tree stage start from
-  identical guides and placement and differ in the router's first pass (I23, I24). Each settles with no marker, and a
-  route stage closes whatever route it gets. The egress and its late change repeat exactly (E10 is E9).
-- In R3, flat hold into `u_egress0` on the late change was +0.03 ps at SS, and the mean clock arrival of the four
-  egress placements lay from +31.8 to -46.0 ps of the top's registers. The repair stage gave the launch branches of
-  `u_egress2` and `u_egress3` SLVT buffers after tuning them (T26, C-34). Clock buffers now keep their cell there, and
-  the repair also shortens a late branch. On T28 the four placements came to +10.2 to +31.9 ps in flat timing (F16,
-  PASS), against +32.3 to -42.2 ps before; `u_egress2`'s remaining 21 ps between the repair's reading and flat timing
-  is not traced, and the flow's own hold on the views read -3.5 ps at FF.
-- The read-back fails on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC
-  counts input budgets from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
-- The partitions' timing views are written without derates; the integration notes state the derate that the chip
-  applies, and flat timing covers the block.
-- Mutant 103 of the top's run (a line crossing's second read a cycle late) and mutant 98 of the late change's top run
-  survive without a test; 110 survives the sign-off's count although proven. The design misses the workload's 2.0 slot
-  rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is not yet traced.
+- Sign-off of both tops on T29 and Y11 (S59, S60), and flat timing, which misses hold at FF by less than 0.005 ps on the
+  frozen design (F17) and by 0.12 ps on the late change (F18). The top's repair with 12 ps of hold margin is running on
+  copies of their routes.
+- The hand-off views of 1.0.1, their read-back on the top, and the integration notes brought to them. The read-back
+  failed on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC counts input budgets
+  from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
+- The ingress's detailed router does not repeat at eight threads (I23, I24); each route settles with no marker. The
+  egress and its late change repeat exactly (E11 is E9).
+- The partitions' views read hold at the ingress's inputs at FF up to 8.6 ps better than flat timing (T29, F17), and
+  the ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.2 ps at SS).
+- The bench's older quiet check for long core resets starts one edge after the bound; only the four-cycle resets judge
+  the fourth edge exactly.
+- Mutant 103 of the tops' runs (a line crossing's second read a cycle late) and mutants 98 and 104 of the late change's
+  top run survive without a test; 16 and 110 survive the sign-off's count although proven. The design misses the
+  workload's 2.0 slot rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is
+  not yet traced.
 - The ingress is more than twice its cell estimate.
 
 ## Documents
@@ -123,8 +126,8 @@ Open:
 ## Tools
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenROAD, Yosys,
-Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts
-as signed off. The protocol models need Debian's `rumur`.
+Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
+counts as signed off. The protocol models need Debian's `rumur`.
 
 ## Commands
 
@@ -141,7 +144,7 @@ as signed off. The protocol models need Debian's `rumur`.
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
 | `make signoff` | both configurations of every level from this checkout to GDS, `signoff run --release` on each, then the project's own checks; the steps run three at a time where one does not need another, each level at the thread count of its signed-off run, with logs and exit codes in `build/signoff-steps` (hours) |
-| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps` | the project's own checks |
+| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps`, `make check-floorplan-m2s_port` | the project's own checks (`make test-check-reservation`: the floorplan check refusing bands short of a third of the M7 tracks) |
 | `make bumps` | the top's bump list for sign-off, from its outline |
 | `make eco-rtl`, `make eco-bench`, `make eco-arbiter-unit` | the late change's patched RTL, its bench run and the unit test of its forced grant |
 | `make -f flow/eco.mk eco-m2s_egress` | the late change as an ECO on the routed, signed-off egress |
@@ -149,6 +152,6 @@ as signed off. The protocol models need Debian's `rumur`.
 | `make scan-shift-eco`, `make flat-timing-eco` | the shift simulation and flat timing of the late change |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level, the partition port table and the M7 reservation, in `build/handoff/` |
 | `make readback`, `make test-readback` | the top's hand-off LEF against its final DEF and the M7 bands, and its timing views with the chip's derate against flat timing, by port group; and the same refusing a moved pin, an obstruction in a band and a view without insertion delay |
-| `make proof-mutants`, `make test-proof-mutants` | the induction proof that mutant 110 changes no output of the ingress scheduler, and the same refusing a mutant that does |
+| `make proof-mutants`, `make test-proof-mutants` | the induction proofs that the ingress scheduler's mutant 110 and the unpacker's mutant 16 change no output, and the same refusing a mutant of each unit that does |
 
 Built files go to `build/`, which may be a link to a cache folder.
