@@ -530,7 +530,7 @@ ingress sign-off (S45).
        the top's own logic takes one register alike, so every ``clk`` output is quiet from the fourth edge and release
        is one edge earlier too.
      - bench ``resets`` (a four-cycle reset, four times, checked at every ``clk`` output from that edge; it fails on the
-       old reset logic), T29 and Y11 with their sign-off
+       old reset logic) in S56 to S59
    * - C-36
      - The M7 bands held 950 of the die's 2,949 tracks (32.2%), short of a third (983), because the die's last period is
        partial and holds no band. The floorplan check compared the band with its period, never with the die.
@@ -548,4 +548,5 @@ ingress sign-off (S45).
      - The keep entries are gone. The windows run moves a window with RwD headers waiting in the skid, the arbitration
        run checks that an RwD with two slots owed takes the next header slot, and an induction proof shows that bit 0
        of the owed count's sum after a slot 1 header, stuck at 1, changes no output of the unpacker.
-     - ``make proof-mutants``, ``make test-proof-mutants``, the top's mutant runs in S59 and S60
+     - ``make proof-mutants``, ``make test-proof-mutants``, the tops' mutant checks in S59 and S60 (which passed before
+       S60 was stopped)

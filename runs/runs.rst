@@ -1860,6 +1860,61 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `tenth-pass`_
+   * - S59
+     - ``m2s_port``
+     - sign-off --release on T29, PASS; IR 1.81% (VSS)
+     - +36.6
+     - 0
+     - +8.6 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `tenth-pass`_
+   * - S60
+     - ``m2s_port`` (late change)
+     - sign-off --release on Y11, stopped by the out-of-memory killer beside two repair runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `tenth-pass`_
+   * - T30
+     - ``m2s_port``
+     - repair and final again on T29's route with 12 ps of hold margin
+     - +36.6 (flow)
+     - 0
+     - +10.2 (FF, flow on views)
+     - 0
+     - 0
+     - 12,401
+     - 20.9% of rows
+     - `tenth-pass`_
+   * - Y12
+     - ``m2s_port`` (late change)
+     - repair and final again on Y11's route and X7 with 12 ps of hold margin
+     - +35.3 (flow)
+     - 0
+     - +10.8 (FF, flow on views)
+     - 0
+     - 0
+     - 12,398
+     - 20.9% of rows
+     - `tenth-pass`_
+   * - F19
+     - flat
+     - flat timing on I25, E11 and T30, FAIL: hold -0.06 ps at FF on F17's path
+     - +10.19
+     - 0
+     - +18.93 (SS), -0.06 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `tenth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

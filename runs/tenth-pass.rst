@@ -103,12 +103,12 @@ threads from the frozen top's route, beside the frozen top's repair. Every sign-
      - 1 h 16 min to the route (from 20:04, views and floorplan included), repair and final 49 min
      - 12,277 cells, 948 hold buffers, 17.0% SLVT; after the route -11.9 ps at SS and hold -11.1 ps at FF, after the
        repair +36.8 ps at SS and hold +8.6 ps at FF on the partitions' views, no marker
-     - S59 (running when this was written)
+     - S59 PASS, +36.6 ps, hold +8.6 ps, IR 1.81% (VSS)
    * - late change's top
      - Y11
      - repair and final 52 min, from T29's route
      - 12,274 cells, 948 hold buffers; +35.3 ps at SS, hold +8.8 ps at FF on the views, no marker
-     - S60 (running when this was written)
+     - S60 stopped by the kernel's out-of-memory killer (two top sign-offs beside two repair runs); not run again on Y11
 
 Flat timing read a negative hold as zero
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,5 +127,20 @@ less than 0.005 ps at FF, and the judge compared the two-digit figure with zero,
 sign, and on F17's reports it gives ``MISS func_fast: hold slack -0.00 ps`` and ``flat timing: FAIL``. Flat timing of the late
 change (F18, Y11 on I25 and X7) misses on the same path by 0.12 ps, and the judge fails it. The top's repair
 read the same path at +8.6 ps on the partitions' views, at its hold margin of 8 ps. At FF the ingress's registers sit
-44.8 ps after the top's in flat timing (15.2 ps at SS). The repair stage now keeps 12 ps of hold margin, and its run on
-copies of T29's and Y11's routes is recorded below.
+44.8 ps after the top's in flat timing (15.2 ps at SS). The repair stage now keeps 12 ps of hold margin.
+
+The repair and final stages ran again with that margin on copies of T29's and Y11's routes (T30 and Y12, 23:00 to
+23:54). They added 417 and 414 cells where T29 and Y11 added 293 (1,069 hold buffers against 948) and ended at +36.6 and
++35.3 ps at SS and +10.2 and +10.8 ps of hold at FF on the views, with no marker. Flat timing of T30 (F19) still misses
+on the same path, by 0.06 ps:
+
+.. code-block:: text
+
+    worst slack min -0.06
+    u_ingress input hold -0.06 g_door[2].u_station/ingress_crd_req$_SDFF_PN0_/QN u_ingress/u_dispatch/credit_req_return[2]$_SDFF_PN0_/D
+
+So the +8.6 ps that T29's repair reported at FF was the worst hold on the views, not this path's, and the views are more
+optimistic on this path than the margin covers. Its launch register is the top's, its capture register is the ingress's,
+whose clock arrives about 45 ps later at FF in flat timing. This path needs its own fix (a hold figure for the ingress's
+credit-return inputs that agrees with flat timing, or delay on this net), which was not made in this pass. T30 and Y12
+are the databases in ``build/`` now; their sign-off runs are recorded in the run table.

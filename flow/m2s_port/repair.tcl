@@ -378,8 +378,8 @@ foreach pins $path_pins {
 puts "repair: $resized buffers on the repeated paths resized to BUFx12f_ASAP7_75t_SL"
 report_corner_slacks "repeaters placed, estimated"
 
-# The partitions' views read hold at FF up to 8.6 ps better than flat timing does: on T29 the path from door 2's
-# station into the ingress's credit return read +8.6 ps on the views and -0.004 ps flat. Hence 12 ps here.
+# The partitions' views read hold at the ingress's inputs at FF better than flat timing does, so the margin is 12 ps.
+# It did not close the worst such path (T30), which needs a fix of its own.
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 legalize_changed $before -max_displacement $legal_displacement
 global_connect

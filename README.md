@@ -19,12 +19,13 @@ change) among them, all on the same databases. Bench and model figures come from
 and from `make model`. The steps ran by hand, in the order and at the thread counts of `make signoff`, so that the late
 change's top could start from the frozen top's route beside the frozen top's repair (`runs/tenth-pass.rst`).
 
-**Release 1.0.1 is not signed off yet.** The ingress, the egress and the changed egress pass `signoff run --release`
-(S58, S56, S57). The tops' sign-off runs were not finished when this was written, and flat timing of the frozen design
-(F17) misses hold at FF by less than 0.005 ps on one path from door 2's station into the ingress, and that of the late
-change (F18) by 0.12 ps, which the top's repair read at +8.6 ps on the partitions' views. The flat timing judge passed
-that path as `-0.00` until it was made to read the sign. The top's repair stage now keeps 12 ps of hold margin; its run
-on copies of T29's and Y11's routes is going on.
+**Release 1.0.1 is not signed off.** The ingress, the egress, the changed egress and the frozen top pass `signoff run
+--release` (S58, S56, S57, S59 on T29). Flat timing misses hold at FF on one path, from door 2's station into the
+ingress's credit return: by less than 0.005 ps on the frozen design (F17) and by 0.12 ps on the late change (F18). The
+flat timing judge passed the first as `-0.00` until it was made to read the sign. The late change's top sign-off on Y11
+was stopped by the kernel's out-of-memory killer. The top's repair stage then ran with 12 ps of hold margin in place of
+8 (T30, Y12, now in `build/`), which did not close the path (F19, -0.06 ps); the sign-off runs on T30 and Y12 are
+recorded in `runs/runs.rst`.
 
 Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
 rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
@@ -34,8 +35,8 @@ ingress, built from empty, signs off (S58).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.2 ps (sign-off); top +36.8 ps; late change's top +35.3 ps (flow's report on the views) | S56, S57, S58, T29, Y11 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps (sign-off); top +8.6 ps; late change's top +8.8 ps (flow's report on the views) | S56, S57, S58, T29, Y11 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.2 ps; top +36.6 ps (sign-off); late change's top +35.3 ps (flow's report on the views) | S56, S57, S58, S59, Y11 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps; top +8.6 ps (sign-off); late change's top +8.8 ps (flow's report on the views) | S56, S57, S58, S59, Y11 |
 | read request latency | at most 18 cycles | 13 | bench `latency` in S56 to S58 |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` in S56 to S58 |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` in S56 to S58 |
@@ -45,19 +46,19 @@ ingress, built from empty, signs off (S58).
 | late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X7, S57 |
 | SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.0% | E11, I25, T29 (flow reports) |
 | utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E11, I25 |
-| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S58, S56, T29 |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S58, S56, S59 |
 | outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T29 |
 | M7 reservation | one third of the M7 tracks across the outline | 19 bands of 52 tracks: 988 of 2,949 (33.5%) | T29 (`make check-floorplan-m2s_port`) |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 948 (948 on the changed egress) | E11, I25, T29, Y11 |
-| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT | S56, S58 |
-| slew | 320 ps at SS | met in every partition (ingress worst 297 ps) | S56 to S58 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 948 (948 on the changed egress; 1,069 with the 12 ps margin) | E11, I25, T29, Y11, T30 |
+| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT; top 40.9 ps and 35.2 ps at TT | S56, S58, S59 |
+| slew | 320 ps at SS | met at every level signed off (ingress worst 297 ps, top 306 ps) | S56 to S59 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` in R4 |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86% (estimates: SRAM power as stated) | S56, S58 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail (estimates: SRAM power as stated) | S56, S58, S59 |
 | detailed route | no marker | none at any level | E11, I25, X7, T29, Y11 |
-| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps** | F17, F18 |
-| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); the tops' runs (S59, S60) were still going when these figures were taken | S56 to S60 |
+| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps**; T30 with 12 ps of repair margin: **-0.06 ps** | F17, F18, F19 |
+| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); top PASS (S59 on T29); late change's top not signed off (S60 on Y11 stopped by lack of memory) | S56 to S60 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -96,9 +97,9 @@ Closed in 1.0.1:
   reset, and the points where a reader had to guess.
 
 Open:
-- Sign-off of both tops on T29 and Y11 (S59, S60), and flat timing, which misses hold at FF by less than 0.005 ps on the
-  frozen design (F17) and by 0.12 ps on the late change (F18). The top's repair with 12 ps of hold margin is running on
-  copies of their routes.
+- Flat timing misses hold at FF on the path from door 2's station into the ingress's credit return (F17, F18, F19).
+  The partitions' views read that path more optimistically than a 12 ps repair margin covers, and it needs its own fix.
+- Sign-off of the late change's top.
 - The hand-off views of 1.0.1, their read-back on the top, and the integration notes brought to them. The read-back
   failed on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC counts input budgets
   from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
