@@ -1915,6 +1915,17 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `tenth-pass`_
+   * - F20
+     - flat
+     - flat timing on I25, X7 and Y12, FAIL: hold -0.19 ps at FF on F17's path
+     - 
+     - 0
+     - -0.19 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `tenth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

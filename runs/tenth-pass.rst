@@ -139,8 +139,9 @@ on the same path, by 0.06 ps:
     worst slack min -0.06
     u_ingress input hold -0.06 g_door[2].u_station/ingress_crd_req$_SDFF_PN0_/QN u_ingress/u_dispatch/credit_req_return[2]$_SDFF_PN0_/D
 
-So the +8.6 ps that T29's repair reported at FF was the worst hold on the views, not this path's, and the views are more
+Flat timing of Y12 (F20) misses on the same path by 0.19 ps. So the +8.6 ps that T29's repair reported at FF was the worst hold on the views, not this path's, and the views are more
 optimistic on this path than the margin covers. Its launch register is the top's, its capture register is the ingress's,
 whose clock arrives about 45 ps later at FF in flat timing. This path needs its own fix (a hold figure for the ingress's
 credit-return inputs that agrees with flat timing, or delay on this net), which was not made in this pass. T30 and Y12
-are the databases in ``build/`` now; their sign-off runs are recorded in the run table.
+are the databases in ``build/`` now. Their sign-off runs (``--release``) had passed every check but drc, which was
+still running, when the session ended; they have no verdict.

@@ -24,8 +24,8 @@ change's top could start from the frozen top's route beside the frozen top's rep
 ingress's credit return: by less than 0.005 ps on the frozen design (F17) and by 0.12 ps on the late change (F18). The
 flat timing judge passed the first as `-0.00` until it was made to read the sign. The late change's top sign-off on Y11
 was stopped by the kernel's out-of-memory killer. The top's repair stage then ran with 12 ps of hold margin in place of
-8 (T30, Y12, now in `build/`), which did not close the path (F19, -0.06 ps); the sign-off runs on T30 and Y12 are
-recorded in `runs/runs.rst`.
+8 (T30, Y12, now in `build/`), which did not close the path (F19 -0.06 ps, F20 -0.19 ps). The sign-off runs on T30
+and Y12 had passed every check but drc when the session ended, and have no verdict.
 
 Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
 rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
@@ -57,7 +57,7 @@ ingress, built from empty, signs off (S58).
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` in R4 |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail (estimates: SRAM power as stated) | S56, S58, S59 |
 | detailed route | no marker | none at any level | E11, I25, X7, T29, Y11 |
-| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps**; T30 with 12 ps of repair margin: **-0.06 ps** | F17, F18, F19 |
+| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps**; with 12 ps of repair margin, **-0.06 ps** (T30) and **-0.19 ps** (Y12) | F17 to F20 |
 | sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); top PASS (S59 on T29); late change's top not signed off (S60 on Y11 stopped by lack of memory) | S56 to S60 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
@@ -97,7 +97,7 @@ Closed in 1.0.1:
   reset, and the points where a reader had to guess.
 
 Open:
-- Flat timing misses hold at FF on the path from door 2's station into the ingress's credit return (F17, F18, F19).
+- Flat timing misses hold at FF on the path from door 2's station into the ingress's credit return (F17 to F20).
   The partitions' views read that path more optimistically than a 12 ps repair margin covers, and it needs its own fix.
 - Sign-off of the late change's top.
 - The hand-off views of 1.0.1, their read-back on the top, and the integration notes brought to them. The read-back
