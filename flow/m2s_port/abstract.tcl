@@ -1,5 +1,6 @@
 # Views of one placed partition at one corner (openroad, with LEVEL, DB, CORNER and VIEWS set)
 source $::env(REPOSITORY)/flow/m2s_port/views.tcl
+source $::env(REPOSITORY)/flow/m2s_port/view_checks.tcl
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -51,3 +52,17 @@ if {![llength $arrivals]} {
 set channel [open $views/${level}_$corner.insertion w]
 puts $channel [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $channel
+
+# Setup and hold values with the derates (view_checks.tcl), from an ideal clock edge as write_timing_model takes it
+set_input_transition 0 [get_ports clk]
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ne "clk"} {
+        lappend data_inputs $port
+    }
+}
+set_input_delay 0 -clock clk $data_inputs
+set derated [view_check_figures clk]
+clear_view_derates
+set plain [view_check_figures clk]
+rewrite_view_checks $views/${level}_$corner.lib $plain $derated

@@ -378,9 +378,9 @@ foreach pins $path_pins {
 puts "repair: $resized buffers on the repeated paths resized to BUFx12f_ASAP7_75t_SL"
 report_corner_slacks "repeaters placed, estimated"
 
-# The partitions' views read hold at the ingress's inputs at FF better than flat timing does, so the margin is 12 ps.
-# It did not close the worst such path (T30), which needs a fix of its own.
-repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+# The views' setup and hold values carry the derates (view_checks.tcl). What is left between them and flat timing is
+# the slew at the partitions' pins, which the views take as an ideal edge: about 2 ps at the ingress's clock pin at FF.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 legalize_changed $before -max_displacement $legal_displacement
 global_connect
 report_corner_slacks "repaired, with the changed nets estimated"
