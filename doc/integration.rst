@@ -280,7 +280,8 @@ each file's checksum.
 The kit has one extraction rule deck, with a single corner, so the three SPEF files of a level are the same
 parasitics. In the SDC files the port delays name the register nearest the mean clock arrival as their reference pin,
 so they apply to the final netlist with its parasitics. The timing views carry no derate, because ``write_timing_model``
-takes none, so the chip applies its own OCV to them.
+takes none, so the chip applies its own OCV to them. (The top's own flow times the partitions on copies whose setup and
+hold values are written again from the partitions' derated timing; the hand-off takes the copies without derates.)
 
 A plain 5% on the views does not bound the block's own OCV. Their setup and hold arcs fold the clock insertion delay
 into one figure, the arcs are written with an ideal edge at the clock pin, and an output has a single arc, from its
@@ -320,7 +321,7 @@ optimistic than flat timing of the handed-over netlists and parasitics by more t
        the clock's insertion delay
 
 Each build folder can be named on the command line (``HANDOFF_INGRESS``, ``HANDOFF_EGRESS``, ``HANDOFF_TOP``, and
-``HANDOFF_VIEWS`` for the partitions' views, by default the top's ``views`` folder). The ECO's changed-instance share
+``HANDOFF_VIEWS`` for the partitions' views, by default the top's ``views/underated`` folder). The ECO's changed-instance share
 against its 3% limit is reported in the README's table of targets.
 
 Estimates and what was not run

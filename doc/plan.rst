@@ -505,6 +505,14 @@ which lies 30 um from the clock port in the die's south-west corner, a branch of
 mean arrival of the top's registers. The tree had fed it from a leaf 175 um up the spine, and its ``crd_`` registers came
 150 ps after that mean, three times the port skew allowed.
 
+The top reads each partition through timing views written one corner a session from the partition's routed database
+and its parasitics, with an SDC that sets no driving cell, since ``write_timing_model`` counts a clock port's driver
+into every arc. ``write_timing_model`` also leaves the derates out of the setup and hold values at the inputs, and the
+top derates only a view's delay arcs, so those values are written again from the partition's derated timing in the same
+session (``flow/m2s_port/view_checks.tcl``): at FF the ingress's input hold values grow by 15 to 22 ps, the egress's by 8
+to 12 ps. The top's repair after routing keeps 8 ps of hold margin. What still lies between the views and flat timing is
+the slew at the partitions' pins, which the views take as an ideal edge (about 2 ps at the ingress's clock pin at FF).
+
 At the top, clock nets are routed on M4 to M7, like the partitions' trees estimated on M5. M5 and M7 are kept clear for
 0.1 um beside each partition's side edges, because a via from the first track there down or up to M6 overhangs the
 partition's M6 obstruction. M6 itself stays open, since some lane pins on M6 end at the ingress's edge.

@@ -24,7 +24,8 @@ endif
 HANDOFF_INGRESS ?= $(FLOW_PART)/m2s_ingress
 HANDOFF_EGRESS ?= $(FLOW_PART)/m2s_egress
 HANDOFF_TOP ?= $(FLOW_TOP)
-HANDOFF_VIEWS ?= $(HANDOFF_TOP)/views
+# The partitions' views without derates: the top's flow writes their setup and hold values with the derates
+HANDOFF_VIEWS ?= $(HANDOFF_TOP)/views/underated
 HANDOFF_RESERVATION ?= $(HANDOFF_TOP)/m2s_port_reservation.def
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_CONFIG)
 HANDOFF_LOGS ?= build/handoff/logs/$(HANDOFF_CONFIG)
@@ -98,7 +99,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_SOURCE_$(1)).odb $(HANDOFF_SOURCE_$(1)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
-# Partition abstracts and timing views, as the top's flow wrote them
+# Partition abstracts and timing views, as write_timing_model wrote them in the top's flow (without derates)
 # A view older than its partition's final database was written from an earlier one, and is refused.
 define handoff_partition_views
 $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF_DIR)/$(1)/$(1)%: \

@@ -29,6 +29,12 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+# The hand-off keeps the views as write_timing_model writes them, without derates, with the abstract beside them
+file mkdir $views/underated
+file copy -force $views/${level}_$corner.lib $views/underated/
+if {$corner eq "slow"} {
+    file copy -force $views/$level.lef $views/underated/
+}
 
 # Mean clock arrival at the registers
 # The top balances each partition's branch to this figure. The view's min_clock_tree_path and max_clock_tree_path give

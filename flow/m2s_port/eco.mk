@@ -24,8 +24,9 @@ eco-m2s_port:
 	ln -sfn $(FLOW_PART)/m2s_ingress $(ECO_PARTS)/m2s_ingress
 	ln -sfn $(ECO_DIR) $(ECO_PARTS)/m2s_egress
 	cp $(FLOW_TOP)/1_synth.v $(FLOW_TOP)/6_route.* $(ECO_TOP)/
-	mkdir -p $(ECO_TOP)/views
+	mkdir -p $(ECO_TOP)/views/underated
 	cp -p $(FLOW_TOP)/views/m2s_ingress* $(ECO_TOP)/views/
+	cp -p $(FLOW_TOP)/views/underated/m2s_ingress* $(ECO_TOP)/views/underated/
 	$(MAKE) --no-print-directory -f flow/m2s_port/m2s_port.mk views-m2s_port FLOW_TOP=$(ECO_TOP) \
 	  FLOW_PART=$(ECO_PARTS) VIEWS=$(ECO_TOP)/views THREADS=$(THREADS)
 	cmp $(FLOW_TOP)/views/m2s_egress.lef $(ECO_TOP)/views/m2s_egress.lef || \
