@@ -129,8 +129,11 @@ module m2s_tb;
   localparam int AXI_ADDRESS = 1;
   localparam int AXI_RESPONSE = 2;
 
-  // Edges after a reset is applied before the outputs must be quiet, which covers the synchronizer and one retiming stage
+  // aclk checks of the AXI4-Lite slave around a reset start 2 * RESET_GRACE edges after it is applied
   localparam int RESET_GRACE = 5;
+  // The clk outputs launched from the fourth edge that samples rst_n low (N+3) are quiet. They are sampled in the cycle
+  // of the next edge, so the quiet check starts CORE_QUIET_EDGE edges after N (interface specification, Resets).
+  localparam int CORE_QUIET_EDGE = 4;
 
   real period_ns;
   string test_name;
@@ -1447,7 +1450,7 @@ module m2s_tb;
     end
     sample_axi();
     if (core_reset_active) begin
-      if (edge_number >= core_reset_edge + RESET_GRACE) begin
+      if (edge_number >= core_reset_edge + CORE_QUIET_EDGE) begin
         sample_quiet();
       end
       return;
