@@ -60,6 +60,13 @@ test-flat-timing:
 	else \
 	  echo "test-flat-timing: FAIL, exit $$status, see $(FLAT_DIR)/test/missing.log"; exit 1; \
 	fi
+	@$(call flat_session,$(FLAT_DIR)/test/reference,func,slow,tests/cases/flat_timing_no_budget_reference.sdc); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "calls at_mean_arrival 0 times" $(FLAT_DIR)/test/reference.log; then \
+	  echo "test-flat-timing: budgets without a reference register are refused"; \
+	else \
+	  echo "test-flat-timing: FAIL, exit $$status, see $(FLAT_DIR)/test/reference.log"; exit 1; \
+	fi
 	@$(call flat_session,$(FLAT_DIR)/test/func_slow,func,slow,tests/cases/flat_timing_period_500.sdc) || \
 	  { echo "test-flat-timing: FAIL, the session stopped, see $(FLAT_DIR)/test/func_slow.log"; exit 1; }
 	@tclsh scripts/flat_timing/judge.tcl $(FLAT_DIR)/test $(FLAT_UNANNOTATED_PERCENT) func_slow \
