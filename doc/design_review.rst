@@ -550,3 +550,22 @@ ingress sign-off (S45).
        of the owed count's sum after a slot 1 header, stuck at 1, changes no output of the unpacker.
      - ``make proof-mutants``, ``make test-proof-mutants``, the tops' mutant checks in S59 and S60 (which passed before
        S60 was stopped)
+   * - C-38
+     - The partitions' timing views read hold at their inputs better than flat timing, by 5% of the partition's clock
+       latency and of the input's path: 225.8 ps for ``egr_crd_req[2]`` of the ingress at FF, against 243.0 ps derated.
+       ``write_timing_model`` leaves the derates out of its setup and hold values, and the top derates only a view's
+       delay arcs. The top's repair closed a path that flat timing missed at FF (F17 to F20), whatever its margin.
+     - serious
+     - Each view's setup and hold values are written again from the partition's derated timing in the same session,
+       after the underated figures have been shown to equal the view's own. The top's hold margin is 8 ps again.
+     - ``make test-view-checks``; T31 and Y13 with their flat timing F23 and F24 (hold +4.11 ps at FF, the ingress's
+       inputs +8.16 and +7.92 ps, against +7.6 and +7.7 ps on the views)
+   * - C-39
+     - Flat timing counted the port budgets from the register nearest the mean of all levels' registers, 11.6 ps later
+       at SS and 25.9 ps later at FF than the mean of the top's own registers, which sign-off and the hand-off SDC count
+       from. Every input had 12 ps less at SS in flat timing than at sign-off: ``lnk_valid`` missed by 5.03 ps in flat
+       timing (F21) and passed sign-off by 6.3 ps.
+     - minor
+     - Flat timing ranks only the top's own registers for the budgets' reference, with signoff's own measure, and
+       writes the registers it chose.
+     - F23 and F24 (the same reference registers as sign-off's sessions), ``make test-flat-timing``

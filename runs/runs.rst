@@ -1926,6 +1926,105 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `tenth-pass`_
+   * - T31
+     - ``m2s_port``
+     - repair and final again on T29's route with the views' checks derated, hold margin 8 ps
+     - +6.3 (flow)
+     - 0
+     - +7.6 (FF, flow on views)
+     - 0
+     - 0
+     - 12,916
+     - 21.4% of rows
+     - `eleventh-pass`_
+   * - Y13
+     - ``m2s_port`` (late change)
+     - repair and final again on T29's route and X7, views' checks derated
+     - +5.9 (flow)
+     - 0
+     - +7.7 (FF, flow on views)
+     - 0
+     - 0
+     - 12,914
+     - 21.4% of rows
+     - `eleventh-pass`_
+   * - F21
+     - flat
+     - flat timing on I25, E11 and T31, budgets from all levels' registers, FAIL: setup -5.03 ps at SS on lnk_valid
+     - -5.03
+     - -8.08
+     - +18.93 (SS), +4.11 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eleventh-pass`_
+   * - F22
+     - flat
+     - flat timing on I25, X7 and Y13, budgets from all levels' registers, FAIL
+     - -5.48
+     - -8.99
+     - +4.11 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eleventh-pass`_
+   * - F23
+     - flat
+     - flat timing on I25, E11 and T31, budgets from the top's registers, PASS
+     - +7.05
+     - 0
+     - +18.93 (SS), +4.11 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eleventh-pass`_
+   * - F24
+     - flat
+     - flat timing on I25, X7 and Y13, budgets from the top's registers, PASS
+     - +6.66
+     - 0
+     - +18.93 (SS), +4.11 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `eleventh-pass`_
+   * - S61
+     - ``m2s_port``
+     - sign-off --release on T31, FAIL on record only (cell area and setup moved)
+     - +6.3
+     - 0
+     - +7.6 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eleventh-pass`_
+   * - S62
+     - ``m2s_port`` (late change)
+     - sign-off --release on Y13, PASS; IR 1.81%, port skew 45.7 ps
+     - +5.9
+     - 0
+     - +7.7 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eleventh-pass`_
+   * - S63
+     - ``m2s_port``
+     - sign-off --release on T31 again after the record, PASS; IR 1.81%, port skew 46.2 ps
+     - +6.3
+     - 0
+     - +7.6 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `eleventh-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst
@@ -1951,3 +2050,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: eighth-pass.rst
 .. include:: ninth-pass.rst
 .. include:: tenth-pass.rst
+.. include:: eleventh-pass.rst

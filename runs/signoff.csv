@@ -59,35 +59,35 @@ m2s_port,bench_egress_slot_rate,2
 m2s_port,bench_ingress_slot_rate,4
 m2s_port,bench_read_latency_cycles,13
 m2s_port,bench_rwd_wait_flits,6
-m2s_port,cell_area_um2,1480.96
+m2s_port,cell_area_um2,1520.94
 m2s_port,core_area_um2,54575.1
 m2s_port,die_area_um2,54631.8
 m2s_port,excepted_endpoints,8
 m2s_port,exceptions,4
-m2s_port,hold_slack_ns,0.007862
+m2s_port,hold_slack_ns,0.007606
 m2s_port,max_delays_ns,0.5
 m2s_port,period_ns,1
-m2s_port,power_mw,239.666
-m2s_port,setup_slack_ns,0.034913
+m2s_port,power_mw,239.733
+m2s_port,setup_slack_ns,0.006281
 m2s_port,synth_cells,8443
-m2s_port,timed_endpoints,11014
-m2s_port,wire_length_um,106713
+m2s_port,timed_endpoints,11005
+m2s_port,wire_length_um,106889
 m2s_port_eco,bench_credit_latency_cycles,2
 m2s_port_eco,bench_cycles,5127
 m2s_port_eco,bench_egress_slot_rate,2
 m2s_port_eco,bench_ingress_slot_rate,4
 m2s_port_eco,bench_read_latency_cycles,13
 m2s_port_eco,bench_rwd_wait_flits,6
-m2s_port_eco,cell_area_um2,1481.04
+m2s_port_eco,cell_area_um2,1519.85
 m2s_port_eco,core_area_um2,54575.1
 m2s_port_eco,die_area_um2,54631.8
 m2s_port_eco,excepted_endpoints,8
 m2s_port_eco,exceptions,4
-m2s_port_eco,hold_slack_ns,0.008019
+m2s_port_eco,hold_slack_ns,0.007726
 m2s_port_eco,max_delays_ns,0.5
 m2s_port_eco,period_ns,1
-m2s_port_eco,power_mw,239.759
-m2s_port_eco,setup_slack_ns,0.035467
+m2s_port_eco,power_mw,239.824
+m2s_port_eco,setup_slack_ns,0.005896
 m2s_port_eco,synth_cells,8443
-m2s_port_eco,timed_endpoints,11014
-m2s_port_eco,wire_length_um,106717
+m2s_port_eco,timed_endpoints,11005
+m2s_port_eco,wire_length_um,106868

@@ -7,25 +7,24 @@ moves up to four slots a cycle to four egress partitions, which repack the messa
 on the east edge. The design has three levels (`m2s_port`, `m2s_ingress`, and `m2s_egress` placed four times) and 28
 SRAM macros.
 
-![The routed top level with the M7 bands over the partitions (T29, release run R4)](runs/images/m2s_port_route.png)
+![The routed top level with the M7 bands over the partitions (T31)](runs/images/m2s_port_route.png)
 
 The RTL was frozen at commit d72e303; the late arbitration change is a patch in `eco/` applied to a copy. Release 1.0.1
 changes the top's reset logic, so that a core reset quiets every `clk` output from the fourth edge that samples `rst_n`
-low, and widens the M7 bands to a third of the die's tracks. The figures below come from release run R4 of commit
-1fe589f: every level built from an empty build folder on 2026-12-24 (17:19 to 22:14 UTC), the egress E11, the ingress
-I25, the late change's egress X7 on E11, the top T29 on them and the late change's top Y11 on T29's route and X7, each
-followed by `signoff run --release` (S56 to S60) and the project's own checks, flat timing F17 (frozen) and F18 (late
-change) among them, all on the same databases. Bench and model figures come from the bench runs inside those sign-offs
-and from `make model`. The steps ran by hand, in the order and at the thread counts of `make signoff`, so that the late
-change's top could start from the frozen top's route beside the frozen top's repair (`runs/tenth-pass.rst`).
+low, and widens the M7 bands to a third of the die's tracks. The partitions' figures come from release run R4 of commit
+1fe589f, every level built from an empty build folder on 2026-12-24: the egress E11, the ingress I25 and the late
+change's egress X7, signed off by `signoff run --release` (S56 to S58). The tops' figures come from T31 (frozen) and
+Y13 (late change), the repair and final stages of commit bb334bc run again on R4's top route (T29) with the partitions'
+views rewritten so that their setup and hold values carry the derates, and from their sign-off runs S63 and S62
+(`--release`, commits 590f7d0 to b2e1248) and the project's own checks on the same databases, flat timing F23 and F24
+among them. Bench figures come from the bench runs inside those sign-offs, model figures from `make model`
+(`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`).
 
-**Release 1.0.1 is not signed off.** The ingress, the egress, the changed egress and the frozen top pass `signoff run
---release` (S58, S56, S57, S59 on T29). Flat timing misses hold at FF on one path, from door 2's station into the
-ingress's credit return: by less than 0.005 ps on the frozen design (F17) and by 0.12 ps on the late change (F18). The
-flat timing judge passed the first as `-0.00` until it was made to read the sign. The late change's top sign-off on Y11
-was stopped by the kernel's out-of-memory killer. The top's repair stage then ran with 12 ps of hold margin in place of
-8 (T30, Y12, now in `build/`), which did not close the path (F19 -0.06 ps, F20 -0.19 ps). The sign-off runs on T30
-and Y12 had passed every check but drc when the session ended, and have no verdict.
+**Release 1.0.1 is signed off.** Every level of both configurations passes `signoff run --release`: the
+egress (S56), the changed egress (S57), the ingress (S58), the frozen top (S63 on T31) and the late change's top (S62
+on Y13). The project's own checks pass on the same databases. The tops' clock trees and route were made on the
+partitions' views before their checks were derated; a build from an empty folder (`make signoff`) runs those stages on
+the new views, and was not run in this form.
 
 Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
 rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
@@ -35,8 +34,8 @@ ingress, built from empty, signs off (S58).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.2 ps; top +36.6 ps (sign-off); late change's top +35.3 ps (flow's report on the views) | S56, S57, S58, S59, Y11 |
-| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps; top +8.6 ps (sign-off); late change's top +8.8 ps (flow's report on the views) | S56, S57, S58, S59, Y11 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS at SS: egress +120.3 ps; changed egress +103.8 ps; ingress +10.2 ps; top +6.3 ps; late change's top +5.9 ps | S56, S57, S58, S63, S62 |
+| hold | 8 ps uncertainty | egress +3.8 ps at FF; changed egress +4.8 ps; ingress +4.1 ps; top +7.6 ps; late change's top +7.7 ps | S56, S57, S58, S63, S62 |
 | read request latency | at most 18 cycles | 13 | bench `latency` in S56 to S58 |
 | dequeue to credit output | at most 4 cycles | 2 | bench `latency` in S56 to S58 |
 | sustained slots in | 4.0 a cycle | 4.0000 | bench `workload` in S56 to S58 |
@@ -44,21 +43,21 @@ ingress, built from empty, signs off (S58).
 | core reset | every port quiet from the fourth edge that samples `rst_n` low | quiet from N+3 in four four-cycle resets in mid-traffic | bench `resets` in S56 to S58 |
 | longest wait of a ready RwD (late change) | granted at least once every 16 flits | passed over in at most 6 flits in the bench on the frozen and the changed design; the model bounds the frozen arbiter at 3 (68-byte) and 1 (256-byte) | bench `rwd_wait` in S56 and S57, `make model` |
 | late change | at most 3% of the egress's instances | 58 of 9,885 instances (0.59%): 26 added, 8 removed, 24 rewired; 0.34% by sign-off's count of added, removed and resized cells | X7, S57 |
-| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 17.0% | E11, I25, T29 (flow reports) |
+| SLVT share | at most 28% of cells | egress 17.0%; ingress 18.1%; top 16.2% | E11, I25, T31 (flow reports) |
 | utilization | 52% ingress, 54% egress, routed | egress 54.0%; ingress 52.4% | E11, I25 |
-| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S58, S56, S59 |
-| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T29 |
-| M7 reservation | one third of the M7 tracks across the outline | 19 bands of 52 tracks: 988 of 2,949 (33.5%) | T29 (`make check-floorplan-m2s_port`) |
+| die area | ingress 20,350, egress 5,800, top 56,400 um2 at most | 20,344, 5,683 and 54,632 um2 | S58, S56, S63 |
+| outline | 1.45 to 1.55 times as tall as wide | 188.75 x 289.44 um (1.53) | T31 |
+| M7 reservation | one third of the M7 tracks across the outline | 19 bands of 52 tracks: 988 of 2,949 (33.5%) | T31 (`make check-floorplan-m2s_port`) |
 | channels between partitions | at most 12 um | spine 12 um, egress channels 8 um | floorplan |
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
-| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 948 (948 on the changed egress; 1,069 with the 12 ps margin) | E11, I25, T29, Y11, T30 |
-| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT; top 40.9 ps and 35.2 ps at TT | S56, S58, S59 |
-| slew | 320 ps at SS | met at every level signed off (ingress worst 297 ps, top 306 ps) | S56 to S59 |
+| hold buffers | as few as skew allows | egress 637; ingress 3,290; top 1,585 (1,586 on the changed egress; 948 on T29, whose views read the partitions' input hold 8 to 22 ps short) | E11, I25, T31, Y13 |
+| clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT; top 40.9 ps and 46.2 ps at TT; late change's top 40.9 ps and 45.7 ps | S56, S58, S63, S62 |
+| slew | 320 ps at SS | met at every level signed off (ingress worst 297 ps) | S56 to S58, S62, S63 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` in R4 |
-| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail (estimates: SRAM power as stated) | S56, S58, S59 |
-| detailed route | no marker | none at any level | E11, I25, X7, T29, Y11 |
-| flat timing | no negative slack | frozen: setup +10.19 ps at SS, hold +18.93 ps at SS and **-0.00 ps at FF** (a miss under 0.005 ps, into the ingress's credit return); late change: +10.19 ps, +18.93 ps and **-0.12 ps**; with 12 ps of repair margin, **-0.06 ps** (T30) and **-0.19 ps** (Y12) | F17 to F20 |
-| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); top PASS (S59 on T29); late change's top not signed off (S60 on Y11 stopped by lack of memory) | S56 to S60 |
+| static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail; late change's top 1.81% (estimates: SRAM power as stated) | S56, S58, S63, S62 |
+| detailed route | no marker | none at any level | E11, I25, X7, T31, Y13 |
+| flat timing | no negative slack | frozen: setup +7.05 ps at SS, hold +18.93 ps at SS and +4.11 ps at FF; late change: +6.66 ps, +18.93 ps and +4.11 ps (budgets counted from the top's own registers, as at sign-off) | F23, F24 |
+| sign-off | SIGNOFF PASS at every level, both configurations | ingress PASS (S58); egress PASS (S56); changed egress PASS (S57); top PASS (S63 on T31); late change's top PASS (S62 on Y13) | S56 to S58, S62, S63 |
 
 The timing of paths through the SRAMs rests on their typical-only views, so every slack above that touches an SRAM is an
 estimate, and so is every IR and power figure, since the SRAMs' power is taken as stated (1.2 mW for a 64x64, 0.8 mW
@@ -95,20 +94,26 @@ Closed in 1.0.1:
   changed egress (S57). The route stage writes its database before it extracts (C-29, C-30).
 - The interface specification settles the downstream credit timing, the reset edge count, the AXI4-Lite side of a core
   reset, and the points where a reader had to guess.
+- The partitions' timing views carry the derates in their setup and hold values, which `write_timing_model` leaves
+  out, so the top's repair sees the partitions' input hold as flat timing does (C-38); flat timing holds at FF on both
+  tops (F23, F24), and both tops sign off (S63, S62).
+- Flat timing counts the port budgets from the top's own registers, as sign-off and the hand-off SDC do (C-39).
+- The bench checks the `clk` outputs of a long core reset from the values launched by the fourth edge too.
 
 Open:
-- Flat timing misses hold at FF on the path from door 2's station into the ingress's credit return (F17 to F20).
-  The partitions' views read that path more optimistically than a 12 ps repair margin covers, and it needs its own fix.
-- Sign-off of the late change's top.
+- The tops' clock trees and route (T29's) were made on the views before their setup and hold values were derated;
+  only the repair and final stages ran on the new views. `make signoff` from an empty build folder runs every stage on
+  them, and has not been run at this commit.
 - The hand-off views of 1.0.1, their read-back on the top, and the integration notes brought to them. The read-back
   failed on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC counts input budgets
   from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
 - The ingress's detailed router does not repeat at eight threads (I23, I24); each route settles with no marker. The
   egress and its late change repeat exactly (E11 is E9).
-- The partitions' views read hold at the ingress's inputs at FF up to 8.6 ps better than flat timing (T29, F17), and
-  the ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.2 ps at SS).
-- The bench's older quiet check for long core resets starts one edge after the bound; only the four-cycle resets judge
-  the fourth edge exactly.
+- The ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.3 ps at SS), since the tree balances
+  the branches at SS only. On the corrected views the top's repair added hold buffers up to 1,585, where T29 had 948,
+  and the late change's top has 45.7 ps of port skew against its 50 ps limit (S62).
+- The read-back of the hand-off views still counts its flat budgets from all levels' registers, as flat timing did
+  before C-39.
 - Mutant 103 of the tops' runs (a line crossing's second read a cycle late) and mutants 98 and 104 of the late change's
   top run survive without a test; 16 and 110 survive the sign-off's count although proven. The design misses the
   workload's 2.0 slot rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is
@@ -145,7 +150,7 @@ counts as signed off. The protocol models need Debian's `rumur`.
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
 | `make signoff` | both configurations of every level from this checkout to GDS, `signoff run --release` on each, then the project's own checks; the steps run three at a time where one does not need another, each level at the thread count of its signed-off run, with logs and exit codes in `build/signoff-steps` (hours) |
-| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps`, `make check-floorplan-m2s_port` | the project's own checks (`make test-check-reservation`: the floorplan check refusing bands short of a third of the M7 tracks) |
+| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps`, `make check-floorplan-m2s_port` | the project's own checks (`make test-check-reservation`: the floorplan check refusing bands short of a third of the M7 tracks; `make test-view-checks`: the rewrite of the partitions' views refusing a setup or hold value off its underated figure) |
 | `make bumps` | the top's bump list for sign-off, from its outline |
 | `make eco-rtl`, `make eco-bench`, `make eco-arbiter-unit` | the late change's patched RTL, its bench run and the unit test of its forced grant |
 | `make -f flow/eco.mk eco-m2s_egress` | the late change as an ECO on the routed, signed-off egress |
