@@ -507,7 +507,7 @@ ingress sign-off (S45).
      - The integration notes state the derate that the chip applies to the views, and ``make readback`` holds the LEF
        to the final DEF and the derated views to flat timing by port group.
      - ``make readback`` on the egress (44 comparisons, every view pessimistic), ``make test-readback``; the top's
-       read-back is still to be run on the release run's views
+       read-back on T31 and Y13 fails on every ``clk`` input group, by 22 to 51 ps, with the cause not traced (open)
    * - C-34
      - Flat timing put the egress registers 32 ps after the top's in ``u_egress0`` and 42 ps before them in
        ``u_egress3`` (T26, F15), and hold into ``u_egress0`` kept +0.03 ps at SS on the late change (R3). After tuning
@@ -568,4 +568,5 @@ ingress sign-off (S45).
      - minor
      - Flat timing ranks only the top's own registers for the budgets' reference, with signoff's own measure, and
        writes the registers it chose.
-     - F23 and F24 (the same reference registers as sign-off's sessions), ``make test-flat-timing``
+     - F23 and F24 (the same reference registers as sign-off's sessions), ``make test-flat-timing``; the read-back's
+       flat timing counts the budgets alike

@@ -37,8 +37,8 @@ Supply and IR drop
 ------------------
 
 The block is fed on M9. The top's mesh has straps of each net every 6 um on M8 and M9, 2 um wide, and the abstract
-gives the ``VDD`` and ``VSS`` pins with those straps among their shapes. M8 and M9 carry nothing else. (The views
-written so far come from T12, whose mesh had 1.6 um straps every 8 um.)
+gives the ``VDD`` and ``VSS`` pins with those straps among their shapes. M8 and M9 carry nothing else. (The hand-off
+views of release 1.0.1 come from T31 and Y13.)
 
 The IR figures assume bumps on a 50 um grid from (25, 25) um, with ``VDD`` and ``VSS`` alternating like a chequerboard.
 Each bump is modelled as feed points spread over its 16 um pad, on every M9 strap of its net under the pad, at three
@@ -46,7 +46,7 @@ heights 6 um apart. A chip whose bumps feed the block more sparsely than this wi
 
 The specification allows 3% static drop per rail. Because the drops of the levels add along the path from a bump
 through the top's grid into a partition, the limit is shared out as 2% for the top and 1% for each partition. Both
-partitions pass their 1% in sign-off (S3 for the egress, S4 for the ingress). The top's final figure is reported in the
+partitions pass their 1% in sign-off (0.88% for the egress in S56, 0.86% for the ingress in S58). The top's final figure is reported in the
 README's table of targets. The SRAMs are counted at 1.2 mW for each 64x64 and 0.8 mW for each 32x46, which are
 estimates, so every IR and power figure is an estimate too.
 
@@ -136,7 +136,7 @@ In ``shift`` every port has 4 ns of the 10 ns cycle. The scan ports carry no tra
 ``clk`` all the same.
 
 The partitions' budgets follow from the top's, as the plan derives them. ``make handoff`` writes every partition port
-with its edge, layer, position, order along its edge and budget into ``partition_ports.csv``. In summary (I20 and E9,
+with its edge, layer, position, order along its edge and budget into ``partition_ports.csv``. In summary (I25 and E11,
 orders counted south to north on the west and east edges and west to east on the south edge):
 
 .. list-table:: Partition ports
@@ -218,7 +218,7 @@ Scan and test
 Every register but the synchroniser stages is scanned. ``scan_in`` and ``scan_out`` are 40 bits wide, one chain a bit.
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, and ``scan_en`` is also the test enable of every clock gate.
 
-.. list-table:: Scan chains (T23, I20, E9)
+.. list-table:: Scan chains (T31, I25, E11)
    :header-rows: 1
 
    * - bits
@@ -228,7 +228,7 @@ In ``shift``, ``test_mode`` and ``scan_en`` are 1, and ``scan_en`` is also the t
    * - 3:0
      - top
      - 4
-     - 327 to 328
+     - 327
    * - 15:4
      - ``u_ingress``
      - 12
@@ -332,9 +332,14 @@ an SRAM, and every view that contains one, is therefore an estimate. The partiti
 without the 10% SRAM derate, so a chip that times the block by its views alone misses it. The SRAM power figures above
 are estimates, and so are the IR and power figures that rest on them.
 
-The views were last written from the signed-off runs: the frozen design's from I20, E9 and T23 (``make handoff``),
-and the late change's from I20, X5 and Y8 (``make handoff HANDOFF_CONFIG=eco``). None of them has been read back by a
-chip-level flow: the LEF abstract has not been placed or routed over, and the top's timing views have not been compared
-with flat timing of the netlists. The SDC files have not been through sign-off in this form. The partitions' timing
-views are written without derates, so a top timed on them alone can pass a path that flat timing misses; flat timing of
-the netlists (F11, F12) passes on these runs.
+The views of release 1.0.1 were written from its signed-off runs: the frozen design's from I25, E11 and T31 (``make
+handoff``), and the late change's from I25, X7 and Y13 (``make handoff HANDOFF_CONFIG=eco``). No chip-level flow has
+placed or routed over the LEF abstract, and the SDC files have not been through sign-off in this form. ``make
+readback`` on both tops' views passes the abstract (1,808 pins equal to the final DEF, no M7 shape inside a band) and
+fails the timing views: every ``clk`` input group (``lnk``, ``dn0`` to ``dn3``, scan) reads setup and hold in the view,
+with the chip's derate, 22 to 51 ps better than flat timing at SS and FF, while every output group reads worse. Flat
+timing and the hand-off SDC count the budgets from the same register (``g_door[2].u_station/second_slot[18]``), so the
+budgets' reference is not the cause, and the cause is not traced. Until it is, a chip should take the inputs' setup and
+hold from the SDC budgets and flat timing, not from the top's timing views. The partitions' timing views are written
+without derates, so a top timed on them alone can pass a path that flat timing misses; flat timing of the netlists
+(F23, F24) passes on these runs.

@@ -84,8 +84,8 @@ budgets have no reference register.
     shift_slow       462.04         0.00      18.93         0.00         0.0%
     shift_fast       480.74         0.00       4.11         0.00         0.0%
 
-F24 (Y13) gives +6.66 ps of setup at SS and +4.11 ps of hold at FF. Both pass. The read-back of the hand-off views,
-which compares them with flat timing, still counts flat budgets from all levels' registers; it was not run again.
+F24 (Y13) gives +6.66 ps of setup at SS and +4.11 ps of hold at FF. Both pass. After ``flat_timing.tcl`` was
+reorganised to share the substitution with the read-back, flat timing of T31 ran again with the same figures.
 
 Sign-off
 ~~~~~~~~
@@ -103,3 +103,24 @@ The bench now checks the clk outputs of a long core reset from the values launch
 from N+4 (``CORE_QUIET_EDGE``). On the reset logic of the tenth pass's start it fails in the first long reset of the
 ``resets`` run: "edge 590: active while the port is in reset or disabled, launched at N+3 for rst_n first sampled low
 at N = 586".
+
+Hand-off and read-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` and ``make handoff HANDOFF_CONFIG=eco`` wrote the views of 1.0.1 from I25, E11 and T31 and from I25,
+X7 and Y13 (04:38 to 04:51 UTC), with the partitions' views without derates. The read-back's flat timing now counts
+the budgets as flat timing does, from the top's own registers, and took the register that the hand-off SDC names
+(``second_slot[18]`` of door 2's station, 506.80 ps late at SS). ``make readback`` passes both abstracts (1,808 pins
+equal to the final DEF, no M7 shape inside a band) and fails both tops' timing views in 28 comparisons: every ``clk``
+input group, setup and hold, at SS and FF, reads 21.89 to 51.12 ps better in the view with the chip's derate than in
+flat timing, while every output group and the ``axi`` inputs read worse.
+
+.. code-block:: text
+
+    MISS func_slow: dn3 in hold: the view is 51.12 ps more optimistic than flat timing (116.65 against 65.53 ps, through u_egress3/dn_crd_req_reg$_SDFF_PN0_/D)
+    MISS func_fast: lnk in hold: the view is 30.71 ps more optimistic than flat timing (39.77 against 9.06 ps, through u_ingress/u_link_fifo/input_data[505]$_DFF_P_/D)
+    readback timing: FAIL
+
+The ninth pass put T26's misses down to the budgets' reference register, which then differed by 25.5 ps at FF. With
+the same register on both sides the misses stand, and at SS as well, so that was not their cause. The cause is not
+traced; the ``readback`` row of ``signoff/pending`` holds the figures.

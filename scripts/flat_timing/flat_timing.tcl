@@ -51,23 +51,10 @@ proc read_parasitics {} {
 read_parasitics
 
 # Constraints, as signoff reads them once the tree is built, with the port budgets counted from the top's registers
-# (budget_reference.tcl): the session reads a copy of the SDC in which each at_mean_arrival is flat_budget_reference.
 source [file dirname [info script]]/budget_reference.tcl
-set channel [open $sdc r]
-set sdc_text [read $channel]
-close $channel
-set calls [regsub -all {\mat_mean_arrival\M} $sdc_text flat_budget_reference sdc_text]
-if {$calls != 2} {
-    puts "flat timing: $sdc calls at_mean_arrival $calls times, not once for clk and once for aclk"
-    exit 1
-}
-set channel [open $out/flat.sdc w]
-puts -nonewline $channel $sdc_text
-close $channel
 set ::clock_tree_built 1
-read_sdc $out/flat.sdc
-if {[llength $flat_budget_references] != 2} {
-    puts "flat timing: the SDC took [llength $flat_budget_references] budget references, not one for clk and one for aclk"
+if {[catch {read_sdc_with_top_budgets $sdc $out/flat.sdc} message]} {
+    puts "flat timing: $message"
     exit 1
 }
 set channel [open $out/budgets.rpt w]

@@ -53,9 +53,18 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Constraints, then the parasitics again, since a load set after them is left out until they are read again
+# Constraints, then the parasitics again, since a load set after them is left out until they are read again. At the
+# top the budgets count from the top's own registers, as at sign-off and in the hand-off SDC (budget_reference.tcl).
 set ::clock_tree_built 1
-read_sdc $sdc
+if {$level eq "m2s_port"} {
+    source [file dirname [info script]]/../flat_timing/budget_reference.tcl
+    if {[catch {read_sdc_with_top_budgets $sdc $out/flat.sdc} message]} {
+        puts "readback flat: $message"
+        exit 1
+    }
+} else {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 

@@ -104,16 +104,15 @@ Open:
 - The tops' clock trees and route (T29's) were made on the views before their setup and hold values were derated;
   only the repair and final stages ran on the new views. `make signoff` from an empty build folder runs every stage on
   them, and has not been run at this commit.
-- The hand-off views of 1.0.1, their read-back on the top, and the integration notes brought to them. The read-back
-  failed on T26's top views at FF on 14 input comparisons, by up to 33.5 ps: the top's hand-off SDC counts input budgets
-  from one of its own registers (303.3 ps), and flat timing from an egress register (328.8 ps).
+- The top's hand-off timing views fail the read-back: every `clk` input group reads 22 to 51 ps better in the view,
+  with the chip's derate, than in flat timing, at SS and FF, while the outputs read worse. The LEF abstracts pass. The
+  budgets' reference register, once thought the cause, is now the same on both sides, and the cause is not traced
+  (`make readback` on T31 and Y13; `signoff/pending`, `doc/integration.rst`).
 - The ingress's detailed router does not repeat at eight threads (I23, I24); each route settles with no marker. The
   egress and its late change repeat exactly (E11 is E9).
 - The ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.3 ps at SS), since the tree balances
   the branches at SS only. On the corrected views the top's repair added hold buffers up to 1,585, where T29 had 948,
   and the late change's top has 45.7 ps of port skew against its 50 ps limit (S62).
-- The read-back of the hand-off views still counts its flat budgets from all levels' registers, as flat timing did
-  before C-39.
 - Mutant 103 of the tops' runs (a line crossing's second read a cycle late) and mutants 98 and 104 of the late change's
   top run survive without a test; 16 and 110 survive the sign-off's count although proven. The design misses the
   workload's 2.0 slot rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is
