@@ -24,7 +24,8 @@ among them. Bench figures come from the bench runs inside those sign-offs, model
 egress (S56), the changed egress (S57), the ingress (S58), the frozen top (S63 on T31) and the late change's top (S62
 on Y13). The project's own checks pass on the same databases. The tops' clock trees and route were made on the
 partitions' views before their checks were derated; a build from an empty folder (`make signoff`) runs those stages on
-the new views, and was not run in this form.
+the new views, and was not run in this form. The top's hand-off timing views fail their read-back against flat timing
+(see Open).
 
 Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
 rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
@@ -53,7 +54,7 @@ ingress, built from empty, signs off (S58).
 | hold buffers | as few as skew allows | egress 637; ingress 3,290; top 1,585 (1,586 on the changed egress; 948 on T29, whose views read the partitions' input hold 8 to 22 ps short) | E11, I25, T31, Y13 |
 | clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT; top 40.9 ps and 46.2 ps at TT; late change's top 40.9 ps and 45.7 ps | S56, S58, S63, S62 |
 | slew | 320 ps at SS | met at every level signed off (ingress worst 297 ps) | S56 to S58, S62, S63 |
-| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` in R4 |
+| scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` on E11, I25, X7 and T31 |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail; late change's top 1.81% (estimates: SRAM power as stated) | S56, S58, S63, S62 |
 | detailed route | no marker | none at any level | E11, I25, X7, T31, Y13 |
 | flat timing | no negative slack | frozen: setup +7.05 ps at SS, hold +18.93 ps at SS and +4.11 ps at FF; late change: +6.66 ps, +18.93 ps and +4.11 ps (budgets counted from the top's own registers, as at sign-off) | F23, F24 |
