@@ -13,25 +13,25 @@ The RTL was frozen at commit d72e303; the late arbitration change is a patch in 
 changes the top's reset logic, so that a core reset quiets every `clk` output from the fourth edge that samples `rst_n`
 low, and widens the M7 bands to a third of the die's tracks. The partitions' figures come from release run R4 of commit
 1fe589f, every level built from an empty build folder on 2026-12-24: the egress E11, the ingress I25 and the late
-change's egress X7, signed off by `signoff run --release` (S56 to S58). The tops' figures come from T31 (frozen) and
+change's egress X7, each passing `signoff run --release` (S56 to S58). The tops' figures come from T31 (frozen) and
 Y13 (late change), the repair and final stages of commit bb334bc run again on R4's top route (T29) with the partitions'
 views rewritten so that their setup and hold values carry the derates, and from their sign-off runs S63 and S62
 (`--release`, commits 590f7d0 to b2e1248) and the project's own checks on the same databases, flat timing F23 and F24
 among them. Bench figures come from the bench runs inside those sign-offs, model figures from `make model`
 (`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`).
 
-**Release 1.0.1 is signed off.** Every level of both configurations passes `signoff run --release`: the
+**Release 1.0.1 is not signed off.** Every level of both configurations passes `signoff run --release`: the
 egress (S56), the changed egress (S57), the ingress (S58), the frozen top (S63 on T31) and the late change's top (S62
 on Y13). The project's own checks pass on the same databases. The tops' clock trees and route were made on the
 partitions' views before their checks were derated; a build from an empty folder (`make signoff`) runs those stages on
 the new views, and was not run in this form. The top's hand-off timing views fail their read-back against flat timing
 (see Open).
 
-Release 1.0 (commit afcd92b) signed off in R2, from partition stages that an earlier build had stamped, but did not
-rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing saved its database
-after extraction, which drops the detailed router's patches, and the ingress failed routing, drc and lvs. Every stage
-that extracts now writes its database and DEF first (`write_routed_stage` in `flow/common/post_route.tcl`), and R4's
-ingress, built from empty, signs off (S58).
+Release 1.0 (commit afcd92b) passed sign-off at every level in R2, from partition stages that an earlier build had
+stamped, but did not rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing
+saved its database after extraction, which drops the detailed router's patches, and the ingress failed routing, drc and
+lvs. Every stage that extracts now writes its database and DEF first (`write_routed_stage` in
+`flow/common/post_route.tcl`), and R4's ingress, built from empty, passes sign-off (S58).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ ingress, built from empty, signs off (S58).
 | SRAMs | 28 | 28 (12 in the ingress, 4 in each egress) | synthesis |
 | hold buffers | as few as skew allows | egress 637; ingress 3,290; top 1,585 (1,586 on the changed egress; 948 on T29, whose views read the partitions' input hold 8 to 22 ps short) | E11, I25, T31, Y13 |
 | clock slew and port skew | 60 ps at TT; 50 ps at the port registers | egress 57.5 ps and 30.6 ps at TT; ingress 55.4 ps and 34.1 ps at TT; top 40.9 ps and 46.2 ps at TT; late change's top 40.9 ps and 45.7 ps | S56, S58, S63, S62 |
-| slew | 320 ps at SS | met at every level signed off (ingress worst 297 ps) | S56 to S58, S62, S63 |
+| slew | 320 ps at SS | met at every level in those runs (ingress worst 297 ps) | S56 to S58, S62, S63 |
 | scan | chains of at most 800 flops, balanced within 10% | egress 6 of 509-510, ingress 12 of 779-780 and top 4 of 327, all flushed | `make scan-shift` on E11, I25, X7 and T31 |
 | static IR drop | 3% per rail (2% top, 1% each partition) | egress 0.88%; ingress 0.86%; top 1.81% worst rail; late change's top 1.81% (estimates: SRAM power as stated) | S56, S58, S63, S62 |
 | detailed route | no marker | none at any level | E11, I25, X7, T31, Y13 |
@@ -81,8 +81,8 @@ Closed: the specification and interface, the review tables (the plan's, the outl
 change's and the findings of each pass), the protocol models with the late change's arbiter runs, the full-size RTL of
 all three levels with 28 SRAMs, the self-checking bench (twelve runs, every output checked against a reference model,
 the RwD wait bound asserted in every run), the bench figures at their goals, coverage and mutants in sign-off and CI.
-The outline meets its ceilings and its ratio. Release 1.0 signed off every level of both configurations in R2 (S50 to
-S54). The late change is a patch in `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on
+The outline meets its ceilings and its ratio. Every level of both configurations of release 1.0 passed sign-off in R2 (S50
+to S54). The late change is a patch in `eco/` with a unit test of its forced grant; its ECO stage keeps the spare flops on
 their chains and traces its own chain report. The hand-off target writes every level's views in both configurations.
 
 Closed in 1.0.1:
@@ -91,13 +91,13 @@ Closed in 1.0.1:
 - The M7 bands hold a third of the die's tracks, and the floorplan check counts them (C-36).
 - The unpacker is back in both tops' mutant draws; its survivor 16 is proven to change no output, and new bench
   sequences catch the skid's mutant 110 and the arbiter's mutant 102 (C-37).
-- Built from an empty build folder, the ingress signs off (S58), which 1.0 did not (R3); so do the egress (S56) and the
-  changed egress (S57). The route stage writes its database before it extracts (C-29, C-30).
+- Built from an empty build folder, the ingress passes sign-off (S58), which 1.0 did not (R3), and so do the egress
+  (S56) and the changed egress (S57). The route stage writes its database before it extracts (C-29, C-30).
 - The interface specification settles the downstream credit timing, the reset edge count, the AXI4-Lite side of a core
   reset, and the points where a reader had to guess.
 - The partitions' timing views carry the derates in their setup and hold values, which `write_timing_model` leaves
   out, so the top's repair sees the partitions' input hold as flat timing does (C-38); flat timing holds at FF on both
-  tops (F23, F24), and both tops sign off (S63, S62).
+  tops (F23, F24), and both tops pass sign-off (S63, S62).
 - Flat timing counts the port budgets from the top's own registers, as sign-off and the hand-off SDC do (C-39).
 - The bench checks the `clk` outputs of a long core reset from the values launched by the fourth edge too.
 
