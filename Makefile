@@ -4,7 +4,7 @@ SHELL := /bin/bash
 REPOSITORY := $(abspath .)
 THREADS ?= 4
 
-.PHONY: help lint bench function early ci signoff own-checks test-view-checks
+.PHONY: help lint bench function early ci signoff own-checks test-view-checks test-clock-tree-paths
 
 help:
 	@echo "make lint        Verilator lint of the RTL"
@@ -25,6 +25,7 @@ help:
 	@echo "make readback    the top's hand-off LEF and timing views read back against its DEF and flat timing"
 	@echo "make proof-mutants  proofs that the benches' surviving mutants change no output (test-proof-mutants: a bad one)"
 	@echo "make test-view-checks  the rewrite of the views' setup and hold values refuses a value off its figure"
+	@echo "make test-clock-tree-paths  the top view's clock tree paths refuse a value off its sink's arrival"
 
 include flow/Makefile.inc
 include flow/m2s_port/m2s_port.mk
@@ -66,12 +67,18 @@ ci:
 	$(MAKE) fourstate test-fourstate
 	$(MAKE) check-place-m2s_ingress test-check-place check-floorplan-m2s_ingress test-check-floorplan test-check-utilization check-bumps test-check-bumps
 	$(MAKE) eco-arbiter-unit test-eco-arbiter-unit test-eco-share
-	$(MAKE) test-view-checks
+	$(MAKE) test-view-checks test-clock-tree-paths
 
 # The partitions' views take their setup and hold values from derated timing (flow/m2s_port/view_checks.tcl): the
 # rewrite must refuse a value off its underated figure and a figure without an arc
 test-view-checks:
 	tclsh scripts/view_checks_test.tcl build/checks/view_checks
+
+# The top's hand-off views take their clock tree paths through the partitions' trees
+# (scripts/handoff/clock_tree_paths.tcl): the rewrite must refuse a value off its sink's arrival and a clock pin
+# without its arcs
+test-clock-tree-paths:
+	tclsh scripts/clock_tree_paths_test.tcl build/checks/clock_tree_paths
 
 # Legality of the placed partitions: placement, supplies and constraints
 check-place-%: place-%
@@ -177,5 +184,5 @@ own-checks:
 	$(MAKE) -k check-floorplan-m2s_ingress check-floorplan-m2s_egress CHECK_STAGE=8_final || status=1; \
 	$(MAKE) -k check-floorplan-m2s_port test-check-reservation TOP_CHECK_STAGE=7_final || status=1; \
 	$(MAKE) -k test-check-floorplan test-check-utilization check-bumps || status=1; \
-	$(MAKE) -k proof-mutants test-proof-mutants test-view-checks || status=1; \
+	$(MAKE) -k proof-mutants test-proof-mutants test-view-checks test-clock-tree-paths || status=1; \
 	exit $$status

@@ -507,7 +507,7 @@ ingress sign-off (S45).
      - The integration notes state the derate that the chip applies to the views, and ``make readback`` holds the LEF
        to the final DEF and the derated views to flat timing by port group.
      - ``make readback`` on the egress (44 comparisons, every view pessimistic), ``make test-readback``; the top's
-       read-back on T31 and Y13 fails on every ``clk`` input group, by 22 to 51 ps, with the cause not traced (open)
+       read-back on T31 and Y13, which passes once its clock tree paths are corrected (C-40)
    * - C-34
      - Flat timing put the egress registers 32 ps after the top's in ``u_egress0`` and 42 ps before them in
        ``u_egress3`` (T26, F15), and hold into ``u_egress0`` kept +0.03 ps at SS on the late change (R3). After tuning
@@ -570,3 +570,14 @@ ingress sign-off (S45).
        writes the registers it chose.
      - F23 and F24 (the same reference registers as sign-off's sessions), ``make test-flat-timing``; the read-back's
        flat timing counts the budgets alike
+   * - C-40
+     - The top's timing views gave 45.06 ps as the ``max_clock_tree_path`` of ``clk`` at SS and 201.17 ps as its
+       ``min_clock_tree_path``, where the latest register sits 527 ps after the pin. ``write_timing_model`` picks the
+       latest sink counting a partition's own tree and then writes the arrival at the partition's pin alone. The chip's
+       margin of 12% of that figure covered a tenth of the insertion delay that the views fold in, and every ``clk``
+       input group read 22 to 51 ps better in the views than in flat timing.
+     - serious
+     - The hand-off writes both clock tree paths again as the arrival at the sink's pin plus the partition's tree, and
+       stops on a value that is neither the one nor the other.
+     - ``make test-clock-tree-paths``; ``make readback`` on T31 and Y13 (every group worse in the view, the inputs by
+       6.7 to 26.2 ps)

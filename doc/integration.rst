@@ -73,7 +73,10 @@ The switch's clock unit must deliver ``aclk`` as ``clk`` divided by two with ris
 The block times the register path between the two as one synchronous path, without a synchroniser, so any skew between
 the two pins comes out of that path's slack. In ``shift`` both pins carry the 100 MHz scan clock, which capture uses
 too. Each clock has its own tree in the top, balanced against the partitions' insertion delays. The timing views are
-written with propagated clocks, so their arcs include the insertion delay from the pin.
+written with propagated clocks, so their arcs include the insertion delay from the pin. The ``max_clock_tree_path``
+and ``min_clock_tree_path`` arcs of the top's views give the latest and the earliest register, counted through the
+partitions' own trees: on ``clk`` at SS the latest are the ingress's registers, 527 ps after the pin, and the earliest
+are door 0's egress registers, 357 ps after it.
 
 Resets
 ------
@@ -282,6 +285,9 @@ parasitics. In the SDC files the port delays name the register nearest the mean 
 so they apply to the final netlist with its parasitics. The timing views carry no derate, because ``write_timing_model``
 takes none, so the chip applies its own OCV to them. (The top's own flow times the partitions on copies whose setup and
 hold values are written again from the partitions' derated timing; the hand-off takes the copies without derates.)
+``write_timing_model`` also writes the top's clock tree paths as the arrival at the chosen sink's pin, which for a
+partition leaves out the partition's own tree (45 ps instead of 527 ps for the latest ``clk`` register at SS), so the
+hand-off writes them again with that tree added (``scripts/handoff/clock_tree_paths.tcl``).
 
 A plain 5% on the views does not bound the block's own OCV. Their setup and hold arcs fold the clock insertion delay
 into one figure, the arcs are written with an ideal edge at the clock pin, and an output has a single arc, from its
@@ -332,14 +338,15 @@ an SRAM, and every view that contains one, is therefore an estimate. The partiti
 without the 10% SRAM derate, so a chip that times the block by its views alone misses it. The SRAM power figures above
 are estimates, and so are the IR and power figures that rest on them.
 
-The views of release 1.0.1 were written from its signed-off runs: the frozen design's from I25, E11 and T31 (``make
-handoff``), and the late change's from I25, X7 and Y13 (``make handoff HANDOFF_CONFIG=eco``). No chip-level flow has
-placed or routed over the LEF abstract, and the SDC files have not been through sign-off in this form. ``make
+The views of release 1.0.1 were written from the runs that passed sign-off: the frozen design's from I25, E11 and T31
+(``make handoff``), and the late change's from I25, X7 and Y13 (``make handoff HANDOFF_CONFIG=eco``). No chip-level flow
+has placed or routed over the LEF abstract, and the SDC files have not been through sign-off in this form. ``make
 readback`` on both tops' views passes the abstract (1,808 pins equal to the final DEF, no M7 shape inside a band) and
-fails the timing views: every ``clk`` input group (``lnk``, ``dn0`` to ``dn3``, scan) reads setup and hold in the view,
-with the chip's derate, 22 to 51 ps better than flat timing at SS and FF, while every output group reads worse. Flat
-timing and the hand-off SDC count the budgets from the same register (``g_door[2].u_station/second_slot[18]``), so the
-budgets' reference is not the cause, and the cause is not traced. Until it is, a chip should take the inputs' setup and
-hold from the SDC budgets and flat timing, not from the top's timing views. The partitions' timing views are written
-without derates, so a top timed on them alone can pass a path that flat timing misses; flat timing of the netlists
-(F23, F24) passes on these runs.
+the timing views, every port group reading worse in the view than in flat timing. The inputs read 6.7 to 26.2 ps worse,
+because the 12% margin is counted from the latest register of the clock, and some groups show a miss in the view that
+flat timing does not have: ``lnk`` setup at SS (-19.1 ps in the view, +7.1 ps flat) and the scan inputs' hold at FF
+(-6.3 ps, +7.3 ps). A chip that finds a miss of that size at the block's inputs should time it again on the netlists and
+parasitics. In ``shift`` the hand-off SDC counts the budgets from another register than in ``func``
+(``g_door[0].u_station/egress_type[3]``, 12.0 ps earlier at SS), which the read-back does not model. The partitions'
+timing views are written without derates, so a top timed on them alone can pass a path that flat timing misses; flat
+timing of the netlists (F23, F24) passes on these runs.

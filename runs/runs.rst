@@ -2051,3 +2051,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: ninth-pass.rst
 .. include:: tenth-pass.rst
 .. include:: eleventh-pass.rst
+.. include:: twelfth-pass.rst

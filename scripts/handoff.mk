@@ -126,7 +126,7 @@ $(HANDOFF_DIR)/m2s_port/m2s_port_reservation.def: $(HANDOFF_RESERVATION) \
 # Top timing views, one OpenROAD session a corner
 $(HANDOFF_DIR)/m2s_port/m2s_port_%.lib: $(HANDOFF_SOURCE_m2s_port).odb $(HANDOFF_SOURCE_m2s_port).spef \
   $(HANDOFF_VIEWS)/m2s_ingress_%.lib $(HANDOFF_VIEWS)/m2s_egress_%.lib scripts/handoff/top_timing.tcl \
-  scripts/handoff/top_timing.sdc
+  scripts/handoff/top_timing.sdc scripts/handoff/clock_tree_paths.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(@F), log in $(HANDOFF_LOGS)/$(@F).log"
 	@REPOSITORY=$(REPOSITORY) SOURCE=$(HANDOFF_SOURCE_m2s_port) VIEWS=$(HANDOFF_VIEWS) CORNER=$* OUTPUT=$(abspath $@) \

@@ -2,6 +2,7 @@
 # It must rewrite a view whose values equal their underated figures, and refuse a value off its figure and a figure
 # without an arc.
 source [file dirname [info script]]/../flow/m2s_port/view_checks.tcl
+source [file dirname [info script]]/expect_error.tcl
 set out [lindex $argv 0]
 file mkdir $out
 set cases [file dirname [info script]]/../tests/cases
@@ -9,20 +10,6 @@ set cases [file dirname [info script]]/../tests/cases
 set plain [dict create {crd[0]} [dict create hold {rise 222.06845 fall 225.82619} setup {rise -207.18227 fall -203.49767}]]
 set derated [dict create {crd[0]} [dict create hold {rise 238.90485 fall 243.02058} setup {rise -190.0 fall -186.5}]]
 set failures 0
-
-proc expect_error {label pattern script} {
-    global failures
-    if {[catch {uplevel 1 $script} message]} {
-        if {[regexp $pattern $message]} {
-            puts "test-view-checks: $label refused: $message"
-            return
-        }
-        puts "test-view-checks: FAIL, $label stopped with another error: $message"
-    } else {
-        puts "test-view-checks: FAIL, $label was not refused"
-    }
-    incr failures
-}
 
 # A view that matches its figures is rewritten with the derated ones
 file copy -force $cases/view_checks.lib $out/good.lib
@@ -43,7 +30,7 @@ if {[catch {rewrite_view_checks $out/good.lib $plain $derated} message]} {
 
 # A value off its underated figure
 file copy -force $cases/view_checks_shifted.lib $out/shifted.lib
-expect_error "a value 5 ps off its figure" {crd\[0\] hold fall reads 230\.826 ps in the view, 225\.826 ps} {
+expect_error test-view-checks "a value 5 ps off its figure" {crd\[0\] hold fall reads 230\.826 ps in the view, 225\.826 ps} {
     rewrite_view_checks $out/shifted.lib $plain $derated
 }
 
@@ -51,7 +38,7 @@ expect_error "a value 5 ps off its figure" {crd\[0\] hold fall reads 230\.826 ps
 file copy -force $cases/view_checks.lib $out/extra.lib
 set extra $derated
 dict set extra unused hold rise 10.0
-expect_error "a figure without an arc" {unused has a hold figure \(rise\) but no such arc} {
+expect_error test-view-checks "a figure without an arc" {unused has a hold figure \(rise\) but no such arc} {
     rewrite_view_checks $out/extra.lib $plain $extra
 }
 

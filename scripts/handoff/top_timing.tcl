@@ -18,3 +18,17 @@ write_timing_model -library_name m2s_port_$corner -cell_name m2s_port $output
 if {![file exists $output] || [file size $output] == 0} {
     error "handoff: $output was not written"
 }
+
+# Clock tree paths through the partitions' own trees
+source $::env(REPOSITORY)/scripts/handoff/clock_tree_paths.tcl
+set view_paths [dict create]
+foreach partition {m2s_ingress m2s_egress} {
+    dict set view_paths $partition [liberty_tree_paths $::env(VIEWS)/${partition}_$corner.lib]
+}
+report_worst_slack -max
+set insertion [dict create]
+foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    dict set insertion $port [clock_insertion [get_full_name $clock] $view_paths]
+}
+rewrite_clock_tree_paths $output $insertion

@@ -24,8 +24,7 @@ among them. Bench figures come from the bench runs inside those sign-offs, model
 egress (S56), the changed egress (S57), the ingress (S58), the frozen top (S63 on T31) and the late change's top (S62
 on Y13). The project's own checks pass on the same databases. The tops' clock trees and route were made on the
 partitions' views before their checks were derated; a build from an empty folder (`make signoff`) runs those stages on
-the new views, and was not run in this form. The top's hand-off timing views fail their read-back against flat timing
-(see Open).
+the new views, and was not run in this form.
 
 Release 1.0 (commit afcd92b) passed sign-off at every level in R2, from partition stages that an earlier build had
 stamped, but did not rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing
@@ -100,15 +99,16 @@ Closed in 1.0.1:
   tops (F23, F24), and both tops pass sign-off (S63, S62).
 - Flat timing counts the port budgets from the top's own registers, as sign-off and the hand-off SDC do (C-39).
 - The bench checks the `clk` outputs of a long core reset from the values launched by the fourth edge too.
+- The top's hand-off views count their clock tree paths through the partitions' own trees, which `write_timing_model`
+  leaves out (45 ps instead of 527 ps to the latest `clk` register at SS), so the chip's 12% input margin now covers
+  the insertion delay that the views fold in. Their read-back against flat timing passes on T31 and Y13 (C-40).
 
 Open:
 - The tops' clock trees and route (T29's) were made on the views before their setup and hold values were derated;
   only the repair and final stages ran on the new views. `make signoff` from an empty build folder runs every stage on
   them, and has not been run at this commit.
-- The top's hand-off timing views fail the read-back: every `clk` input group reads 22 to 51 ps better in the view,
-  with the chip's derate, than in flat timing, at SS and FF, while the outputs read worse. The LEF abstracts pass. The
-  budgets' reference register, once thought the cause, is now the same on both sides, and the cause is not traced
-  (`make readback` on T31 and Y13; `signoff/pending`, `doc/integration.rst`).
+- The top's hand-off timing views read the inputs 6.7 to 26.2 ps worse than flat timing, so a chip timing the block by
+  its views sees misses that flat timing does not have (`lnk` setup at SS, -19.1 ps in the view and +7.1 ps flat).
 - The ingress's detailed router does not repeat at eight threads (I23, I24); each route settles with no marker. The
   egress and its late change repeat exactly (E11 is E9).
 - The ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.3 ps at SS), since the tree balances
@@ -150,7 +150,7 @@ counts as signed off. The protocol models need Debian's `rumur`.
 | `make early` | `signoff run --early` on every level |
 | `make ci` | function checks, the ingress through placement, the early checks on every level, the four-state run, and the placement, floorplan and scan checks with their failing inputs |
 | `make signoff` | both configurations of every level from this checkout to GDS, `signoff run --release` on each, then the project's own checks; the steps run three at a time where one does not need another, each level at the thread count of its signed-off run, with logs and exit codes in `build/signoff-steps` (hours) |
-| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps`, `make check-floorplan-m2s_port` | the project's own checks (`make test-check-reservation`: the floorplan check refusing bands short of a third of the M7 tracks; `make test-view-checks`: the rewrite of the partitions' views refusing a setup or hold value off its underated figure) |
+| `make fourstate`, `make scan-shift`, `make flat-timing`, `make slvt-share`, `make check-bumps`, `make check-floorplan-m2s_port` | the project's own checks (`make test-check-reservation`: the floorplan check refusing bands short of a third of the M7 tracks; `make test-view-checks`: the rewrite of the partitions' views refusing a setup or hold value off its underated figure; `make test-clock-tree-paths`: the rewrite of the top view's clock tree paths refusing a value off its sink's arrival) |
 | `make bumps` | the top's bump list for sign-off, from its outline |
 | `make eco-rtl`, `make eco-bench`, `make eco-arbiter-unit` | the late change's patched RTL, its bench run and the unit test of its forced grant |
 | `make -f flow/eco.mk eco-m2s_egress` | the late change as an ECO on the routed, signed-off egress |
