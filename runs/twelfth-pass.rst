@@ -94,3 +94,43 @@ Every group now reads worse in the view. Since the margin is counted from the la
 that are captured earlier read 6.7 to 26.2 ps worse, and a few show a miss in the view alone: ``lnk`` setup at SS
 (-19.11 ps against +7.05 ps flat), the scan inputs' hold at FF (-6.26 against +7.26) and ``dn3`` hold at FF (-2.53
 against +6.66) on T31, and alike on Y13. The integration notes say so.
+
+Empty egress positions on other workload seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run reads 2.0000 at every egress on the bench's seed, and missed 2.0 on 8 of 40 other seeds in the
+ninth pass. At this commit it misses on seeds 6, 9, 18, 19, 21, 30 and 35 of 1 to 40 (Verilator, built plainly and
+with signoff's options alike), with 13 empty positions in all. The ninth pass's set (9, 13, 18, 19, 21, 30, 31 and 35)
+reproduces on its own commit, e20c4d6; the reset change of 1.0.1 moved the traffic's timing. Each run was traced
+cycle by cycle in an instrumented copy of the bench.
+
+Every one of the 13 is the header position of a 68-byte flit, in a cycle in which the port's Req queue was empty, 3
+to 6 data slots were owed to granted RwDs, and the RwD at the head of its queue had three of its four data slots in
+the buffer and the fourth in the egress input register (``u_arbiter.unclaimed_data`` = 3), so ``data_ready`` rose one
+cycle later. Downstream credit was free for both classes at each of them (at most 3 of 32 outstanding), and the next
+Req for the port was not held in the ingress (14 to 16 edges from its link beat, the run's usual figure). Under the
+equal mix the crossbar gives each port exactly two slots a cycle, so a position lost this way is never made up, and
+the run fails on any one. The bench counts 2,000 cycles from 400 cycles after traffic starts. The specification sets
+no warm-up, and empties thin out as each egress keeps the slots it did not send (10.5 held on average 30 cycles after
+traffic starts, 12.9 at 400), but they have no fixed last cycle: the latest was 611 cycles in at this commit, and
+1,289 cycles in on e20c4d6. The runs used the design's header queue depth of 10, and Icarus and the netlists were
+not run.
+
+Seed 9, ``dn0``, from the instrumented copy (``hs`` header slot, ``pd`` data owed, ``uc`` data counted, ``dr``
+``data_ready``, ``rq`` and ``wq`` the queue counts, ``ro_out`` and ``wo_out`` the credits outstanding, ``et`` the
+slot type chosen, 0 empty):
+
+.. code-block:: text
+
+    E 685 0 m1 b0 hs1 pd6 uc3 dr0 ro0 wo1 rc1 wc1 rq0 wq2 ro_out0 wo_out2 ... et0 lt3 un5 wu4 dw1 drd2 ine ich75
+    E 686 0 m1 b1 hs0 pd5 uc4 dr1 ro1 wo1 rc1 wc1 rq1 wq2 ro_out0 wo_out1 ... et3 lt3 un4 wu5 dw1 drd1 ind
+    EMPTY 686 0 pos0 hdr1
+    port 0: 3999 slots in 2000 cycles, 1000 flits, empty 1 header and 0 generic positions
+    FIGURE egress_slot_rate 1.9995
+
+On e20c4d6 one position (seed 18, ``dn3``, edge 3122) was of another kind: a Req took the header position, and the head
+RwD met the specification's readiness rule in that cycle, but the registered ``data_ready`` had been computed a cycle
+before and was low, so it went out one beat later. None of this kind showed at this commit.
+
+Counting the slot in the egress input register towards readiness would make the head RwD eligible at each of these
+positions, and adds a top input to the arbiter's one-cycle path. It is an RTL change after the freeze, and was not made.

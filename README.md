@@ -115,9 +115,11 @@ Open:
   the branches at SS only. On the corrected views the top's repair added hold buffers up to 1,585, where T29 had 948,
   and the late change's top has 45.7 ps of port skew against its 50 ps limit (S62).
 - Mutant 103 of the tops' runs (a line crossing's second read a cycle late) and mutants 98 and 104 of the late change's
-  top run survive without a test; 16 and 110 survive the sign-off's count although proven. The design misses the
-  workload's 2.0 slot rate at an egress on 8 of 40 other seeds (1.9985 to 1.9995); the bench's seed passes, and this is
-  not yet traced.
+  top run survive without a test; 16 and 110 survive the sign-off's count although proven.
+- The design misses the workload's 2.0 slot rate at an egress on 7 of 40 other seeds (1.9985 to 1.9995), while the
+  bench's seed passes. Each empty position is a flit's header position in a cycle with no Req queued and the head RwD's
+  last data slot still in the egress input register, and the equal mix leaves no spare slot to make it up. The
+  specification does not say from when the sustained rate is counted (`runs/twelfth-pass.rst`).
 - The ingress is more than twice its cell estimate.
 
 ## Documents
