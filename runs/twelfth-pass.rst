@@ -134,3 +134,72 @@ before and was low, so it went out one beat later. None of this kind showed at t
 
 Counting the slot in the egress input register towards readiness would make the head RwD eligible at each of these
 positions, and adds a top input to the arbiter's one-cycle path. It is an RTL change after the freeze, and was not made.
+
+Release run R5 stopped at the ingress's route repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=`` ran from 05:45 UTC in a clean checkout of fc764b7 with an empty build folder, without
+``--release`` because the ``readback`` row still stood in ``signoff/pending`` then. The checkout moved to aa78141
+(the read-back's fix) at 06:52, before any sign-off step. No stage's inputs differ between the two commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - wall time
+     - result
+   * - egress
+     - E12
+     - 1 h 34 min
+     - netlist equal to E11's; S64 PASS, +120.3 ps, hold +3.8 ps at FF, record 20 of 20
+   * - late change's egress
+     - X8
+     - 1 h 24 min, from E12
+     - netlist equal to X7's; S65 PASS, +103.8 ps, hold +4.8 ps, 0.344% changed
+   * - ingress
+     - I26
+     - 3 h 11 min, stopped
+     - route repair stopped in round 3 with 4 pins over 320 ps; setup +7.7 ps at SS and hold +3.1 ps at FF
+   * - top, late change's top, their sign-offs
+     -
+     -
+     - not run, since the ingress failed
+   * - own checks
+     -
+     -
+     - failed on the missing top databases; the partitions' floorplan checks, the proofs and the tests ran
+
+I26's detailed route ended with no marker at 07:39 (the router does not repeat at eight threads, and I25 had settled
+in round 2). Round 1 read 5 pins over 310 ps, and its repair cleared three. From round 2 on, four pins on two nets
+stayed over the limit, each net a BUFx10 that an earlier repair had put in (``wire13573``, ``load_slew13569``) driving
+two buffers 77 to 79 um away. Round 2 also split one enable net of window 5's clock gates. Round 3 read:
+
+.. code-block:: text
+
+    place3985/A                           320.00  382.00  -62.00 (VIOLATED)
+    u_dispatch/_8092_/A                   320.00  379.73  -59.73 (VIOLATED)
+    place3471/A                           320.00  333.07  -13.07 (VIOLATED)
+    u_dispatch/_7833_/A                   320.00  330.05  -10.05 (VIOLATED)
+    Error: route_repair.tcl, 107 route repair: 4 pins over 320 ps
+
+Both loads of each net sit within 12 um of each other, so ``split_slow_net`` found a single group and changed
+nothing, and ``repair_design``, which times a net on its own estimate of the wires, found nothing to repair. Each
+round now puts a copy of the driving buffer halfway to the loads' centre on such a net when its loads lie 30 um or
+more from the driver (``repeat_far_net`` in ``flow/m2s_ingress/route_repair.tcl``), and gathers the violators' nets
+before it changes any, since a repeater moves the other violators' loads to a new net.
+
+The new repair ran as rounds 3 and 4 on a copy of I26's database as round 2 had left it. Round 3 put one repeater on
+each net and routed the 4 changed nets again with no marker, and round 4 settled:
+
+.. code-block:: text
+
+    route repair: net net13560 of 2 loads 78.6 um from its driver repeated halfway
+    route repair: net net13556 of 2 loads 76.8 um from its driver repeated halfway
+    repair: 2 cells added, 0 resized, 0 moved, 0 swapped in place, 4 nets routed again
+    route repair: settled in round 4, 0 pins over 310 ps, 0 over 320 ps
+    repair: final, setup 7.7 ps (SS) 139.4 ps (FF), hold 18.9 ps (SS) 3.1 ps (FF)
+
+The final stage and sign-off were not run on that copy, and ``make signoff`` has not run again from an empty build
+folder with the new repair. A release run takes about six and a half hours: 3 h 11 min to I26's stop, about 2 h for
+the top on the partitions' views, then the late change's top and the tops' sign-offs.

@@ -9,6 +9,60 @@
 source $::env(REPOSITORY)/flow/common/setup.tcl
 source $repository/flow/common/post_route.tcl
 
+# A repeater halfway along a net whose loads sit together far from their driver
+# split_slow_net only divides loads that lie apart. In the release run of 2026-12-25 the repair's BUFx10s drove two
+# loads each some 75 um away, which the repair's own estimate had passed, and read up to 382 ps routed; no round could
+# split them, so the stage stopped. Such a net gets a copy of its driving buffer halfway to the loads' centre, which
+# then drives the loads. Returns 1 when a repeater went in.
+proc repeat_far_net {sta_net min_distance} {
+    set net [sta::sta_to_db_net $sta_net]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return 0
+    }
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+        lassign [pin_xy $load] x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+    }
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
+    lassign [pin_xy $driver] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
+    if {$distance < $min_distance} {
+        return 0
+    }
+
+    set block [ord::get_db_block]
+    set repeater [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_repeat]
+    set repeated [odb::dbNet_create $block [$net getName]_repeat]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    foreach load $loads {
+        $load disconnect
+        $load connect $repeated
+    }
+    $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "route repair: net %s of %d loads %.1f um from its driver repeated halfway" [$net getName] \
+        [llength $loads] $distance]
+    return 1
+}
+
 set round $::env(REPAIR_ROUND)
 set last_round 4
 load_stage 7_route {slow fast} 1
@@ -33,15 +87,22 @@ puts "route repair: round $round, $over pins over $slew_target_ps ps"
 # Slow loads on routed wires
 if {$over && $round < $last_round} {
     report_check_types -max_slew -violators
+    # The nets are gathered first, since a split or a repeater moves the other violators' loads to new nets
+    set names {}
     set nets {}
     foreach name [slew_violators $slew_target_ps] {
         # A violator can be a port of the level, whose net is left to the repair
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         set net [get_nets -of_objects $pin]
-        if {[lsearch -exact $nets [get_full_name $net]] < 0} {
-            lappend nets [get_full_name $net]
-            split_slow_net $net 60
+        if {[lsearch -exact $names [get_full_name $net]] < 0} {
+            lappend names [get_full_name $net]
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        if {![split_slow_net $net 60]} {
+            repeat_far_net $net 30
         }
     }
     # The new nets are unknown to the estimator, which the repair refuses (EST-0104), so the wires are estimated once
