@@ -2025,6 +2025,61 @@ not judged before the clock tree. Cells are placed standard cells without taps.
      - 
      - 
      - `eleventh-pass`_
+   * - E12
+     - ``m2s_egress``
+     - final, release run R5 from an empty build folder; netlist equal to E11's
+     - +120.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 9,881
+     - 54.0%
+     - `twelfth-pass`_
+   * - X8
+     - ``m2s_egress`` (late change)
+     - ECO on E12, release run R5; netlist equal to X7's
+     - +103.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 9,899
+     - 54.1%
+     - `twelfth-pass`_
+   * - I26
+     - ``m2s_ingress``
+     - route, release run R5 from an empty build folder; route repair stopped in round 3, 4 pins over 320 ps
+     - +7.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - not reported
+     - 
+     - `twelfth-pass`_
+   * - S64
+     - ``m2s_egress``
+     - sign-off on E12 in release run R5 (without --release), PASS
+     - +120.3
+     - 0
+     - +3.8 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `twelfth-pass`_
+   * - S65
+     - ``m2s_egress`` (late change)
+     - sign-off on X8 in release run R5 (without --release), PASS
+     - +103.8
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `twelfth-pass`_
 
 .. include:: first-placement.rst
 .. include:: top-scan-enable.rst

@@ -22,9 +22,10 @@ among them. Bench figures come from the bench runs inside those sign-offs, model
 
 **Release 1.0.1 is not signed off.** Every level of both configurations passes `signoff run --release`: the
 egress (S56), the changed egress (S57), the ingress (S58), the frozen top (S63 on T31) and the late change's top (S62
-on Y13). The project's own checks pass on the same databases. The tops' clock trees and route were made on the
-partitions' views before their checks were derated; a build from an empty folder (`make signoff`) runs those stages on
-the new views, and was not run in this form.
+on Y13). The project's own checks pass on the same databases. `make signoff` from an empty build folder (R5, commit
+aa78141) rebuilt the egress and the changed egress exactly and passed their sign-off (S64, S65), then stopped at the
+ingress, whose route repair could not clear four slow pins on a route that differs from I25's (I26). The repair now
+puts a repeater on such nets, and `make signoff` has not run again since.
 
 Release 1.0 (commit afcd92b) passed sign-off at every level in R2, from partition stages that an earlier build had
 stamped, but did not rebuild to SIGNOFF PASS from an empty build folder (R3): the ingress's slew repair after routing
@@ -104,13 +105,15 @@ Closed in 1.0.1:
   the insertion delay that the views fold in. Their read-back against flat timing passes on T31 and Y13 (C-40).
 
 Open:
+- `make signoff` from an empty build folder stopped at the ingress's route repair (R5). The new repair settles on a
+  copy of that route, and no release run has followed it. A release run takes about six and a half hours.
 - The tops' clock trees and route (T29's) were made on the views before their setup and hold values were derated;
-  only the repair and final stages ran on the new views. `make signoff` from an empty build folder runs every stage on
-  them, and has not been run at this commit.
+  only the repair and final stages ran on the new views.
 - The top's hand-off timing views read the inputs 6.7 to 26.2 ps worse than flat timing, so a chip timing the block by
   its views sees misses that flat timing does not have (`lnk` setup at SS, -19.1 ps in the view and +7.1 ps flat).
-- The ingress's detailed router does not repeat at eight threads (I23, I24); each route settles with no marker. The
-  egress and its late change repeat exactly (E11 is E9).
+- The ingress's detailed router does not repeat at eight threads (I23, I24, I26); each route settles with no marker,
+  and I26's left two slow nets that the old route repair could not change. The egress and its late change repeat
+  exactly (E12 is E11, X8 is X7).
 - The ingress's registers sit 44.8 ps after the top's at FF in flat timing (15.3 ps at SS), since the tree balances
   the branches at SS only. On the corrected views the top's repair added hold buffers up to 1,585, where T29 had 948,
   and the late change's top has 45.7 ps of port skew against its 50 ps limit (S62).
