@@ -203,3 +203,58 @@ each net and routed the 4 changed nets again with no marker, and round 4 settled
 The final stage and sign-off were not run on that copy, and ``make signoff`` has not run again from an empty build
 folder with the new repair. A release run takes about six and a half hours: 3 h 11 min to I26's stop, about 2 h for
 the top on the partitions' views, then the late change's top and the tops' sign-offs.
+
+The top on the corrected views from synthesis (T32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T31's clock tree and route are T29's, made on the partitions' views before their checks carried the derates. To see
+what a release run's top gives on the corrected views, ``make final-m2s_port THREADS=6
+FLOW_TOP=build/flow-top-t32`` built the top from an empty top folder on I25 and E11, the partitions of 1.0.1 (09:15
+UTC, commit a4d0f95).
+
+.. list-table:: T32 against T29 (tree and route) and T31 (final) on the flow's own timing (ps)
+   :header-rows: 1
+
+   * - stage
+     - T32 setup at SS
+     - T32 hold at FF
+     - T32 hold buffers
+     - T29 or T31 setup at SS
+     - hold at FF
+     - hold buffers
+   * - tree
+     - -1.5
+     - -0.3
+     - 827
+     - -1.0
+     - +5.6
+     - 527
+   * - route
+     - -21.3
+     - -10.5
+     - 1,066
+     - -11.9
+     - -11.1
+     - 762
+   * - repair, changed nets estimated
+     - +14.9
+     - +7.8
+     - 
+     - 
+     - 
+     - 
+   * - final
+     - not reached at this record
+     - 
+     - 
+     - +6.3 (T31)
+     - +7.6 (T31)
+     - 1,585 (T31)
+
+After the route the setup misses were the scan inputs into door 3's egress (``u_egress3/scan_in[1]``, -21.3 ps) and
+the scan outputs, and the hold misses the scan paths of the AXI4-Lite slave and the credit merge and one credit
+return into the ingress (``u_ingress/egr_crd_req[2]``, -0.6 ps), all of which the repair stage works on. The route
+had no marker. The repair put 62 repeaters on 7 failing outputs and 36 scan inputs and added 668 cells in all, and
+read +14.9 ps at SS and +7.8 ps of hold at FF with the changed nets estimated. Its detailed route of the 1,366
+changed nets was still running when this record was written, so T32 has no routed figure after the repair, no final
+stage, no sign-off and no flat timing.
