@@ -243,6 +243,13 @@ UTC, commit a4d0f95).
      - 
      - 
      - 
+   * - repair, routed again
+     - +11.5
+     - +6.4
+     - 
+     - 
+     - 
+     - 
    * - final
      - not reached at this record
      - 
@@ -255,6 +262,7 @@ After the route the setup misses were the scan inputs into door 3's egress (``u_
 the scan outputs, and the hold misses the scan paths of the AXI4-Lite slave and the credit merge and one credit
 return into the ingress (``u_ingress/egr_crd_req[2]``, -0.6 ps), all of which the repair stage works on. The route
 had no marker. The repair put 62 repeaters on 7 failing outputs and 36 scan inputs and added 668 cells in all, and
-read +14.9 ps at SS and +7.8 ps of hold at FF with the changed nets estimated. Its detailed route of the 1,366
-changed nets was still running when this record was written, so T32 has no routed figure after the repair, no final
-stage, no sign-off and no flat timing.
+read +14.9 ps at SS and +7.8 ps of hold at FF with the changed nets estimated. The 1,366 changed nets were routed
+again with no marker, and the repair ended at +11.5 ps at SS and +6.4 ps of hold at FF on the partitions' views
+(11:23 UTC). The final stage was still running when this record was written, so T32 has no final figure, no
+sign-off and no flat timing.

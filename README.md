@@ -109,8 +109,8 @@ Open:
   copy of that route, and no release run has followed it. A release run takes about six and a half hours.
 - The tops' clock trees and route (T29's) were made on the views before their setup and hold values were derated;
   only the repair and final stages ran on the new views. A top built from synthesis on the corrected views (T32) read
-  -21.3 ps at SS and -10.5 ps of hold at FF after its route, on scan paths, and +14.9 and +7.8 ps after its repair
-  with the changed nets estimated. Its routed repair, final stage and sign-off have not been run to the end.
+  -21.3 ps at SS and -10.5 ps of hold at FF after its route, on scan paths, and +11.5 and +6.4 ps after its repair,
+  routed with no marker. Its final stage, sign-off and flat timing have not been run to the end.
 - The top's hand-off timing views read the inputs 6.7 to 26.2 ps worse than flat timing, so a chip timing the block by
   its views sees misses that flat timing does not have (`lnk` setup at SS, -19.1 ps in the view and +7.1 ps flat).
 - The ingress's detailed router does not repeat at eight threads (I23, I24, I26); each route settles with no marker,
