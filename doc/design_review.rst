@@ -581,3 +581,11 @@ ingress sign-off (S45).
        stops on a value that is neither the one nor the other.
      - ``make test-clock-tree-paths``; ``make readback`` on T31 and Y13 (every group worse in the view, the inputs by
        6.7 to 26.2 ps)
+   * - C-41
+     - A ``FORMAT_ERRORS`` counter that saturated on bit 15 of its sum, jumping from 0x7FFC to 0xFFFF, passed every
+       bench run, because no run sent more than a few hundred format errors. ``DROP_COUNT`` has the same gap: the same
+       fault in it also passes every run.
+     - minor
+     - The registers run sends 16,386 beats of format errors and reads the count at 0x8000, 0xFFFC and twice past
+       0xFFFF. ``DROP_COUNT`` has no such test yet.
+     - bench ``registers`` (fails on ``tests/cases/ingress_format_errors_top_bit.patch`` and on a count that wraps)

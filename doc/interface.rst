@@ -384,7 +384,7 @@ takes a response only when its tag matches the request that it is waiting for.
    * - 0x01C
      - ``FORMAT_ERRORS``
      - RO
-     - bits 15:0: slots dropped as format errors, saturating
+     - bits 15:0: slots dropped as format errors, saturating at 0xFFFF
    * - 0x100 + 16n
      - ``WIN_BASE[n]``
      - RW

@@ -2107,3 +2107,4 @@ not judged before the clock tree. Cells are placed standard cells without taps.
 .. include:: tenth-pass.rst
 .. include:: eleventh-pass.rst
 .. include:: twelfth-pass.rst
+.. include:: format-error-count.rst

@@ -206,6 +206,7 @@ module m2s_tb;
   int empty_percent;
   int data_first_percent;
   int format_error_percent;
+  int error_beats;
   int req_percent;
   int miss_percent;
   int cut_flit_percent;
@@ -542,7 +543,8 @@ module m2s_tb;
     header_only = !model.link_mode && slot == 0;
     can_data = data_owed.size() > 0 && !header_only && data_owed[0].data_ready_edge <= edge_number;
     can_header = header_ready();
-    if (format_error_percent > 0 && chance(format_error_percent) && (header_only || data_owed.size() == 0)) begin
+    if ((error_beats > 0 || (format_error_percent > 0 && chance(format_error_percent))) &&
+        (header_only || data_owed.size() == 0)) begin
       slot_type = TYPE_DATA;
       payload = random128();
       model.format_errors++;
@@ -576,7 +578,7 @@ module m2s_tb;
   endfunction
 
   function automatic bit link_has_slots();
-    return (data_owed.size() > 0 && data_owed[0].data_ready_edge <= edge_number) || header_ready();
+    return error_beats > 0 || (data_owed.size() > 0 && data_owed[0].data_ready_edge <= edge_number) || header_ready();
   endfunction
 
   // Link layer
@@ -622,6 +624,9 @@ module m2s_tb;
       end
     end
     beats_sent++;
+    if (error_beats > 0) begin
+      error_beats--;
+    end
     if (model.link_mode) begin
       if (link_beat_in_flit == 0 && measure_in) begin
         measured_in_flits++;
@@ -1558,7 +1563,7 @@ module m2s_tb;
   endtask
 
   function automatic bit traffic_drained();
-    if (data_owed.size() > 0 || packer_ready.size() > 0 || link_beat_in_flit != 0) begin
+    if (error_beats > 0 || data_owed.size() > 0 || packer_ready.size() > 0 || link_beat_in_flit != 0) begin
       return 0;
     end
     if (pending_source.size() > 0) begin
@@ -1718,6 +1723,7 @@ module m2s_tb;
     empty_percent = 0;
     data_first_percent = 50;
     format_error_percent = 0;
+    error_beats = 0;
     req_percent = 50;
     miss_percent = 0;
     cut_flit_percent = 0;
@@ -2457,6 +2463,7 @@ module m2s_tb;
     axi_transaction write_transaction;
     axi_transaction read_transaction;
     logic [11:0] holes[$];
+    int saturation_beats[$] = '{8192, 8191, 1, 2};
     check_registers_at_rest();
 
     // Holes in the map
@@ -2544,6 +2551,21 @@ module m2s_tb;
     wait_cycles(300);
     drain(1000);
     check_registers_at_rest();
+
+    // Format error count up to its saturation
+    // Every slot of these beats is a format error in 68-byte mode, so the count rises by four a beat. It is read at
+    // 0x8000, where its top bit first sets, at 0xFFFC, and at 65,536 and 65,544 slots, where it must hold at 0xFFFF.
+    // The 16,386 beats take about 16,400 cycles more than the watchdog's default allows.
+    if (model.format_errors != 0 || model.link_mode) begin
+      fail($sformatf("format error run starts at %0d errors in link mode %0d", model.format_errors, model.link_mode));
+    end
+    watchdog_cycles += 20000;
+    foreach (saturation_beats[i]) begin
+      error_beats = saturation_beats[i];
+      drain(2 * saturation_beats[i] + 100);
+      reg_check(ADDR_FORMAT_ERRORS);
+    end
+    $display("format errors %0d", model.format_errors);
   endtask
 
   task automatic run_arbitration();

@@ -103,6 +103,8 @@ Closed in 1.0.1:
 - The top's hand-off views count their clock tree paths through the partitions' own trees, which `write_timing_model`
   leaves out (45 ps instead of 527 ps to the latest `clk` register at SS), so the chip's 12% input margin now covers
   the insertion delay that the views fold in. Their read-back against flat timing passes on T31 and Y13 (C-40).
+- The registers run counts format errors to 0x8000, 0xFFFC and past 0xFFFF, so a `FORMAT_ERRORS` counter that
+  saturates early or wraps fails it (C-41, `runs/format-error-count.rst`).
 
 Open:
 - `make signoff` from an empty build folder stopped at the ingress's route repair (R5). The new repair settles on a
@@ -120,11 +122,15 @@ Open:
   the branches at SS only. On the corrected views the top's repair added hold buffers up to 1,585, where T29 had 948,
   and the late change's top has 45.7 ps of port skew against its 50 ps limit (S62).
 - Mutant 103 of the tops' runs (a line crossing's second read a cycle late) and mutants 98 and 104 of the late change's
-  top run survive without a test; 16 and 110 survive the sign-off's count although proven.
+  top run survive without a test; 16 and 110 survive the sign-off's count although proven. The egress's own run keeps
+  survivors 1 (`beat == 3'd7` stuck at 1 in the arbiter's `last_empty`) and 104 (`pending_data <= OWED_LIMIT` stuck
+  at 1) without a test.
 - The design misses the workload's 2.0 slot rate at an egress on 7 of 40 other seeds (1.9985 to 1.9995), while the
   bench's seed passes. Each empty position is a flit's header position in a cycle with no Req queued and the head RwD's
   last data slot still in the egress input register, and the equal mix leaves no spare slot to make it up. The
   specification does not say from when the sustained rate is counted (`runs/twelfth-pass.rst`).
+- `DROP_COUNT` has no test of its saturation: the counter with bit 15 of its sum in place of bit 16 passes every run
+  (C-41).
 - The ingress is more than twice its cell estimate.
 
 ## Documents
